@@ -595,20 +595,22 @@ def case_errors():
     start = cycle + 3
     count = 640
 
-    # Path 2's reference stalls at sample 200 by 70 cycles and then runs
-    # one sample every four cycles until it is back on its schedule
+    # Path 2's reference stalls at sample 200 by 70 cycles and path 1's at
+    # sample 330 by 60 cycles. Each then runs one sample every four cycles
+    # until it is back on its schedule.
     cycles = {}
-    for path in (0, 1, 3):
+    for path in (0, 3):
         scene = Scene(rng, count, delays[path])
         cycles[path] = drive_line(case, path, scene, start, count, 0, 3)
-    scene = Scene(rng, count, delays[2])
-    refs = line_rate(start, count, 1)
-    rxs = line_rate(start, count, 3)
-    late = refs[200] + 70
-    for k in range(200, count):
-        refs[k] = max(refs[k], late + 4 * (k - 200))
-    case.drive(2, scene, refs, rxs)
-    cycles[2] = (refs, rxs)
+    for path, stall, length, ref_offset in ((1, 330, 60, 0), (2, 200, 70, 1)):
+        scene = Scene(rng, count, delays[path])
+        refs = line_rate(start, count, ref_offset)
+        rxs = line_rate(start, count, 3)
+        late = refs[stall] + length
+        for k in range(stall, count):
+            refs[k] = max(refs[k], late + 4 * (k - stall))
+        case.drive(path, scene, refs, rxs)
+        cycles[path] = (refs, rxs)
 
     # Second samples inside the four-cycle window on both streams, the one
     # on path 1's receive stream in a cycle that is free for a word
@@ -634,6 +636,7 @@ def case_errors():
     for path in range(4):
         cycle = case.word(cycle, path, model.REG_ALARM_CLEAR, 0) + 6
     cycle = case.word(cycles[2][1][330], 2, model.REG_ALARM_CLEAR, 0) + 6
+    case.word(cycles[1][1][470], 1, model.REG_ALARM_CLEAR, 0)
 
     # Refused configuration words, each followed by a clear
     def refused(cycle, path, address, value):
@@ -696,6 +699,8 @@ def case_errors():
         require(trace[-1][2] == 0, "errors: alarm left set")
         require(stats["last_missing_entry_path2"] < cycles[2][1][400],
                 "errors: path 2 did not recover")
+        require(stats["last_missing_entry_path1"] < cycles[1][1][460],
+                "errors: path 1 did not recover")
     return case, check
 
 

@@ -12,8 +12,8 @@ module pimc_fir #(
   input  logic [1:0]             tap_path,
   input  logic [(TAPS-1)*32-1:0] taps,
   input  logic [31:0]            x,
-  input  logic [27:0]            spline_direct,
-  input  logic [27:0]            spline_conj,
+  input  logic [1:0][27:0]       spline_direct,
+  input  logic [1:0][27:0]       spline_conj,
   input  logic                   push,
   input  logic [1:0]             push_path,
   input  logic                   push_keep,
@@ -26,52 +26,65 @@ module pimc_fir #(
   localparam int DEPTH = TAPS - 1;
 
   // ==========================================================================
-  // Cycle 4: x times s for both branches
+  // Cycle 3: copies of x
   // ==========================================================================
 
-  function automatic logic [29:0] scale(input logic [15:0] sample, input logic [13:0] spline);
-    logic signed [29:0] product;
-    product = $signed(sample) * $signed(spline);
-    return product;
+  // Each of the eight products gets its own copy of x, and each spline
+  // register copy feeds two products, so no operand bit drives more than one array
+  logic [7:0][15:0] sample_q;
+  logic [7:0][13:0] factor;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sample_q <= {x[15:0], x[31:16], x[15:0], x[31:16], x[15:0], x[31:16], x[15:0], x[31:16]};
+  end
+
+  assign factor = {spline_conj[1][27:14], spline_conj[1][13:0], spline_conj[0][13:0], spline_conj[0][27:14],
+                   spline_direct[1][27:14], spline_direct[1][13:0], spline_direct[0][13:0], spline_direct[0][27:14]};
+
+  // ==========================================================================
+  // Cycle 4: x times s for both branches, in nibbles of s
+  // ==========================================================================
+
+  // Bits [19:0], [39:20] and [59:40] hold x times nibbles 0 to 2 of s, bits
+  // [77:60] hold x times the signed top two bits
+  function automatic logic [77:0] scale(input logic [15:0] sample, input logic [13:0] spline);
+    logic signed [19:0] low;
+    logic signed [19:0] middle;
+    logic signed [19:0] high;
+    logic signed [17:0] top;
+    low = $signed(sample) * $signed({1'b0, spline[3:0]});
+    middle = $signed(sample) * $signed({1'b0, spline[7:4]});
+    high = $signed(sample) * $signed({1'b0, spline[11:8]});
+    top = $signed(sample) * $signed(spline[13:12]);
+    return {top, high, middle, low};
   endfunction
 
-  logic [15:0] x_i;
-  logic [15:0] x_q;
-  logic [13:0] direct_i;
-  logic [13:0] direct_q;
-  logic [13:0] conj_i;
-  logic [13:0] conj_q;
-
-  assign x_i = x[31:16];
-  assign x_q = x[15:0];
-  assign direct_i = spline_direct[27:14];
-  assign direct_q = spline_direct[13:0];
-  assign conj_i = spline_conj[27:14];
-  assign conj_q = spline_conj[13:0];
-
-  logic [7:0][29:0] scaled_q;
+  logic [7:0][77:0] scaled_q;
 
   always_ff @(posedge clk) begin
-    scaled_q[0] <= scale(x_i, direct_i);
-    scaled_q[1] <= scale(x_q, direct_q);
-    scaled_q[2] <= scale(x_i, direct_q);
-    scaled_q[3] <= scale(x_q, direct_i);
-    scaled_q[4] <= scale(x_i, conj_i);
-    scaled_q[5] <= scale(x_q, conj_q);
-    scaled_q[6] <= scale(x_i, conj_q);
-    scaled_q[7] <= scale(x_q, conj_i);
+    for (int n = 0; n < 8; n++) begin
+      scaled_q[n] <= scale(sample_q[n], factor[n]);
+    end
   end
 
   // ==========================================================================
   // Cycle 5: branch outputs
   // ==========================================================================
 
-  function automatic logic [17:0] combine(input logic [29:0] first, input logic [29:0] second, input logic subtract);
+  function automatic logic signed [30:0] full_product(input logic [77:0] parts);
+    return 31'($signed(parts[19:0]))
+         + (31'($signed(parts[39:20])) <<< 4)
+         + (31'($signed(parts[59:40])) <<< 8)
+         + (31'($signed(parts[77:60])) <<< 12);
+  endfunction
+
+  function automatic logic [17:0] combine(input logic [77:0] first, input logic [77:0] second, input logic subtract);
     logic signed [30:0] sum;
     if (subtract) begin
-      sum = $signed(first) - $signed(second);
+      sum = full_product(first) - full_product(second);
     end else begin
-      sum = $signed(first) + $signed(second);
+      sum = full_product(first) + full_product(second);
     end
     return 18'(sum >>> 13);
   endfunction

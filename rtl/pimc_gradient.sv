@@ -53,12 +53,25 @@ module pimc_gradient (
     end
   end
 
-  logic [3:0][15:0] bank_step_q [8:10];
+  logic [3:0][15:0] bank_step_q [8:9];
 
   always_ff @(posedge clk) begin
     bank_step_q[8] <= bank_step;
     bank_step_q[9] <= bank_step_q[8];
-    bank_step_q[10] <= bank_step_q[9];
+  end
+
+  // One copy of each bank step a component for cycle 10, to keep the
+  // fanout of every bit to one 16 x 4 array. Copies and products of bank b
+  // and component c are at index 4b + c.
+  logic [15:0][15:0] component_step_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        component_step_q[4 * b + c] <= bank_step_q[9][b];
+      end
+    end
   end
 
   // ==========================================================================
@@ -108,66 +121,87 @@ module pimc_gradient (
     return 16'(sum >>> 17);
   endfunction
 
-  logic [3:0][15:0] gradient_q;
+  logic [3:0][15:0] gradient_next;
 
+  assign gradient_next[0] = gradient(error_product_q[2], error_product_q[3], 1'b1);
+  assign gradient_next[1] = gradient(error_product_q[0], error_product_q[1], 1'b0);
+  assign gradient_next[2] = gradient(error_product_q[3], error_product_q[2], 1'b0);
+  assign gradient_next[3] = gradient(error_product_q[0], error_product_q[1], 1'b1);
+
+  // One copy of the gradients a bank, each feeding only that bank's step
+  // products. The keep attribute stops synthesis from merging the copies,
+  // as it does with any registers that share their inputs.
+  logic [15:0][15:0] gradient_q;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    gradient_q[0] <= gradient(error_product_q[2], error_product_q[3], 1'b1);
-    gradient_q[1] <= gradient(error_product_q[0], error_product_q[1], 1'b0);
-    gradient_q[2] <= gradient(error_product_q[3], error_product_q[2], 1'b0);
-    gradient_q[3] <= gradient(error_product_q[0], error_product_q[1], 1'b1);
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        gradient_q[4 * b + c] <= gradient_next[c];
+      end
+    end
   end
 
   // ==========================================================================
-  // Cycle 10: gradients times bank steps, in byte halves of the step
+  // Cycle 10: gradients times bank steps, in nibbles of the step
   // ==========================================================================
 
-  // Only bits [23:8] of the low product are kept, because floor((256 A + B) / 2^14)
-  // equals floor((A + floor(B / 256)) / 64)
-  function automatic logic [159:0] step_products(input logic [3:0][15:0] value, input logic [15:0] step);
-    logic [159:0] result;
-    for (int c = 0; c < 4; c++) begin
-      logic signed [23:0] high;
-      logic signed [23:0] low;
-      high = $signed(value[c]) * $signed({1'b0, step[15:8]});
-      low = $signed(value[c]) * $signed({1'b0, step[7:0]});
-      result[40 * c +: 40] = {high, 16'(low >>> 8)};
+  // Nibble n of each 80-bit word holds g * step[4n+3:4n], signed 20 bits
+  function automatic logic [79:0] nibble_products(input logic [15:0] value, input logic [15:0] step);
+    logic [79:0] result;
+    for (int n = 0; n < 4; n++) begin
+      logic signed [19:0] product;
+      product = $signed(value) * $signed({1'b0, step[4 * n +: 4]});
+      result[20 * n +: 20] = product;
     end
     return result;
   endfunction
 
-  logic [3:0][159:0] step_product_q;
+  logic [15:0][79:0] step_product_q;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      step_product_q[b] <= step_products(gradient_q, bank_step_q[10][b]);
+    for (int n = 0; n < 16; n++) begin
+      step_product_q[n] <= nibble_products(gradient_q[n], component_step_q[n]);
     end
   end
 
   // ==========================================================================
-  // Cycle 11: shift by 14 + k
+  // Cycle 11: sum of nibble products, shift by 14
   // ==========================================================================
 
-  function automatic logic [71:0] updates(input logic [159:0] product, input logic [3:0] exponent);
-    logic [71:0] result;
-    for (int c = 0; c < 4; c++) begin
-      logic signed [24:0] sum;
-      logic signed [18:0] scaled;
-      sum = 25'($signed(product[40 * c + 16 +: 24])) + 25'($signed(product[40 * c +: 16]));
-      scaled = 19'(sum >>> 6);
-      scaled = scaled >>> exponent;
-      result[18 * c +: 18] = 18'(scaled);
-    end
-    return result;
+  function automatic logic [18:0] scale(input logic [79:0] product);
+    logic signed [33:0] sum;
+    sum = 34'($signed(product[19:0]))
+        + (34'($signed(product[39:20])) <<< 4)
+        + (34'($signed(product[59:40])) <<< 8)
+        + (34'($signed(product[79:60])) <<< 12);
+    return 19'(sum >>> 14);
   endfunction
 
-  logic [3:0][71:0] delta_q;
+  logic [15:0][18:0] delta_q;
+  logic [3:0] exponent_q;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      delta_q[b] <= updates(step_product_q[b], step_exponent);
+    for (int n = 0; n < 16; n++) begin
+      delta_q[n] <= scale(step_product_q[n]);
+    end
+    exponent_q <= step_exponent;
+  end
+
+  // ==========================================================================
+  // Cycle 12: shift by k
+  // ==========================================================================
+
+  // The shift by k is left to cycle 12, which holds only the saturating add
+  // now that the merge is made in cycle 11
+  logic [15:0][17:0] shifted;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      shifted[n] = 18'($signed(delta_q[n]) >>> exponent_q);
     end
   end
 
-  assign delta = delta_q;
+  assign delta = shifted;
 
 endmodule

@@ -36,11 +36,11 @@ module pimc_loop #(
 
   // Entry n of each carry holds the sample in its cycle n
 
-  logic [7:1] valid_q;
+  logic [6:1] valid_q;
   logic [7:1] use_q;
   logic [5:1] stale_q;
-  logic [1:0] path_q [1:11];
-  logic [4:0] segment_q [1:11];
+  logic [1:0] path_q [1:10];
+  logic [4:0] segment_q [1:10];
   logic [3:0] step_q [1:11];
   logic [7:0] power_q [1:13];
   logic [31:0] x_q [1:8];
@@ -52,7 +52,7 @@ module pimc_loop #(
     if (rst) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[6:1], s0_valid};
+      valid_q <= {valid_q[5:1], s0_valid};
     end
   end
 
@@ -74,9 +74,11 @@ module pimc_loop #(
     weight_q <= s0_weight;
     taps_q[1] <= s0_taps;
     taps_q[2] <= taps_q[1];
-    for (int n = 2; n <= 11; n++) begin
+    for (int n = 2; n <= 10; n++) begin
       path_q[n] <= path_q[n - 1];
       segment_q[n] <= segment_q[n - 1];
+    end
+    for (int n = 2; n <= 11; n++) begin
       step_q[n] <= step_q[n - 1];
     end
     for (int n = 2; n <= 13; n++) begin
@@ -147,8 +149,8 @@ module pimc_loop #(
 
   logic [3:0][55:0] read_word;
   logic [3:0][7:0] bank_weight;
-  logic [27:0] spline_direct;
-  logic [27:0] spline_conj;
+  logic [1:0][27:0] spline_direct;
+  logic [1:0][27:0] spline_conj;
 
   pimc_spline u_spline (
     .clk           (clk),
@@ -177,7 +179,7 @@ module pimc_loop #(
     .history_clear (history_clear),
     .tap_path      (path_q[2]),
     .taps          (taps_q[2]),
-    .x             (x_q[4]),
+    .x             (x_q[3]),
     .spline_direct (spline_direct),
     .spline_conj   (spline_conj),
     .push          (valid_q[5]),
@@ -199,9 +201,9 @@ module pimc_loop #(
     .rx        (rx_q[6]),
     .branch    (branch),
     .fir_sum   (fir_sum),
-    .valid     (valid_q[7]),
+    .valid     (valid_q[6]),
     .use_entry (use_q[7]),
-    .path      (path_q[7]),
+    .path      (path_q[6]),
     .rx_bypass (rx_q[7]),
     .residual  (residual),
     .res_valid (res_valid),
@@ -226,7 +228,7 @@ module pimc_loop #(
   );
 
   // ==========================================================================
-  // Scatter, cycles 0 and 11 to 15
+  // Scatter, cycles 0 and 10 to 15
   // ==========================================================================
 
   pimc_scatter u_scatter (
@@ -240,8 +242,8 @@ module pimc_loop #(
     .read_enable    (read_enable),
     .read_address   (read_address),
     .read_word      (read_word),
-    .update_path    (path_q[11]),
-    .update_segment (segment_q[11]),
+    .update_path    (path_q[10]),
+    .update_segment (segment_q[10]),
     .delta          (delta),
     .update_power   (power_q[13]),
     .ext_write      (ext_write),

@@ -50,9 +50,13 @@ module pimc_queue (
   logic [9:0]  received_count;
   logic [2:0]  write_slot;
 
+  logic        backlog_ready;
+  logic        room;
+  logic        owed;
+
   assign clear   = rst | restart;
-  assign discard = arrive & (misses != 12'd0);
-  assign keep    = arrive & (misses == 12'd0);
+  assign discard = arrive & owed;
+  assign keep    = arrive & ~owed;
 
   // Samples written and not yet issued, held at full scale rather than wrap
   always_ff @(posedge clk) begin
@@ -113,7 +117,38 @@ module pimc_queue (
       received_count <= received_count + 10'd1;
   end
 
-  assign can_issue  = backlog != 12'd0 && outstanding < 3'(DEPTH);
+  // --------------------------------------------------------------------------
+  // Registered flags
+  // --------------------------------------------------------------------------
+
+  // The issue and discard conditions are kept as flags computed from the next
+  // state of their counters, so the counter updates start from flops rather
+  // than from wide compares. Each flag equals its compare in every cycle.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      backlog_ready <= 1'b0;
+      room          <= 1'b1;
+      owed          <= 1'b0;
+    end
+    else begin
+      if (word_scheduled && backlog < 12'd4094)
+        backlog_ready <= 1'b1;
+      else if (issue)
+        backlog_ready <= backlog != 12'd1;
+
+      if (issue)
+        room <= outstanding < 3'(DEPTH - 1);
+      else if (pop || discard)
+        room <= 1'b1;
+
+      if (miss && misses != 12'hFFF)
+        owed <= 1'b1;
+      else if (discard)
+        owed <= misses != 12'd1;
+    end
+  end
+
+  assign can_issue  = backlog_ready & room;
   assign read_index = issue_index;
   assign issue_slot = ring_add(head, outstanding);
   assign write_slot = ring_add(head, usable);
@@ -124,6 +159,9 @@ module pimc_queue (
     if (!rst) begin
       assert (!(pop && !has_entry));
       assert (usable <= outstanding);
+      assert (backlog_ready == (backlog != 12'd0));
+      assert (room == (outstanding < 3'(DEPTH)));
+      assert (owed == (misses != 12'd0));
     end
   end
 

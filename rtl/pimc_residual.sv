@@ -35,6 +35,20 @@ module pimc_residual (
     difference_q_q <= subtract(rx[15:0], branch[53:36], branch[17:0], fir_sum[24:0]);
   end
 
+  // Output lane selects, decoded a cycle early so the output registers see
+  // one flop on their enables
+  logic [3:0] lane_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        lane_q[p] <= valid && path == 2'(p);
+      end
+    end
+  end
+
   // ==========================================================================
   // Cycle 7: round half away from zero, saturate
   // ==========================================================================
@@ -65,7 +79,7 @@ module pimc_residual (
   always_ff @(posedge clk) begin
     residual_q <= residual_next;
     for (int p = 0; p < 4; p++) begin
-      if (valid && path == 2'(p)) begin
+      if (lane_q[p]) begin
         res_data_q[32 * p +: 32] <= residual_next;
       end
     end
@@ -75,9 +89,7 @@ module pimc_residual (
     if (rst) begin
       res_valid_q <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        res_valid_q[p] <= valid && path == 2'(p);
-      end
+      res_valid_q <= lane_q;
     end
   end
 

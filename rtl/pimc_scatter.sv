@@ -61,17 +61,17 @@ module pimc_scatter (
   // Read words carried to the merge
   // ==========================================================================
 
-  logic [3:0][55:0] carried_q [3:12];
+  logic [3:0][55:0] carried_q [3:11];
 
   always_ff @(posedge clk) begin
     carried_q[3] <= read_word;
-    for (int n = 4; n <= 12; n++) begin
+    for (int n = 4; n <= 11; n++) begin
       carried_q[n] <= carried_q[n - 1];
     end
   end
 
   // ==========================================================================
-  // Cycle 11: write addresses
+  // Cycle 10: write addresses
   // ==========================================================================
 
   logic [3:0][5:0] update_address;
@@ -82,14 +82,16 @@ module pimc_scatter (
     end
   end
 
-  logic [3:0][5:0] address_q [12:14];
-  logic [1:0] phase_q [12:13];
+  logic [3:0][5:0] address_q [11:14];
+  logic [1:0] phase_q [11:13];
 
   always_ff @(posedge clk) begin
-    address_q[12] <= update_address;
-    address_q[13] <= address_q[12];
-    address_q[14] <= address_q[13];
-    phase_q[12] <= update_segment[1:0];
+    address_q[11] <= update_address;
+    for (int n = 12; n <= 14; n++) begin
+      address_q[n] <= address_q[n - 1];
+    end
+    phase_q[11] <= update_segment[1:0];
+    phase_q[12] <= phase_q[11];
     phase_q[13] <= phase_q[12];
   end
 
@@ -104,32 +106,66 @@ module pimc_scatter (
   logic [3:0] write_enable_q;
   logic [3:0][5:0] write_address_q;
   logic [3:0][55:0] write_word;
-  logic [3:0][61:0] history_q [9];
+  logic [3:0][61:0] current_write;
+  logic [3:0][61:0] history_q [8];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      current_write[b] = {write_enable_q[b] ? write_address_q[b] : NO_WRITE, write_word[b]};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      history_q[0][b] <= {write_enable_q[b] ? write_address_q[b] : NO_WRITE, write_word[b]};
-    end
-    for (int n = 1; n < 9; n++) begin
+    history_q[0] <= current_write;
+    for (int n = 1; n < 8; n++) begin
       history_q[n] <= history_q[n - 1];
     end
   end
 
   // ==========================================================================
-  // Cycle 12: merge and saturating add
+  // Cycle 10: address matches
   // ==========================================================================
 
-  // The writes 1, 5 and 9 cycles back are those of the three previous slots of
-  // the same path, the only writes to its words since the read in cycle 0
-  function automatic logic [55:0] merge(input logic [5:0] address, input logic [61:0] newest, input logic [61:0] middle, input logic [61:0] oldest, input logic [55:0] carried);
-    if (newest[61:56] == address) begin
-      return newest[55:0];
+  // Flags 0, 1 and 2 match the write of the next cycle and history entries 2
+  // and 6, which become the write registers and entries 3 and 7 in cycle 11
+  logic [3:0][5:0] next_write_address;
+  logic [3:0][2:0] match;
+
+  for (genvar b = 0; b < 4; b++) begin : g_match
+    assign next_write_address[b] = !rst && (ext_write[b] || adapt_q[14]) ? (ext_write[b] ? ext_address : address_q[14][b]) : NO_WRITE;
+    assign match[b][0] = next_write_address[b] == update_address[b];
+    assign match[b][1] = history_q[2][b][61:56] == update_address[b];
+    assign match[b][2] = history_q[6][b][61:56] == update_address[b];
+  end
+
+  // One copy of the flags for each 14-bit quarter of the merge mux, kept
+  // apart in synthesis
+  logic [3:0][3:0][2:0] match_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      match_q[quarter] <= match;
     end
-    if (middle[61:56] == address) begin
-      return middle[55:0];
+  end
+
+  // ==========================================================================
+  // Cycle 11: merge
+  // ==========================================================================
+
+  // The bank writes of this cycle and of 4 and 8 cycles back are those of the
+  // three previous slots of the same path, the only writes to its words since
+  // the read in cycle 0. The merge is made here, one cycle ahead of the add, so
+  // the writes are taken from the write registers and history entries 3 and 7.
+  function automatic logic [13:0] merge(input logic [2:0] hit, input logic [13:0] newest, input logic [13:0] middle, input logic [13:0] oldest, input logic [13:0] carried);
+    if (hit[0]) begin
+      return newest;
     end
-    if (oldest[61:56] == address) begin
-      return oldest[55:0];
+    if (hit[1]) begin
+      return middle;
+    end
+    if (hit[2]) begin
+      return oldest;
     end
     return carried;
   endfunction
@@ -152,12 +188,28 @@ module pimc_scatter (
   endfunction
 
   logic [3:0][55:0] merged;
+  logic [3:0][55:0] merged_q;
+
+  for (genvar b = 0; b < 4; b++) begin : g_merge
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      assign merged[b][14 * quarter +: 14] = merge(match_q[quarter][b], current_write[b][14 * quarter +: 14], history_q[3][b][14 * quarter +: 14],
+                                                   history_q[7][b][14 * quarter +: 14], carried_q[11][b][14 * quarter +: 14]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merged_q <= merged;
+  end
+
+  // ==========================================================================
+  // Cycle 12: saturating add
+  // ==========================================================================
+
   logic [3:0][55:0] added;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      merged[b] = merge(address_q[12][b], history_q[0][b], history_q[4][b], history_q[8][b], carried_q[12][b]);
-      added[b] = saturate_add(merged[b], delta[b]);
+      added[b] = saturate_add(merged_q[b], delta[b]);
     end
   end
 

@@ -9,8 +9,8 @@ module pimc_spline (
   input  logic [1:0]      segment_phase,
   output logic [3:0][55:0] read_word,
   output logic [3:0][7:0] bank_weight,
-  output logic [27:0]     spline_direct,
-  output logic [27:0]     spline_conj
+  output logic [1:0][27:0] spline_direct,
+  output logic [1:0][27:0] spline_conj
 );
 
   // ==========================================================================
@@ -22,7 +22,7 @@ module pimc_spline (
   logic [55:0] read_bank2_q;
   logic [55:0] read_bank3_q;
   logic [3:0][7:0] rotated_weight;
-  logic [3:0][7:0] bank_weight_q;
+  logic [15:0][7:0] bank_weight_q;
 
   // Bank b holds point j + ((b - j) mod 4), which takes weight (b - j) mod 4
   always_comb begin
@@ -38,22 +38,34 @@ module pimc_spline (
     read_bank1_q <= read_data[1];
     read_bank2_q <= read_data[2];
     read_bank3_q <= read_data[3];
-    bank_weight_q <= rotated_weight;
+  end
+
+  // Kept copies, one a component at index 4c + b, so that synthesis does not
+  // merge them
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_weight_q[4 * c + b] <= rotated_weight[b];
+      end
+    end
   end
 
   assign read_word = {read_bank3_q, read_bank2_q, read_bank1_q, read_bank0_q};
-  assign bank_weight = bank_weight_q;
+  assign bank_weight = bank_weight_q[3:0];
 
   // ==========================================================================
   // Cycle 2: weighted points
   // ==========================================================================
 
-  // Each product word holds the direct Q, direct I, conjugate Q and conjugate I terms
-  function automatic logic [79:0] weigh(input logic [55:0] word, input logic [7:0] factor);
+  // Each product word holds the direct Q, direct I, conjugate Q and conjugate I
+  // terms. Every component has its own copy of the bank weights, to keep the
+  // fanout of a weight bit to one 12 x 8 array.
+  function automatic logic [79:0] weigh(input logic [55:0] word, input logic [15:0][7:0] copies, input int bank);
     logic [79:0] result;
     for (int c = 0; c < 4; c++) begin
       logic signed [19:0] product;
-      product = $signed(word[12 * c +: 12]) * $signed({1'b0, factor});
+      product = $signed(word[12 * c +: 12]) * $signed({1'b0, copies[4 * c + bank]});
       result[20 * c +: 20] = product;
     end
     return result;
@@ -63,7 +75,7 @@ module pimc_spline (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      product[b] = weigh(read_word[b], bank_weight_q[b]);
+      product[b] = weigh(read_word[b], bank_weight_q, b);
     end
   end
 
@@ -104,12 +116,16 @@ module pimc_spline (
     end
   end
 
-  logic [27:0] spline_direct_q;
-  logic [27:0] spline_conj_q;
+  // Two copies of each branch, one for each pair of x times s products
+  logic [1:0][27:0] spline_direct_q;
+  logic [1:0][27:0] spline_conj_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    spline_direct_q <= {spline[1], spline[0]};
-    spline_conj_q <= {spline[3], spline[2]};
+    for (int n = 0; n < 2; n++) begin
+      spline_direct_q[n] <= {spline[1], spline[0]};
+      spline_conj_q[n] <= {spline[3], spline[2]};
+    end
   end
 
   assign spline_direct = spline_direct_q;
