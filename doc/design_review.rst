@@ -13,7 +13,8 @@ The plan of the block was reviewed against the requirements before design
 work began. Each finding gives the failing case, its severity, the fix taken
 into the specification and the test or run that covers it. Findings R1 to R11
 come from that review. Findings S1 to S3 were found while the specification
-was written.
+was written. Findings R12 to R16 come from a second review of the plan and the
+specification.
 
 .. table:: Review findings
 
@@ -34,14 +35,15 @@ was written.
    R4    A run of seven or more occupied slots of one path needed  medium    The engine latency is L = 16 and the queue holds 6        bench run ``burst``
          an engine latency of at most 12 cycles with a four-entry            entries. D >= 6 covers L at the highest rate.
          queue.
-   R5    An apply word took effect while earlier samples of the    medium    Step, enable and tap bank select are captured in cycle 0  bench run ``config``
-         path were between their step and their write.                       and carried to the write. Taps are double-buffered.
+   R5    An apply word took effect while earlier samples of the    medium    Step, enable and working taps are captured in cycle 0     bench run ``config``
+         path were between their step and their write.                       and carried to the write. APPLY copies the shadow set
+                                                                             into the working set.
    R6    A load just after a disable was overwritten by the        medium    A load is held until 12 cycles after the first disabled   bench run ``modes``
          path's last writes in flight.                                       slot, and is written in a slot of its path's write
                                                                              phase.
-   R7    No ASAP7 scan flip-flop has an asynchronous reset.        medium    Only the two synchronizer flip-flops reset                bench run ``reset``, four-state
-                                                                             asynchronously. Every other register clears               reset check
-                                                                             synchronously. The minimum reset is one cycle.
+   R7    No ASAP7 scan flip-flop has an asynchronous reset.        medium    Every register clears synchronously from a two-flop       bench run ``reset``, four-state
+                                                                             synchronizer, and the minimum reset length is counted in  reset check
+                                                                             clock cycles (see R16).
    R8    Clock gates over large groups added a tree level and      medium    Gates over large groups are cloned at leaf level. Clock   clock tree run, open
          about 366 ps of insertion delay against 350 ps.                     wires are estimated on their real layer.
    R9    The IR drop at the bank cluster reached 3.7% to 7.6%      medium    Feed points on M9 at a pitch of 40 um or less, a bump of  floorplan drop estimate and sign-
@@ -57,4 +59,32 @@ was written.
          meet the path's own scatter write in the same cycle.                is pending.
    S3    A miss with earlier branch outputs in the FIR history     low       A pass-through sample gives e = r exactly, with no FIR    bench runs ``errors`` and
          would add their taps to a sample that has no reference.             contribution, and shifts a zero output into the history.  ``modes``
+   R12   A path enabled in cycle E, with reference sample k in a   high      Receive index 0 is the first receive sample whose slot    bench run ``modes`` (enable word
+         slot before E and its receive partner in a slot at or               is at or after the slot of reference index 0. Earlier     in each cycle of a sample period,
+         after E. Both indices counted from E, so the partner                receive samples pass through without an index. The        receive 0 to 3 cycles late), model
+         became receive index 0 without its reference, and every             pairing does not depend on the enabling cycle while each  self-tests
+         later sample of the enable was paired one sample off,               receive sample arrives no earlier than its reference and
+         with no alarm.                                                      at least four cycles before the next one.
+   R13   A path disabled and enabled again a few cycles later,     medium    None needed. Every entry of the path is discarded in the  bench run ``modes`` (DISABLE,
+         with prepare entries queued and in flight and samples in            disabling and in the enabling cycle, and samples in       DELAY and ENABLE at every spacing
+         the pipeline. A result of the earlier enable could be               flight at an enable write no FIR history after the        from 1 to 20 cycles)
+         popped by the new receive index 0 or could write the                clear. The specification now says so for a quick disable
+         cleared FIR history.                                                and enable. The history part cannot be seen at the
+                                                                             ports, because at least D pass-through samples refill
+                                                                             the history first.
+   R14   An APPLY followed at once by TAP words for the next       low       None needed in the design, which has one shadow and one   bench run ``config`` (tap words
+         setting, read against the wording "double-buffered taps             working set a path. APPLY copies the shadow set, which    right after each of 16 applies,
+         with a bank select". The words would rewrite the bank               keeps its values, and each sample carries the working     one tap of two rewritten)
+         that samples in the pipeline still read, and rewriting              set of its slot to its write. The wording of the
+         one tap and applying would bring back older values of               specification is corrected.
+         the others.
+   R15   A STAGE word while a load was pending changed the staged  medium    A STAGE word while a load is pending is refused with the  bench runs ``errors`` (refused
+         word that the load was about to write, and which value              alarm of the path in its path field, and the staging      STAGE word, old value read back)
+         landed was left open.                                               register keeps its value. The specification gives the     and ``load`` (35 loads at the
+                                                                             smallest spacings of LOAD, STAGE and ENABLE words.        smallest spacing)
+   R16   rst_n falling at any point of a cycle cleared the         medium    The synchronizer is two plain flip-flops that sample      bench runs ``reset`` and
+         synchronizer flip-flops at once, so the internal reset              rst_n, so both edges are synchronized. The block clears   ``random``, four-state reset
+         reached the synchronous reset inputs of every register              at the end of the third cycle with rst_n low, and the     check, model self-tests
+         with no timed path and could change inside the setup                minimum reset length is three cycles.
+         window of their next edge.
    ====  ========================================================  ========  ========================================================  ==================================

@@ -25,6 +25,7 @@ the sample's slot (section 4.1 of the specification).
    configuration takes effect                      samples with slot               t+2 or later
    alarm after a dropped sample or refused word    ``stat_alarm[p]`` high          t+2
    alarm after a missing entry                     ``stat_alarm[p]`` high          s+1
+   start of reset (``rst_n`` low from t0)          outputs low after the clear     t0+3
    end of reset (``rst_n`` high from t1)           ``stat_ready`` high             t1+66
    ==============================================  ==============================  =====================
 
@@ -59,16 +60,28 @@ as shown in the following table. Where the order is free, the table says so.
                                                          later value
    APPLY with samples of the path in the pipeline        samples with slot before t+2 finish with the old step, enable and
                                                          taps; samples with slot t+2 or later use the new ones
+   APPLY followed at once by TAP or STEP words           the words change only the shadow set; every sample keeps the
+                                                         working set of its slot, and the next APPLY copies the whole
+                                                         shadow set, rewritten and unchanged values alike
    DISABLE with samples of the path in the pipeline      samples with slot before t+2 finish, bank writes included; later
                                                          samples pass through; queued and in-flight entries are discarded
-   ENABLE and a receive sample in the same cycle         a sample with slot t+2 or later is index 0 of the enabled path; an
-                                                         earlier one passes through as a disabled sample
+   ENABLE and receive samples around it                  a sample with slot before t+2 passes through as a disabled sample; a
+                                                         later one before the slot of reference index 0 passes through with
+                                                         no index; the first at or after that slot is receive index 0
+   ENABLE between a reference sample and its receive     the pairing is the same for every enabling cycle when each receive
+   partner                                               sample arrives no earlier than its reference partner and at least
+                                                         four cycles before the next reference sample; otherwise it can
+                                                         move by one sample with the enabling cycle
+   DISABLE and ENABLE of one path a few cycles apart     allowed from one cycle apart; every entry of the earlier enable is
+                                                         discarded, and no sample of it writes the cleared FIR history
    LOAD and a scatter write on one bank                  cannot meet: a load waits until 12 cycles after the first disabled
                                                          slot and writes in the path's own write phase, which a disabled
                                                          path leaves free
    LOAD while another load is pending                    refused, alarm of the refused word's path
    ENABLE (value 1) while a load of the path is pending  refused, alarm; the load lands as scheduled
-   STAGE word while a load is pending                    order free: the load writes the old or the new staged value
+   STAGE word while a load is pending                    refused, alarm of the path in the word's path field; the staging
+                                                         register keeps its value, and the load writes the word staged
+                                                         before its LOAD word
    reads and writes of one bank address in one cycle     the read returns the old word
    merge of updates of one path to one point             every update is kept: the write-back adds to the bank content just
                                                          before the write, which includes the writes of the three slots in
@@ -78,17 +91,21 @@ as shown in the following table. Where the order is free, the table says so.
    clear engine and traffic                              cannot meet: inputs are ignored until ``stat_ready`` rises after the
                                                          clear
    alarm cause and ALARM_CLEAR in one cycle              the alarm stays set
-   reset in mid-traffic                                  no input is accepted in a cycle with ``rst_n`` low; from the next
-                                                         cycle ``res_valid``, ``stat_ready`` and ``stat_alarm`` are low;
-                                                         samples in the pipeline are lost and the banks are cleared again
+   ``rst_n`` falling in mid-traffic (low from t0)        inputs of t0 and t0+1 are accepted, and outputs run on as usual
+                                                         through t0+2; inputs of t0+2 are ignored; from t0+3
+                                                         ``res_valid``, ``stat_ready`` and ``stat_alarm`` are low; samples
+                                                         without a residual by t0+2 are lost and the banks are cleared
+                                                         again after release
    ====================================================  =====================================================================
 
 4. Reset
 ========
 
-The block has one reset, ``rst_n``. Its minimum length is one cycle (low
-across one rising edge of ``clk``). The synchronizer releases the internal
-reset at the second rising edge after ``rst_n`` rises, and the first input is
-accepted 66 cycles after ``rst_n`` rises, when the clear engine has written
-the 64 words of each bank. Reset returns every configuration register to its
-reset value, disables every path and clears the alarms.
+The block has one reset, ``rst_n``. A synchronizer of two plain flip-flops
+passes both its edges to the internal reset two cycles late, so the block
+clears at the end of the third cycle with ``rst_n`` low and the internal
+reset is released at the second rising edge after ``rst_n`` rises. The first
+input is accepted 66 cycles after ``rst_n`` rises, when the clear engine has
+written the 64 words of each bank. The minimum length is three cycles (low
+across three rising edges of ``clk``). Reset returns every configuration
+register to its reset value, disables every path and clears the alarms.

@@ -38,7 +38,7 @@ half, both 16-bit two's complement.
    Port            Dir  Width  Edge         Function
    ==============  ===  =====  ===========  ==================================================
    ``clk``         in   1      south        compute clock, 889 ps
-   ``rst_n``       in   1      south        reset, asserted asynchronously, active low
+   ``rst_n``       in   1      south        reset, active low, synchronized in the block
    ``ref_valid``   in   4      north        reference word valid, one bit a path
    ``ref_data``    in   128    north        reference samples, and configuration words on path 0
    ``ref_tag``     in   1      north        with ``ref_valid[0]``, marks a configuration word
@@ -74,43 +74,50 @@ registers). Their test enable is driven by ``scan_en``.
 3.2 Reset
 ---------
 
-``rst_n`` clears the two flip-flops of the reset synchronizer asynchronously.
-Every other register clears synchronously from the synchronizer output, the
-internal reset, because no ASAP7 scan flip-flop has a reset pin. The internal
-reset is released at the second rising edge after ``rst_n`` rises.
-
-The minimum reset length is one cycle: ``rst_n`` low across at least one rising
-edge of ``clk``. The internal reset then stays asserted for at least two rising
-edges, which clears every control register and every valid bit of every
-pipeline, because no pipeline holds state for longer than the registers that
-the reset clears directly.
+``rst_n`` passes through a synchronizer of two plain flip-flops, which have no
+asynchronous pin and sample it at every rising edge of ``clk``. Its output is
+the internal reset, which follows ``rst_n`` two cycles later on both edges.
+Every other register clears synchronously while the internal reset is
+asserted, because no ASAP7 scan flip-flop has a reset pin.
 
 Reset clears all control state, disables every path, returns every
 configuration register to its reset value (section 7) and clears the alarms.
 It does not clear the SRAM contents. After release the clear engine writes
 zero control points and the reset energy to all 64 words of the four banks.
 
-If ``rst_n`` is low in cycle t0 and high from cycle t1 on, the events after
-release are the following.
+If ``rst_n`` is low in cycles t0 to t1-1, with t0 its first low cycle and t1
+its first high cycle, the internal reset is asserted in cycles t0+2 to t1+1.
+The events are listed in the following table.
 
-.. table:: Reset release timing
+.. table:: Reset timing
 
-   ====================  ==================================================
+   ====================  ==============================================================
    Cycle                 Event
-   ====================  ==================================================
+   ====================  ==============================================================
+   t0, t0+1              normal operation, inputs accepted, outputs as usual
+   t0+2                  outputs as usual, no input accepted, every register clears at
+                         the end of the cycle
+   t0+3 to t1+1          ``res_valid``, ``stat_ready`` and ``stat_alarm`` low
    t1+2                  internal reset released, slot counter 0
    t1+3 to t1+66         clear engine writes word w = cycle - (t1+3) of every bank
    t1+66                 ``stat_ready`` high, slot counter 0
    t1+66                 first cycle whose inputs are accepted
-   ====================  ==================================================
+   ====================  ==============================================================
 
-In a cycle in which ``rst_n`` is low no input is accepted, and from the next
-cycle on ``res_valid``, ``stat_ready`` and ``stat_alarm`` are low. Inputs are
-accepted in a cycle only if ``stat_ready`` is high in that cycle.
-Any word driven while ``stat_ready`` is low is ignored and counts for nothing,
-including the four-cycle rule of section 4.1. The slot counter counts from 0 in
-cycle t1+2, so a cycle c has slot (c - t1 - 2) mod 4 and the first ready cycle
-has slot 0.
+A sample that has not produced its residual by cycle t0+2 never does. Inputs of
+cycles t0 and t0+1 are taken as usual, but of their effects only an alarm that
+is high by cycle t0+2 is seen (section 7.3). Inputs are accepted in a cycle
+only if ``stat_ready`` is high and the internal reset is not asserted in that
+cycle. Any word driven while ``stat_ready`` is low is ignored and counts for
+nothing, including the four-cycle rule of section 4.1. The slot counter counts
+from 0 in cycle t1+2, so a cycle c has slot (c - t1 - 2) mod 4 and the first
+ready cycle has slot 0.
+
+The minimum reset length is three cycles: ``rst_n`` low across at least three
+rising edges of ``clk``. An edge that comes within the setup time of the fall
+of ``rst_n`` may still sample it high, and the internal reset is then asserted
+for at least two cycles. After power-up the outputs are unknown until the end
+of the first cycle in which the internal reset is asserted.
 
 3.3 Modes
 ---------
@@ -136,9 +143,27 @@ window, and may use any cycle of path 0's bus.
 
 An accepted sample waits in a holding register for its slot. Its slot is the
 first cycle s at or after t+1 whose slot number is p, so t+1 <= s <= t+4.
-Cycle s is cycle 0 of the sample in the pipeline tables below. Indices of
-reference and receive samples count accepted samples whose slot lies at or
-after the enabling cycle of the path (section 4.6), from 0.
+Cycle s is cycle 0 of the sample in the pipeline tables below.
+
+Reference indices count the accepted reference samples of the path whose slot
+lies at or after the enabling cycle (section 4.6), from 0. Receive index 0 is
+the first accepted receive sample of the path whose slot lies at or after the
+slot of reference index 0, the same slot included, and the receive index counts
+on from it. A receive sample of an enabled path with an earlier slot has no
+index. It passes through as its own residual in the same way as a sample with
+n < D (section 4.3), and it does not advance the receive index.
+
+The pairing therefore does not depend on the enabling cycle when every receive
+sample arrives in the cycle of its reference partner or later, and at least
+four cycles before the next reference sample. The partner of reference sample
+k is the receive sample that the upstream sends with it. Within this window,
+receive index n is the partner of reference index n for every enabling cycle.
+At one sample every eight cycles a receive stream may trail its reference by
+0 to 4 cycles. At the line rate, where reference samples come 4 or 5 cycles
+apart, only a receive stream in the same cycle as its reference stays within
+the window. Outside it the slot of a receive sample can equal the slot of the
+next reference sample, and the pairing can then move by one sample with the
+enabling cycle.
 
 4.2 Delay line
 --------------
@@ -172,8 +197,8 @@ ceil(L/4) + 2 = 6 entries.
 Receive sample n of path p is paired with reference sample n - D, where D is
 the path's delay. At the sample's slot s:
 
-* if the path is disabled, or n < D, the sample passes through without using
-  the queue,
+* if the path is disabled, the sample has no index (section 4.1), or n < D,
+  the sample passes through without using the queue,
 * else if the oldest usable entry of the path holds reference index n - D, the
   sample pops it and uses it,
 * else the sample passes through, raises the alarm, and the entry for n - D is
@@ -215,8 +240,8 @@ slot s.
    ========  ===========================================================================
    Cycle     Work
    ========  ===========================================================================
-   0         control-point read address to the four banks; step, adaptation enable and
-             tap bank select captured for this sample
+   0         control-point read address to the four banks; working taps, step and
+             adaptation enable captured for this sample
    1         bank data into the sliced read registers
    2 to 3    weights rotated to banks, 16 products of 12 x 8 bits, sum over banks
    2 to 5    FIR taps times the path's stored branch outputs of earlier samples
@@ -239,16 +264,29 @@ cycles, against a budget of 18.
 
 A configuration word on the bus in cycle t is decoded in cycle t+1 and takes
 effect in cycle t+2. A sample whose slot is t+2 or later uses the new value.
-This holds for enable, disable, delay, apply and alarm clear alike. The enabling
-cycle of a path is t+2 for an enable word in cycle t. Enabling clears the path's
-indices, queue and FIR history and keeps its control points. A disabled path
-passes its receive samples through with the normal latency, does not adapt,
-and ignores its reference samples. Samples already in the pipeline when a path
-is disabled finish normally, including their bank writes.
+This holds for enable, disable, delay, apply and alarm clear alike. A word that
+is accepted only on a disabled path (DELAY, LOAD) is judged by the state of the
+path in cycle t+1, so it may follow a disabling word in the next cycle. The
+enabling cycle of a path is t+2 for an enable word in cycle t. Enabling clears
+the path's indices, queue and FIR history and keeps its control points. A
+disabled path passes its receive samples through with the normal latency, does
+not adapt, and ignores its reference samples. Samples already in the pipeline
+when a path is disabled finish normally, including their bank writes.
 
-Taps are double-buffered, and each sample carries the step, the adaptation
-enable and the tap bank select from its cycle 0 to its write, so every sample
-uses the configuration in force at its slot.
+A path may be enabled again in any cycle after it was disabled, the next cycle
+included. Every entry of the earlier enable, queued or in flight, is discarded
+in the disabling cycle and again in the enabling cycle, and a sample that is
+still in the pipeline at the enabling cycle writes nothing into the cleared
+FIR history. The first samples after the enable therefore never use a result
+of the earlier enable.
+
+Each path has a shadow set and a working set of taps, step and adaptation
+enable. TAP and STEP words write the shadow set. APPLY copies the whole shadow
+set into the working set, and the shadow set keeps its values, so rewriting one
+tap and applying again keeps the applied values of the others. Each sample
+captures the working set in force at its slot and carries it down its pipeline
+to its bank write. An APPLY or TAP word therefore never changes a sample that
+is already in the pipeline.
 
 5. Arithmetic
 =============
@@ -419,17 +457,38 @@ raises ``stat_ready`` (section 3.2).
 
 Control points are loaded through a staging register. STAGE_DIRECT,
 STAGE_CONJ and STAGE_ENERGY set its fields, and LOAD writes the whole staged
-word to point k of path p. The staging register is shared by the paths, and
-the path field of a STAGE word is ignored. A LOAD of path p in cycle t is
-accepted if the path is disabled in cycle t+1, k <= 34, and no load is pending.
-It is then pending from cycle t+1 until its write, which is in the first cycle
-w >= max(t + 2, s_d + 12) of slot p+3, where s_d is the first slot of path p
-after its most recent disable (no bound if the path was never enabled since
-reset). At most one load is pending in the block, and it is pending through
-cycle w. Every later bank write to the path sees the load. An ENABLE word with
-value 1 for path p is refused while a load of path p is pending. The staging
-register should not be written while a load is pending: the load then writes
-either the old or the new staged value, and which one is not specified.
+word to point k of path p. The staging register is shared by the paths. A LOAD
+of path p in cycle t is accepted if the path is disabled in cycle t+1, k <= 34,
+and no load is pending in cycle t+1. It is then pending from cycle t+1 until
+its write, which is in the first cycle w >= max(t + 2, s_d + 12) of slot p+3,
+where s_d is the first slot of path p after its most recent disable (no bound
+if the path was never enabled since reset). At most one load is pending in the
+block, and it is pending through cycle w. Every later bank write to the path
+sees the load.
+
+The words below are refused as well under the same rule as a second LOAD,
+that is, when a load is pending in cycle t+1 for a word in cycle t:
+
+* a STAGE_DIRECT, STAGE_CONJ or STAGE_ENERGY word, with the alarm of the path
+  in its path field, and the staging register keeps its value,
+* an ENABLE word with value 1 for the path of the pending load.
+
+A load therefore always writes the word that was staged before its LOAD word.
+The smallest spacings that these rules allow are given in the following table,
+for a DISABLE word in cycle t_d and a LOAD word of the same path in cycle t. A
+word in the write cycle w of the load is accepted.
+
+.. table:: Smallest word spacings for loads
+
+   ============================  ============================  ============================================
+   From                          To                            Smallest spacing
+   ============================  ============================  ============================================
+   DISABLE of path p             LOAD of path p                1 cycle, the load is held until its write
+   LOAD, path disabled long      next LOAD, any STAGE word,    w - t, 2 to 5 cycles, set by the slot of t
+   enough (t >= s_d + 11)        ENABLE of path p
+   LOAD, 12-cycle hold still     next LOAD, any STAGE word,    w = s_d + 15, at most 20 cycles after the
+   running (t < s_d + 11)        ENABLE of path p              DISABLE word
+   ============================  ============================  ============================================
 
 7. Configuration
 ================
@@ -496,8 +555,8 @@ or ALARM_CLEAR. A set in the same cycle as a clear wins.
    ==========================================================  ===================
 
 A configuration word is refused for a DELAY out of range or on an enabled path,
-a LOAD that is not accepted, an ENABLE while a load of the path is pending, and
-an unknown register address.
+a LOAD that is not accepted, a STAGE word or an ENABLE of the load's path while
+a load is pending (section 6), and an unknown register address.
 
 8. Outputs
 ==========
@@ -555,8 +614,10 @@ In every cycle not listed, ``res_valid`` is zero and ``stat_alarm`` and
 ``stat_ready`` keep their last values. Before the first ``A`` or ``S`` line of a
 case both are unknown and not compared. ``R``, ``A`` and ``S`` lines are in
 cycle order, and ``W`` and ``F`` lines stand at the top. I and Q are 4-digit
-two's-complement hexadecimal. After a reset, lane p is compared again only
-from the first ``R`` line of path p that follows it. ``res_data`` lane p holds the last
+two's-complement hexadecimal. The first ``A`` and ``S`` lines of a case are in
+cycle 2, after the first clear. From the clear at the end of cycle t0+2 of a
+reset (section 3.2), lane p is compared again only from the next ``R`` line of
+path p. ``res_data`` lane p holds the last
 residual of path p from its first ``R`` line on (section 8).
 
 10. Sizing

@@ -16,16 +16,28 @@ set db [ord::get_db]
 # Scan twins
 # ----------------------------------------------------------------------------
 
+# The two flops of the reset synchronizer stay plain and off the chains
+set synchronizer {}
+foreach cell [get_cells -quiet u_reset_sync.*] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+        lappend synchronizer [$inst getName]
+    }
+}
+if {[llength $synchronizer] != 2} {
+    error "scan: [llength $synchronizer] reset synchronizer flops found under u_reset_sync, 2 expected"
+}
+
 # DFFHQNx1..x3 become SDFHx1..x3 of the same Vt. Both have QN only, so the
-# chains will invert. The reset synchronizer (DFFASRHQN) has no scan twin
-# and stays off the chains.
+# chains will invert.
 set scan_en [$block findNet scan_en]
 set swapped 0
 set kept {}
 
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    if {[lsearch -exact $synchronizer [$inst getName]] >= 0
+        || ![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
         if {[string match DFF* $master_name]} {
             lappend kept "[$inst getName] $master_name"
         }

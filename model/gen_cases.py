@@ -18,6 +18,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 TAPS = 2
 FULL_SCALE = 32767
+RESET_MINIMUM = 3
 
 # Sample k of a 245.76 Msps stream lands in cycle floor(k / (245.76e6 * 889e-12))
 RATE_NUMERATOR = 100000000
@@ -124,10 +125,13 @@ class Case:
     def _row(self, cycle):
         return self.rows.setdefault(cycle, [1, 0, 0, 0, 0, 0])
 
-    def reset(self, first, length=1):
-        for cycle in range(first, first + length):
+    def reset(self, first, length=RESET_MINIMUM):
+        """rst_n low from cycle first on. The testbench holds rst_n low in
+        cycle -1, before the first edge, so a reset from there lists only
+        its later cycles."""
+        for cycle in range(max(first, 0), first + length):
             self._row(cycle)[0] = 0
-        self.ready = first + length + model.READY_AFTER_RELEASE
+        self.ready = first + length + model.READY_AFTER_RESET
         self.disabled_at = {}
         return self.ready
 
@@ -207,11 +211,21 @@ class Case:
         self.disabled_at[path] = cycle
         return cycle
 
-    def load(self, cycle, path, point, direct, conj, energy):
-        """Stages and loads one word, and returns the cycle of its bank write."""
-        cycle = self.words(cycle, path, [(model.REG_STAGE_DIRECT, point_value(direct)),
-                                         (model.REG_STAGE_CONJ, point_value(conj)),
-                                         (model.REG_STAGE_ENERGY, energy)])
+    def load(self, cycle, path, point, direct, conj, energy, staged=None):
+        """Stages and loads one word, and returns the cycle of its bank write.
+
+        With staged, a dictionary of the staged fields, a field that already
+        holds its value is not written again.
+        """
+        items = []
+        for address, value in ((model.REG_STAGE_DIRECT, point_value(direct)),
+                               (model.REG_STAGE_CONJ, point_value(conj)),
+                               (model.REG_STAGE_ENERGY, energy)):
+            if staged is None or staged.get(address) != value:
+                items.append((address, value))
+                if staged is not None:
+                    staged[address] = value
+        cycle = self.words(cycle, path, items)
         cycle = self.word(cycle, path, model.REG_LOAD, point)
         earliest = cycle + 2
         if path in self.disabled_at:
@@ -268,7 +282,7 @@ class Case:
 def alarms_seen(trace):
     seen = 0
     for _, _, alarm, _ in trace:
-        seen |= alarm
+        seen |= alarm or 0
     return seen
 
 
@@ -282,8 +296,8 @@ def require(condition, message):
 
 
 def clean_boundaries(stats, name):
-    for key in ("stage_while_load_pending", "decode_in_load_write_cycle",
-                "disable_while_load_pending", "fourth_tap_register"):
+    for key in ("decode_in_load_write_cycle", "disable_while_load_pending",
+                "fourth_tap_register"):
         require(stats[key] == 0, "%s: vector hits an unspecified boundary (%s)" % (name, key))
 
 
@@ -315,10 +329,12 @@ def spline_points(direct_gain, conj_gain):
     return points
 
 
-def load_points(case, cycle, path, points):
+def load_points(case, cycle, path, points, staged=None):
+    """Each load after the first starts in the write cycle of the one before,
+    the first cycle in which a STAGE or LOAD word is taken again."""
     for point, (direct, conj, energy) in enumerate(points):
-        cycle = case.load(cycle, path, point, direct, conj, energy) - 1
-    return cycle + 2
+        cycle = case.load(cycle, path, point, direct, conj, energy, staged)
+    return cycle + 1
 
 
 def rx_slots(case, path, rx_cycles):
@@ -330,11 +346,12 @@ def rx_slots(case, path, rx_cycles):
 # ----------------------------------------------------------------------------
 
 def case_reset():
-    case = Case("reset", "resets alone, in mid-traffic and back to back, first-cycle accesses", 1)
+    case = Case("reset", "minimum resets alone, in mid-traffic and back to back, "
+                "first-cycle accesses", 1)
     rng = case.rng
 
     # Minimum reset alone, with words ignored until stat_ready
-    ready = case.reset(0, 1)
+    ready = case.reset(-1)
     for cycle in sorted(rng.sample(range(4, ready - 1), 12)) + [ready - 1]:
         path = rng.randrange(4)
         case.ref(cycle, path, (rng.randrange(-20000, 20000), rng.randrange(-20000, 20000)))
@@ -361,18 +378,20 @@ def case_reset():
         scene = Scene(rng, count, delays[path])
         drive_line(case, path, scene, start, count, path, path + 3)
 
-    # One-cycle reset in mid-traffic, with a word in that cycle and the one
-    # before; the streams of paths 1 to 3 run on into the first ready cycle
+    # Minimum reset in mid-traffic, with a word in each cycle around its
+    # start. The first two low cycles still take inputs, so the DELAY word
+    # on enabled path 3 is refused and its alarm shows in the third, the
+    # last cycle before the clear. The streams of paths 1 to 3 run on into
+    # the first ready cycle.
     middle = start + 300 * RATE_NUMERATOR // RATE_DENOMINATOR + 2
-    while (case.busy(middle) or case.busy(middle - 1)
-           or case.busy(middle + 1 + model.READY_AFTER_RELEASE)):
+    while (any(case.busy(cycle) for cycle in range(middle - 1, middle + RESET_MINIMUM))
+           or case.busy(middle + RESET_MINIMUM + model.READY_AFTER_RESET)):
         middle += 1
     case.word(middle - 1, 2, model.REG_ENABLE, 0, exact=True)
     case.word(middle, 3, model.REG_DELAY, 40, exact=True)
-    case.rows[middle][0] = 0
-    ready = middle + 1 + model.READY_AFTER_RELEASE
-    case.ready = ready
-    case.disabled_at = {}
+    case.word(middle + 1, 1, 0x3F, 0, exact=True)
+    case.word(middle + 2, 0, 0x3F, 0, exact=True)
+    ready = middle_ready = case.reset(middle)
 
     # First ready cycle: a word and samples on every free lane
     case.word(ready, 0, model.REG_ENABLE, 1, exact=True)
@@ -389,10 +408,10 @@ def case_reset():
     for path in (1, 2):
         drive_line(case, path, Scene(rng, 110, 6), start, 110, 1, 4)
 
-    # Two resets back to back, the second of two cycles
+    # Two resets with one high cycle between them
     first = line_rate(start, 110)[-1] - 60
-    case.reset(first, 1)
-    ready = case.reset(first + 2, 2)
+    case.reset(first)
+    ready = case.reset(first + RESET_MINIMUM + 1)
     case.word(ready - 1, 0, model.REG_ENABLE, 1, exact=True)
     case.word(ready, 0, model.REG_ALARM_CLEAR, 0, exact=True)
     case.ref(ready, 1, (-12345, 23456))
@@ -403,8 +422,8 @@ def case_reset():
 
     # A reset alone, a second one while its clear engine runs, then a clean
     # restart with adaptation
-    ready = case.reset(ready + 20, 1)
-    ready = case.reset(ready - 36, 1)
+    ready = case.reset(ready + 20)
+    ready = case.reset(ready - 36)
     case.word(ready, 3, model.REG_DELAY, 9, exact=True)
     case.rx(ready, 3, (123, -456))
     case.ref(ready, 3, (-789, 1011))
@@ -417,9 +436,19 @@ def case_reset():
     drive_line(case, 2, Scene(rng, 260, 7), start, 260, 2, 4)
     case.finish(0)
 
-    def check(stats, trace):
-        require(alarms_seen(trace) == 0, "reset: unexpected alarm")
+    def check(run, trace):
+        stats = run.stats
+        clear = middle + RESET_MINIMUM
+        alarms = {cycle: alarm for cycle, _, alarm, _ in trace if alarm}
+        require(alarms == {clear - 1: 1 << 3}, "reset: alarms other than the refused DELAY")
+        require(trace[clear - 1][3] and not trace[clear][3], "reset: stat_ready not low after the clear")
+        late = [cycle for cycle, residuals, _, _ in trace[middle:clear] if residuals]
+        require(late and not any(residuals for _, residuals, _, _ in trace[clear:middle_ready]),
+                "reset: no residual in the first low cycles, or one after the clear")
         require(stats["dropped_ref"] + stats["dropped_rx"] == 0, "reset: sample dropped")
+        _, direct = model.run(case.rows_for_model(), case.end, taps=TAPS, reset_synchronized=False)
+        require(model.expected_lines(direct) != model.expected_lines(trace),
+                "reset: the outputs do not show the synchronized reset assertion")
         require(stats["cancelled"] > 1200, "reset: too little cancelled traffic")
         require(stats["disabled_pass"] > 20, "reset: no pass-through traffic")
     return case, check
@@ -430,7 +459,8 @@ def case_reset():
 # ----------------------------------------------------------------------------
 
 def case_config():
-    case = Case("config", "every register of every path, apply words at every loop offset", 2)
+    case = Case("config", "every register of every path, apply words at every loop offset, "
+                "each followed at once by tap words", 2)
     rng = case.rng
     cycle = case.reset(0, 3)
 
@@ -472,21 +502,30 @@ def case_config():
         cycles[path] = drive_line(case, path, scenes[path], start, count, path, path + 2)
 
     # Apply words for path 1 at offsets 0 to 15 of a sample's loop, cycling
-    # through three settings so that every apply changes step, enable or taps
+    # through three settings so that every apply changes step, enable or
+    # taps. The direct tap and step of the next setting follow each apply in
+    # the next free cycles, while samples of the path are in flight. The
+    # conjugate tap is written once, before the first apply, and must stay
+    # in force through all later ones.
     settings = [(2, 1, (32, -3)), (5, 1, (-20, 9)), (1, 0, (60, 0))]
     slots = rx_slots(case, 1, cycles[1][1])
-    cycle = start + 200
+    cycle = case.word(start + 200, 1, model.REG_TAP_CONJ, tap_value((-9, 5))) + 1
+    step, adapt, tap = settings[0]
+    cycle = case.words(cycle, 1, [(model.REG_STEP, step | (adapt << 4)),
+                                  (model.REG_TAP_DIRECT, tap_value(tap))])
+    applies = []
     for offset in range(16):
         candidates = [slot for slot in slots if slot > cycle + 12]
         for slot in candidates:
             apply = slot + offset - 2
             if not case.busy(apply):
                 break
-        step, adapt, tap = settings[offset % 3]
-        case.word(cycle, 1, model.REG_STEP, step | (adapt << 4))
-        case.word(cycle + 1, 1, model.REG_TAP_DIRECT, tap_value(tap))
         case.word(apply, 1, model.REG_APPLY, 0, exact=True)
-        cycle = apply + 6
+        applied = tap
+        step, adapt, tap = settings[(offset + 1) % 3]
+        tap_word = case.word(apply + 1, 1, model.REG_TAP_DIRECT, tap_value(tap))
+        cycle = case.word(tap_word + 1, 1, model.REG_STEP, step | (adapt << 4)) + 1
+        applies.append((apply, tap_word, applied != tap))
 
     # Refused words and alarm clears on every path
     cycle += 20
@@ -495,11 +534,26 @@ def case_config():
         cycle = case.word(cycle, path, model.REG_ALARM_CLEAR, 0) + 8
     case.finish(cycle)
 
-    def check(stats, trace):
+    def check(run, trace):
+        stats = run.stats
         require(stats["refused"] == 4, "config: expected four refused words")
         require(stats["loads"] == 4 * model.POINTS, "config: loads refused")
         require(alarms_seen(trace) == 0xF, "config: alarms not raised")
         require(trace[-1][2] == 0, "config: alarm left set")
+
+        # Tap words right after each apply, with cancelled samples of path 1
+        # between their slot and their write when the word lands
+        pairs = [event[1] for event in run.events if event[0] == "pair" and event[2] == 1]
+        for apply, tap_word, changed in applies:
+            effect = tap_word + 2
+            require(tap_word - apply <= 3 and changed, "config: no new tap after the apply in %d" % apply)
+            require(any(effect - model.WRITE_AFTER_SLOT <= cycle < effect for cycle in pairs),
+                    "config: no sample in flight at the tap word in %d" % tap_word)
+
+        # An apply that swapped the sets would bring back older taps
+        _, swapped = model.run(case.rows_for_model(), case.end, taps=TAPS, apply_copies=False)
+        require(residual_values(swapped) != residual_values(trace),
+                "config: residuals do not show that the shadow keeps its values")
     return case, check
 
 
@@ -522,7 +576,8 @@ def case_paths():
         cycle = case.disable(rxs[-1] + 20, path)
     case.finish(cycle)
 
-    def check(stats, trace):
+    def check(run, trace):
+        stats = run.stats
         require(alarms_seen(trace) == 0, "paths: unexpected alarm")
         require(stats["updates"] > 700, "paths: too few updates")
     return case, check
@@ -568,7 +623,8 @@ def case_workload():
     case.window = (max(first_rx), min(last_rx))
     case.finish(0)
 
-    def check(stats, trace):
+    def check(run, trace):
+        stats = run.stats
         figures = dict(model.workload_figures(case.rows_for_model(), trace, *case.window))
         require(alarms_seen(trace) == 0, "workload: unexpected alarm")
         require(float(figures["workload_msps"]) >= 245.5, "workload: rate below 245.5 Msps")
@@ -584,7 +640,8 @@ def case_workload():
 # ----------------------------------------------------------------------------
 
 def case_errors():
-    case = Case("errors", "dropped samples, lagging reference, refused words, alarm clears", 5)
+    case = Case("errors", "dropped samples, lagging reference, refused words, a STAGE word "
+                "during a pending load, alarm clears", 5)
     rng = case.rng
     cycle = case.reset(0, 3)
     delays = [8, 9, 10, 12]
@@ -653,7 +710,10 @@ def case_errors():
     cycle = refused(cycle, 3, 0x3F, 0)
 
     # Path 3 runs enabled for a while, then a load right after its disable
-    # is pending long enough to refuse a second load and an enable
+    # is pending long enough to refuse a second load, a STAGE word carrying
+    # path 0 in its path field, and an enable. A second load of path 3 in
+    # the write cycle of the first is taken, and both write the word staged
+    # before the first.
     cycle = case.enable(cycle, 3)
     cycle = case.words(cycle + 200, 3, [(model.REG_STAGE_DIRECT, point_value((900, -300))),
                                         (model.REG_STAGE_CONJ, point_value((-200, 150))),
@@ -663,10 +723,14 @@ def case_errors():
     earliest = max(cycle + 2, case.next_slot(disabled, 3) + model.LOAD_AFTER_DISABLE_SLOT)
     write = case.next_slot(earliest, 2)
     case.word(cycle + 1, 2, model.REG_LOAD, 3, exact=True)
-    case.word(cycle + 4, 3, model.REG_ENABLE, 1, exact=True)
-    require(cycle + 5 < write, "errors: load not pending long enough")
-    cycle = case.word(write + 2, 3, model.REG_ALARM_CLEAR, 0) + 1
+    stage = case.word(cycle + 2, 0, model.REG_STAGE_DIRECT, point_value((-1500, 1200)))
+    case.word(stage + 1, 3, model.REG_ENABLE, 1)
+    require(stage + 2 < write, "errors: load not pending long enough")
+    second = case.word(write, 3, model.REG_LOAD, 15)
+    second_write = case.next_slot(second + 2, 2)
+    cycle = case.word(second_write + 1, 3, model.REG_ALARM_CLEAR, 0) + 1
     cycle = case.word(cycle, 2, model.REG_ALARM_CLEAR, 0) + 1
+    cycle = case.word(cycle, 0, model.REG_ALARM_CLEAR, 0) + 1
     cycle = case.enable(cycle, 3)
 
     # ref_tag without ref_valid[0] carries no word, whatever lane 0 holds.
@@ -682,7 +746,8 @@ def case_errors():
         strays.append(case.stray_tag(stray, path, address, value))
     case.finish(cycle)
 
-    def check(stats, trace):
+    def check(run, trace):
+        stats = run.stats
         rows = case.rows_for_model()
         for stray in strays:
             taken = dict(rows)
@@ -694,8 +759,15 @@ def case_errors():
                     % stray)
         require(stats["dropped_ref"] >= 3 and stats["dropped_rx"] == 4, "errors: drops missing")
         require(stats["missing_entry"] > 3 and stats["discards"] > 3, "errors: no missing entries")
-        require(stats["refused"] == 10, "errors: expected ten refused words")
-        require(stats["loads"] == 1, "errors: load not accepted")
+        require(stats["refused"] == 11 and stats["stage_refused"] == 1,
+                "errors: expected eleven refused words, one of them a STAGE word")
+        require(stats["loads"] == 2 and stats["loads_written"] == 2, "errors: load not accepted")
+        require(second == write, "errors: second load not in the write cycle of the first")
+        require(not trace[stage + 1][2] & 0x1 and trace[stage + 2][2] & 0x1,
+                "errors: the alarm of path 0 does not rise two cycles after the STAGE word")
+        _, staged = model.run(case.rows_for_model(), case.end, taps=TAPS, stage_refusal=False)
+        require(residual_values(staged) != residual_values(trace),
+                "errors: residuals do not show the staged word that the loads wrote")
         require(trace[-1][2] == 0, "errors: alarm left set")
         require(stats["last_missing_entry_path2"] < cycles[2][1][400],
                 "errors: path 2 did not recover")
@@ -709,7 +781,8 @@ def case_errors():
 # ----------------------------------------------------------------------------
 
 def case_modes():
-    case = Case("modes", "enable, disable and apply in mid-traffic, disable then load", 6)
+    case = Case("modes", "enable, disable and apply in mid-traffic, disable then load, "
+                "enables in each cycle of a sample period, quick disable and enable", 6)
     rng = case.rng
     cycle = case.reset(0, 2)
     delays = [9, 6, 10, 20]
@@ -766,9 +839,21 @@ def case_modes():
     shadow_step = case.word(cycles[0][0][400], 0, model.REG_STEP, 0x16)
     shadow_tap = case.word(shadow_step + 1, 0, model.REG_TAP_DIRECT, tap_value((24, -10)))
     case.word(cycles[0][0][560], 0, model.REG_APPLY, 0)
-    case.finish(cycle)
 
-    def check(stats, trace):
+    # Second part: paths 1 to 3 at one sample every eight cycles, enabled
+    # with the word in each of the eight cycles of a sample period, while
+    # path 0 runs at the line rate and is disabled and enabled again at
+    # every spacing from 1 to 20 cycles
+    begin = cycles[0][0][-1] + 30
+    for path in (2, 3):
+        cycle = case.disable(begin, path)
+        begin = case.word(cycle, path, model.REG_DELAY, SWEEP_DELAY) + 1
+    toggles = quick_toggles(case, begin + 40)
+    sweeps = enable_sweeps(case, begin + 20)
+    case.finish(0)
+
+    def check(run, trace):
+        stats = run.stats
         rows = case.rows_for_model()
         applied_rows = dict(rows)
         tap_row = rows[shadow_tap]
@@ -788,7 +873,138 @@ def case_modes():
                 "modes: residuals do not show the load hold")
         require(stats["missing_entry"] == 0, "modes: entry missing after a mid-stream enable")
         require(alarms_seen(trace) == 0, "modes: unexpected alarm")
+        require(stats["before_reference"] > 0, "modes: no receive sample before the first reference")
+        check_toggles(run, toggles)
+        check_sweeps(case, run, trace, sweeps)
     return case, check
+
+
+SWEEP_DELAY = 6
+SWEEP_PERIOD = 8
+SWEEP_ROUNDS = [((1, 1), (2, 2), (3, 3)), ((1, 0), (2, 3), (3, 2))]
+
+
+def enable_sweeps(case, begin):
+    """Enables of paths 1 to 3 at every cycle offset of a sample period.
+
+    Each receive sample trails its reference by its path's phase and comes
+    at least four cycles before the next reference sample. In the first
+    round the path's slot is the cycle after the reference sample, in the
+    second the cycle after that, so that a slot falls between most
+    reference samples and their receive partners.
+    """
+    samples = SWEEP_PERIOD * (SWEEP_DELAY + 6) + 20
+    sweeps = []
+    start = begin
+    for round_index, phases in enumerate(SWEEP_ROUNDS):
+        round_end = start
+        for path, phase in phases:
+            first = start
+            while case.slot(first + 1 + round_index) != path:
+                first += 1
+            scene = Scene(case.rng, samples, SWEEP_DELAY, overdrive=0, spikes=0)
+            refs = [first + SWEEP_PERIOD * k for k in range(samples)]
+            case.drive(path, scene, refs, [cycle + phase for cycle in refs])
+            sweep = {"path": path, "phase": phase, "scene": scene, "refs": refs, "enables": []}
+            target = 2
+            for offset in range(SWEEP_PERIOD):
+                while case.busy(refs[target] + offset):
+                    target += 1
+                word = case.word(refs[target] + offset, path, model.REG_ENABLE, 1, exact=True)
+                sweep["enables"].append((offset, target, word + 2))
+                case.disable(refs[target + SWEEP_DELAY + 4], path)
+                target += SWEEP_DELAY + 6
+            require(target < samples, "modes: sweep longer than its stream")
+            sweeps.append(sweep)
+            round_end = max(round_end, refs[-1])
+        start = round_end + 40
+    return sweeps
+
+
+def quick_toggles(case, begin):
+    """Path 0 disabled, given a new delay and enabled again, at every
+    disable-to-enable spacing from 1 to 20 cycles, with both streams in the
+    same cycle at the line rate."""
+    count = 470
+    scene = Scene(case.rng, count, 9)
+    drive_line(case, 0, scene, begin, count, 0, 0)
+    toggles = []
+    cycle = begin + 60
+    for spacing in range(1, 21):
+        while True:
+            between = [c for c in range(cycle + 1, cycle + spacing) if not case.busy(c)]
+            if not (case.busy(cycle) or case.busy(cycle + spacing)) and (spacing == 1 or between):
+                break
+            cycle += 1
+        case.disable(cycle, 0)
+        if spacing > 1:
+            case.word(between[0], 0, model.REG_DELAY, (7, 9)[spacing & 1], exact=True)
+        case.word(cycle + spacing, 0, model.REG_ENABLE, 1, exact=True)
+        toggles.append((cycle + 2, cycle + spacing + 2))
+        cycle += spacing + 60
+    require(cycle < line_rate(begin, count)[-1], "modes: toggles longer than the stream")
+    return toggles
+
+
+def check_toggles(run, toggles):
+    disables = {event[1]: event[3] for event in run.events
+                if event[0] == "disable" and event[2] == 0}
+    enables = {event[1] for event in run.events if event[0] == "enable" and event[2] == 0}
+    pairs = [event[1] for event in run.events if event[0] == "pair" and event[2] == 0]
+    in_flight = 0
+    previous = 0
+    for disabled, enabled in toggles:
+        require(disabled in disables and enabled in enables, "modes: toggle at %d lost" % disabled)
+        require(disables[disabled] > 0, "modes: no entry pending at the disable in %d" % disabled)
+        require(any(previous < cycle < disabled for cycle in pairs),
+                "modes: path 0 not cancelling before the disable in %d" % disabled)
+        in_flight += any(enabled - model.WRITE_AFTER_SLOT <= cycle < enabled for cycle in pairs)
+        previous = enabled
+    require(sorted(enabled - disabled for disabled, enabled in toggles) == list(range(1, 21)),
+            "modes: disable-to-enable spacings are not 1 to 20")
+    require(in_flight >= 8, "modes: too few enables with a cancelled sample in flight")
+
+
+def sweep_offsets(events, sweep):
+    """Receive index less reference index of the first pair after each enable."""
+    path = sweep["path"]
+    scene = sweep["scene"]
+    reference = {sample: index for index, sample in enumerate(scene.ref)}
+    receive = {sample: index for index, sample in enumerate(scene.rx)}
+    require(len(reference) == len(scene.ref) and len(receive) == len(scene.rx),
+            "modes: sweep samples are not unique")
+    offsets = []
+    for _, _, enabled in sweep["enables"]:
+        first = [event for event in events if event[0] == "pair" and event[2] == path
+                 and event[1] >= enabled and event[3] in reference]
+        require(first, "modes: no pair after the enable in %d" % enabled)
+        offsets.append(receive[first[0][4]] - reference[first[0][3]])
+    return offsets
+
+
+def check_sweeps(case, run, trace, sweeps):
+    counted, counted_trace = model.run(case.rows_for_model(), case.end, taps=TAPS,
+                                       receive_after_reference=False)
+    moved = 0
+    for sweep in sweeps:
+        offsets = [entry[0] for entry in sweep["enables"]]
+        require(offsets == list(range(SWEEP_PERIOD)), "modes: enable offsets missing")
+        require(sweep_offsets(run.events, sweep) == [SWEEP_DELAY] * SWEEP_PERIOD,
+                "modes: path %d pairs other samples after some enables" % sweep["path"])
+
+        # A receive index counted from the enabling cycle moves the pairing
+        # whenever a slot falls between a reference sample and its partner
+        first = sweep["refs"][0]
+        slot_between = any(case.slot(cycle) == sweep["path"]
+                           for cycle in range(first + 1, first + 1 + sweep["phase"]))
+        counted_offsets = sweep_offsets(counted.events, sweep)
+        require((len(set(counted_offsets)) > 1) == slot_between,
+                "modes: path %d, phase %d: counting from the enabling cycle gives %s"
+                % (sweep["path"], sweep["phase"], counted_offsets))
+        moved += slot_between
+    require(moved >= 4, "modes: too few sweeps tell the two receive index rules apart")
+    require(residual_values(counted_trace) != residual_values(trace),
+            "modes: residuals do not show the pairing after an enable")
 
 
 # ----------------------------------------------------------------------------
@@ -796,19 +1012,32 @@ def case_modes():
 # ----------------------------------------------------------------------------
 
 def case_load():
-    case = Case("load", "full control-point load of path 1 beside the path 0 workload", 7)
+    case = Case("load", "full control-point load of path 1 beside the path 0 workload, "
+                "loads of path 3 at the smallest spacing", 7)
     rng = case.rng
     cycle = case.reset(0, 3)
     delays = [8, 8, 11, 9]
     gains = (0.22, 0.06)
     for path in (0, 2, 3):
         cycle = case.setup(cycle, path, delays[path], 3, 1, DIRECT_TAPS, CONJ_TAPS)
+    for path in (0, 2):
         cycle = case.enable(cycle, path)
-    start = cycle + 2
+
+    # Path 3's points at the smallest spacing that the pending load allows.
+    # Each word after a load, a STAGE, LOAD or the final ENABLE, stands in
+    # the load's write cycle, and a staged field that already holds its
+    # value is not written again.
+    stream_gains = (0.2, 0.08)
+    staged = {model.REG_STAGE_DIRECT: 0, model.REG_STAGE_CONJ: 0, model.REG_STAGE_ENERGY: 0}
+    stream_start = cycle
+    cycle = load_points(case, cycle, 3, spline_points(*stream_gains), staged) - 1
+    case.word(cycle, 3, model.REG_ENABLE, 1, exact=True)
+    stream_end = cycle
+    start = cycle + 4
     count = 620
     cycles = {}
     for path in (0, 2, 3):
-        scene = Scene(rng, count, delays[path], gain=gains)
+        scene = Scene(rng, count, delays[path], gain=stream_gains if path == 3 else gains)
         cycles[path] = drive_line(case, path, scene, start, count, path % 3, 3 + path % 2)
 
     # Path 1 passes through while its points are loaded in the free cycles
@@ -825,9 +1054,31 @@ def case_load():
     drive_line(case, 1, scene, begin, count - 200, 0, 3)
     case.finish(0)
 
-    def check(stats, trace):
-        require(stats["loads"] == model.POINTS, "load: not every point loaded")
+    def check(run, trace):
+        stats = run.stats
+        require(stats["loads"] == 2 * model.POINTS and stats["loads_written"] == 2 * model.POINTS,
+                "load: not every point loaded")
         require(alarms_seen(trace) == 0, "load: unexpected alarm")
+
+        # Every word that follows a load of the stream stands in its write
+        # cycle, and each of them is refused one cycle earlier
+        rows = case.rows_for_model()
+        stream = {cycle: row for cycle, row in rows.items() if cycle <= stream_end}
+        words = [(cycle, (rows[cycle][3] >> 24) & 0x3F) for cycle in range(stream_start, stream_end + 1)
+                 if cycle in rows and rows[cycle][2]]
+        moved = 0
+        for (cycle, address), (following, _) in zip(words, words[1:]):
+            if address != model.REG_LOAD:
+                continue
+            require(following == case.next_slot(cycle + 2, 2),
+                    "load: the word after the load in %d is not in its write cycle" % cycle)
+            early = dict(stream)
+            early[following - 1] = early.pop(following)
+            refused, _ = model.run(early, stream_end + 4, taps=TAPS)
+            require(refused.stats["refused"] == 1,
+                    "load: the word after the load in %d is taken one cycle early" % cycle)
+            moved += 1
+        require(moved == model.POINTS, "load: stream has fewer loads than points")
     return case, check
 
 
@@ -873,7 +1124,8 @@ def case_burst():
     drive_line(case, 0, Scene(rng, other, 9), start, other, 1, 3)
     case.finish(0)
 
-    def check(stats, trace):
+    def check(run, trace):
+        stats = run.stats
         require(alarms_seen(trace) == 0, "burst: entry missing in back-to-back slots")
         for tap in (1, 5, 9):
             for bank in range(4):
@@ -920,7 +1172,8 @@ def case_loop():
         case.rx(cycle, 1, (clip16(level * math.cos(angle)), clip16(level * math.sin(angle))))
     case.finish(0)
 
-    def check(stats, trace):
+    def check(run, trace):
+        stats = run.stats
         require(alarms_seen(trace) == 0, "loop: unexpected alarm")
         correct = residual_values(trace)
         for delay in (model.WRITE_AFTER_SLOT - 4, model.WRITE_AFTER_SLOT + 4):
@@ -952,7 +1205,8 @@ def case_depth():
         case.drive(path, scene, schedule, schedule)
     case.finish(0)
 
-    def check(stats, trace):
+    def check(run, trace):
+        stats = run.stats
         require(alarms_seen(trace) == 0, "depth: unexpected alarm")
         require(stats["cancelled"] == sum(count - delay for delay in delays),
                 "depth: not every paired sample cancelled")
@@ -998,7 +1252,8 @@ def case_random():
         for cycle in rng.sample(refs[:-1], 2):
             if case.free(cycle + 1, 1, path):
                 case.ref(cycle + 1, path, scene.ref[0])
-    case._row(reset_cycle)[0] = 0
+    for cycle in range(reset_cycle, reset_cycle + RESET_MINIMUM):
+        case._row(cycle)[0] = 0
 
     # Configuration actions in the free cycles of path 0's bus
     enabled = [False] * 4
@@ -1006,7 +1261,7 @@ def case_random():
     phase_ready = ready
     while cycle < stop - 60:
         if cycle >= reset_cycle and phase_ready == ready:
-            phase_ready = reset_cycle + 1 + model.READY_AFTER_RELEASE
+            phase_ready = reset_cycle + RESET_MINIMUM + model.READY_AFTER_RESET
             case.ready = phase_ready
             case.disabled_at = {}
             enabled = [False] * 4
@@ -1047,7 +1302,8 @@ def case_random():
         cycle += rng.randrange(5, 60)
     case.finish(stop)
 
-    def check(stats, trace):
+    def check(run, trace):
+        stats = run.stats
         for key in ("refused", "loads", "missing_entry", "dropped_ref", "dropped_rx",
                     "cancelled", "disabled_pass", "updates"):
             require(stats[key] > 0, "random: nothing of kind %s" % key)
@@ -1072,7 +1328,7 @@ def generate(folder, names=None):
         rows = case.rows_for_model()
         run, trace = model.run(rows, case.end, taps=TAPS)
         clean_boundaries(run.stats, case.name)
-        check(run.stats, trace)
+        check(run, trace)
         stimulus = case.stimulus_text()
         expected = case.expected_text(trace)
         for suffix, text in (("stim", stimulus), ("exp", expected)):

@@ -15,11 +15,12 @@ from collections import Counter, deque
 PATHS = 4
 ENGINE_LATENCY = 16
 QUEUE_DEPTH = 6
-READY_AFTER_RELEASE = 66
 WRITE_AFTER_SLOT = 15
 LOAD_AFTER_DISABLE_SLOT = 12
 DELAY_WORDS = 256
 BANK_WORDS = 64
+RESET_STAGES = 2
+READY_AFTER_RESET = RESET_STAGES + BANK_WORDS
 POINTS = 35
 CLEAR_ENERGY = 64
 DELAY_RESET = 6
@@ -189,6 +190,7 @@ class Path:
         self.enabled_cycle = cycle
         self.ref_count = 0
         self.rx_count = 0
+        self.first_reference = None
         self.pair = None
         self.written = 0
         self.next_index = 0
@@ -204,21 +206,36 @@ class Path:
 class Pimc:
     """One call of step() is one clock cycle, starting at cycle 0.
 
-    write_delay, merge and load_hold select wrong variants of the loop and
-    of the load timing, which the generator uses to show that a case can
-    tell them apart.
+    The keyword options other than taps select wrong variants, which the
+    generator uses to show that a case can tell them apart: the write of
+    the loop one slot early or late, no merge, no load hold, a receive
+    index counted from the enabling cycle, STAGE words taken while a load
+    is pending, APPLY swapping the shadow and working sets, and rst_n
+    clearing the block at once instead of through the synchronizer.
+
+    The outputs of a cycle are None until the internal reset has acted
+    once. Cycle -1, before the first edge, counts as a cycle with rst_n low.
     """
 
-    def __init__(self, taps=3, write_delay=WRITE_AFTER_SLOT, merge=True, load_hold=True):
+    def __init__(self, taps=3, write_delay=WRITE_AFTER_SLOT, merge=True, load_hold=True,
+                 receive_after_reference=True, stage_refusal=True, apply_copies=True,
+                 reset_synchronized=True):
         if not 2 <= taps <= 4:
             raise ModelError("TAPS must lie in 2 to 4")
         self.taps = taps
         self.write_delay = write_delay
         self.merge = merge
         self.load_hold = load_hold
+        self.receive_after_reference = receive_after_reference
+        self.stage_refusal = stage_refusal
+        self.apply_copies = apply_copies
+        self.reset_synchronized = reset_synchronized
         self.cycle = 0
         self.delay_line = [[0] * DELAY_WORDS for _ in range(PATHS)]
         self.stats = Counter()
+        self.events = []
+        self.rst_n_history = deque([None, 0], maxlen=RESET_STAGES)
+        self.known = False
         self._reset(-1)
 
     # ------------------------------------------------------------------------
@@ -227,8 +244,8 @@ class Pimc:
 
     def _reset(self, cycle):
         release = cycle + 1
-        self.slot_base = release + 2
-        self.ready_cycle = release + READY_AFTER_RELEASE
+        self.slot_base = release
+        self.ready_cycle = release + BANK_WORDS
         self.paths = [Path(self.taps) for _ in range(PATHS)]
         self.alarm = 0
         self.alarm_sets = {}
@@ -262,8 +279,22 @@ class Pimc:
     # Cycle
     # ------------------------------------------------------------------------
 
+    def _internal_reset(self, rst_n):
+        """Internal reset of this cycle: True, False or None when unknown."""
+        if self.reset_synchronized:
+            samples = [self.rst_n_history[0]]
+        else:
+            samples = list(self.rst_n_history) + [rst_n]
+        self.rst_n_history.append(rst_n)
+        if 0 in samples:
+            return True
+        if None in samples:
+            return None
+        return False
+
     def step(self, rst_n, ref_valid, ref_tag, ref_data, rx_valid, rx_data):
         cycle = self.cycle
+        internal_reset = self._internal_reset(rst_n)
 
         self._apply_effects(cycle)
         self._decode(cycle)
@@ -279,11 +310,18 @@ class Pimc:
         self.alarm &= ~self.alarm_clears.pop(cycle, 0)
         self.alarm |= self.alarm_sets.pop(cycle, 0)
         ready = cycle >= self.ready_cycle
-        outputs = (residuals, self.alarm, ready)
+        if self.known:
+            outputs = (residuals, self.alarm, ready)
+        else:
+            outputs = ([], None, None)
 
-        # Inputs of this cycle
-        if not rst_n:
+        # Inputs of this cycle, lost when the internal reset clears every
+        # register at the end of the cycle
+        if internal_reset:
             self._reset(cycle)
+            self.known = True
+        elif internal_reset is None:
+            self.known = False
         elif ready:
             self._accept(cycle, ref_valid, ref_tag, ref_data, rx_valid, rx_data)
 
@@ -372,12 +410,15 @@ class Pimc:
         elif REG_TAP_CONJ <= address < REG_TAP_CONJ + TAP_REGISTERS:
             self._effect(when, "tap", path, CONJ, address - REG_TAP_CONJ + 1,
                          signed(value >> 8, 8), signed(value, 8))
-        elif address == REG_STAGE_DIRECT:
-            self._effect(when, "stage", 0, (signed(value >> 12, 12), signed(value, 12)))
-        elif address == REG_STAGE_CONJ:
-            self._effect(when, "stage", 1, (signed(value >> 12, 12), signed(value, 12)))
-        elif address == REG_STAGE_ENERGY:
-            self._effect(when, "stage", 2, value & 0xFF)
+        elif address in (REG_STAGE_DIRECT, REG_STAGE_CONJ, REG_STAGE_ENERGY):
+            if self.stage_refusal and self._load_pending(cycle):
+                refused = True
+                self.stats["stage_refused"] += 1
+            elif address == REG_STAGE_ENERGY:
+                self._effect(when, "stage", 2, value & 0xFF)
+            else:
+                field = address - REG_STAGE_DIRECT
+                self._effect(when, "stage", field, (signed(value >> 12, 12), signed(value, 12)))
         elif address == REG_LOAD:
             point = value & 0x3F
             if state.enabled or point >= POINTS or self._load_pending(cycle):
@@ -410,9 +451,11 @@ class Pimc:
                 continue
             state = self.paths[action[1]]
             if kind == "enable":
+                self.events.append(("enable", cycle, action[1]))
                 state.enabled = True
                 state.restart(cycle)
             elif kind == "disable":
+                self.events.append(("disable", cycle, action[1], len(state.entries)))
                 state.enabled = False
                 state.entries.clear()
                 state.last_disable = cycle
@@ -422,7 +465,10 @@ class Pimc:
                 state.shadow.step = action[2]
                 state.shadow.adapt = action[3]
             elif kind == "apply":
+                previous = state.working
                 state.working = state.shadow.copy()
+                if not self.apply_copies:
+                    state.shadow = previous
             elif kind == "tap":
                 state.shadow.taps[action[2]][action[3]] = (action[4], action[5])
 
@@ -436,6 +482,7 @@ class Pimc:
         self.banks[bank][address] = pack_word(*self.staging)
         self.last_bank_write[bank][address] = cycle
         self.load = None
+        self.stats["loads_written"] += 1
 
     # ------------------------------------------------------------------------
     # Delay line and prepare engine
@@ -475,7 +522,9 @@ class Pimc:
     # ------------------------------------------------------------------------
 
     def _slot_samples(self, cycle):
-        for stream, path, lane in self.holding.pop(cycle, []):
+        # A reference sample counts before a receive sample of the same slot
+        samples = sorted(self.holding.pop(cycle, []), key=lambda sample: sample[0] != "ref")
+        for stream, path, lane in samples:
             if stream == "ref":
                 self._reference(cycle, path, lane)
             else:
@@ -487,6 +536,8 @@ class Pimc:
             return
         index = state.ref_count
         state.ref_count += 1
+        if index == 0:
+            state.first_reference = cycle
         if index & 1 == 0:
             state.pair = lane
             return
@@ -500,7 +551,10 @@ class Pimc:
         state = self.paths[path]
         ri, rq = split_sample(lane)
         residual = (ri, rq)
-        if state.enabled:
+        if state.enabled and self.receive_after_reference and state.first_reference is None:
+            self.stats["before_reference"] += 1
+            state.history.appendleft(((0, 0), (0, 0)))
+        elif state.enabled:
             index = state.rx_count
             state.rx_count += 1
             outputs = ((0, 0), (0, 0))
@@ -512,6 +566,7 @@ class Pimc:
                 if head is not None and head.index == index - state.delay:
                     entries.popleft()
                     residual, outputs = self._cancel(cycle, path, head, ri, rq)
+                    self.events.append(("pair", cycle, path, (head.xi, head.xq), (ri, rq)))
                 elif head is not None:
                     raise ModelError("queue head %d does not match receive index %d"
                                      % (head.index, index))

@@ -15,7 +15,7 @@ import pimc_model as model  # noqa: E402
 WEIGHTS_T0 = tuple(int(value) for value in
                    os.environ.get("PIMC_WEIGHTS_T0", "42,170,42,0").split(","))
 
-READY = 1 + model.READY_AFTER_RELEASE
+READY = 2 + model.READY_AFTER_RESET
 
 
 def word(path, address, value):
@@ -23,12 +23,14 @@ def word(path, address, value):
 
 
 class Bench:
-    """Drives the model one cycle at a time after a one-cycle reset."""
+    """Drives the model one cycle at a time after a reset of minimum length,
+    rst_n low in cycles -1 to 1."""
 
-    def __init__(self):
-        self.model = model.Pimc()
+    def __init__(self, **options):
+        self.model = model.Pimc(**options)
         self.outputs = {}
         self.run_to(0, rst_n=0)
+        self.run_to(1, rst_n=0)
 
     def run_to(self, cycle, rst_n=1, ref_valid=0, ref_tag=0, ref_data=0, rx_valid=0, rx_data=0):
         while self.model.cycle < cycle:
@@ -126,6 +128,101 @@ class Block(unittest.TestCase):
         self.assertEqual(len(values), 8)
         self.assertEqual(values[:6], [(0, 0, 0)] * 6)
         self.assertEqual(values[6:], [(0, -4064, 0)] * 2)
+
+
+class Reset(unittest.TestCase):
+
+    def traffic_with_reset(self, **options):
+        """Pass-through samples on every path fill every cycle with a
+        residual. rst_n is low in cycles START to START + 2, with a refused
+        word of path 3 in cycle START."""
+        bench = Bench(**options)
+        start = READY + 101
+        for cycle in range(READY, start + 3):
+            rst_n = 0 if cycle >= start else 1
+            valid = 0xF if (cycle - READY) % 4 == 0 and cycle < start else 0
+            ref = dict(ref_valid=1, ref_tag=1, ref_data=word(3, 0x3F, 0)) if cycle == start else {}
+            bench.run_to(cycle, rst_n=rst_n, rx_valid=valid, rx_data=(1 << 128) - 1, **ref)
+        bench.config(start + 70, 1, 0x3F, 0)
+        bench.run_to(start + 80)
+        return bench, start
+
+    def check_reset_timing(self, bench, start):
+        outputs = bench.outputs
+        for cycle in range(start, start + 3):
+            self.assertTrue(outputs[cycle][0], cycle)
+            self.assertTrue(outputs[cycle][2], cycle)
+        self.assertEqual(outputs[start + 2][1], 0x8)
+        for cycle in range(start + 3, start + 69):
+            self.assertEqual(outputs[cycle], ([], 0, False), cycle)
+        self.assertTrue(outputs[start + 69][2])
+        self.assertEqual(outputs[start + 72][1], 0x2)
+
+    def test_reset_timing(self):
+        self.check_reset_timing(*self.traffic_with_reset())
+
+    def test_reset_check_rejects_direct_assertion(self):
+        with self.assertRaises(AssertionError):
+            self.check_reset_timing(*self.traffic_with_reset(reset_synchronized=False))
+
+
+class Pairing(unittest.TestCase):
+    """Receive less reference index of the first pair after an enable, for
+    the enable word in each cycle of a window."""
+
+    def first_offsets(self, refs, receives, enables, **options):
+        offsets = set()
+        for enable in enables:
+            rows = {0: (0,) + model.IDLE[1:], 1: (0,) + model.IDLE[1:]}
+            for valid, data, cycles in ((1, 3, refs), (4, 5, receives)):
+                for index, cycle in enumerate(cycles):
+                    row = list(rows.get(cycle, model.IDLE))
+                    row[valid] |= 2
+                    row[data] |= model.join_sample(1000 + index, 0) << 32
+                    rows[cycle] = tuple(row)
+            row = list(rows.get(enable, model.IDLE))
+            row[1:4] = [row[1] | 1, 1, row[3] | word(1, model.REG_ENABLE, 1)]
+            rows[enable] = tuple(row)
+            run, _ = model.run(rows, max(rows) + 60, **options)
+            pair = next(event for event in run.events if event[0] == "pair")
+            offsets.add(pair[4][0] - pair[3][0])
+        return offsets
+
+    def test_inside_window(self):
+        refs = [READY + 8 * k for k in range(40)]
+        for phase in range(4):
+            receives = [cycle + phase for cycle in refs]
+            self.assertEqual(self.first_offsets(refs, receives, range(READY + 8, READY + 24)),
+                             {model.DELAY_RESET}, phase)
+
+    def test_outside_window(self):
+        refs = [READY + (k * 100000000) // 21848064 for k in range(60)]
+        receives = [cycle + 3 for cycle in refs]
+        self.assertEqual(len(self.first_offsets(refs, receives, range(READY + 8, READY + 72))), 2)
+
+    def test_enable_counted_rule_moves(self):
+        refs = [READY + 8 * k for k in range(40)]
+        receives = [cycle + 3 for cycle in refs]
+        offsets = self.first_offsets(refs, receives, range(READY + 8, READY + 24),
+                                     receive_after_reference=False)
+        self.assertEqual(len(offsets), 2)
+
+
+class Loads(unittest.TestCase):
+
+    def test_stage_refused_while_load_pending(self):
+        bench = Bench()
+        cycle = READY + 4
+        bench.config(cycle, 2, model.REG_STAGE_DIRECT, (300 << 12) | 5)
+        bench.config(cycle + 1, 2, model.REG_LOAD, 8)
+        bench.config(cycle + 2, 1, model.REG_STAGE_DIRECT, (700 << 12) | 9)
+        write = bench.model.load["write"]
+        bench.config(write, 2, model.REG_STAGE_ENERGY, 77)
+        bench.run_to(write + 10)
+        self.assertEqual(bench.outputs[cycle + 3][1], 0)
+        self.assertEqual(bench.outputs[cycle + 4][1], 0x2)
+        self.assertEqual(bench.model.banks[0][9 * 2 + 2], model.pack_word((300, 5), (0, 0), 0))
+        self.assertEqual(bench.model.staging, [(300, 5), (0, 0), 77])
 
 
 if __name__ == "__main__":

@@ -197,6 +197,7 @@ module pimc #(
     .enable         (enable),
     .enable_next    (enable_next),
     .restart        (restart),
+    .ref_in_slot    (ref_in_slot),
     .delay          (delay),
     .word_scheduled (word_scheduled),
     .dline_read     (dline_read),

@@ -61,6 +61,7 @@ module pimc_config #(
   logic        is_stage_direct;
   logic        is_stage_conj;
   logic        is_stage_energy;
+  logic        is_stage;
   logic        is_load;
   logic        is_known;
 
@@ -78,11 +79,11 @@ module pimc_config #(
   assign is_stage_direct = word_address == ADDRESS_STAGE_DIRECT;
   assign is_stage_conj   = word_address == ADDRESS_STAGE_CONJ;
   assign is_stage_energy = word_address == ADDRESS_STAGE_ENERGY;
+  assign is_stage        = is_stage_direct | is_stage_conj | is_stage_energy;
   assign is_load         = word_address == ADDRESS_LOAD;
 
   assign is_known = is_enable | is_delay | is_step | is_apply | is_alarm_clear
-                  | is_tap_direct | is_tap_conj
-                  | is_stage_direct | is_stage_conj | is_stage_energy | is_load;
+                  | is_tap_direct | is_tap_conj | is_stage | is_load;
 
   // --------------------------------------------------------------------------
   // Refusals
@@ -97,6 +98,7 @@ module pimc_config #(
   logic       enable_refused;
   logic       delay_refused;
   logic       load_refused;
+  logic       stage_refused;
   logic       refused;
   logic       load_accept;
 
@@ -107,7 +109,8 @@ module pimc_config #(
   assign enable_refused = is_enable & word_value[0] & ~path_enabled & path_loading;
   assign delay_refused  = is_delay & (path_enabled | ~delay_in_range);
   assign load_refused   = is_load & (path_enabled | word_value[5:0] > 6'd34 | load_pending);
-  assign refused        = config_valid & (~is_known | enable_refused | delay_refused | load_refused);
+  assign stage_refused  = is_stage & load_pending;
+  assign refused        = config_valid & (~is_known | enable_refused | delay_refused | load_refused | stage_refused);
   assign load_accept    = config_valid & is_load & ~load_refused;
 
   // --------------------------------------------------------------------------
@@ -205,12 +208,14 @@ module pimc_config #(
   // Staging register
   // --------------------------------------------------------------------------
 
+  // A pending load reads the staging register when it fires, so stage words
+  // are refused until its write
   logic        stage_clk;
   logic [55:0] staging;
 
   pimc_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (rst | (config_valid & (is_stage_direct | is_stage_conj | is_stage_energy))),
+    .enable      (rst | (config_valid & is_stage & ~stage_refused)),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );

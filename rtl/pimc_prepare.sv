@@ -10,6 +10,7 @@ module pimc_prepare (
   input  logic [3:0]   enable,
   input  logic [3:0]   enable_next,
   input  logic [3:0]   restart,
+  input  logic [3:0]   ref_in_slot,
   input  logic [39:0]  delay,
   input  logic [3:0]   word_scheduled,
   output logic [3:0]   dline_read,
@@ -45,6 +46,7 @@ module pimc_prepare (
   logic [3:0]  arrive;
   logic [3:0]  pop;
   logic [3:0]  miss;
+  logic [3:0]  ref_indexed;
   logic [3:0]  received;
   logic [2:0]  slot1;
   logic [31:0] x;
@@ -54,12 +56,13 @@ module pimc_prepare (
   for (genvar path = 0; path < 4; path++) begin : g_queue
     logic in_slot;
 
-    assign in_slot        = slot == 2'(path);
-    assign x_write[path]  = path_valid[1][path];
-    assign arrive[path]   = path_valid[LAST][path];
-    assign pop[path]      = s0_use & in_slot;
-    assign miss[path]     = s0_miss & in_slot;
-    assign received[path] = s0_valid & enable[path] & in_slot;
+    assign in_slot           = slot == 2'(path);
+    assign x_write[path]     = path_valid[1][path];
+    assign arrive[path]      = path_valid[LAST][path];
+    assign pop[path]         = s0_use & in_slot;
+    assign miss[path]        = s0_miss & in_slot;
+    assign ref_indexed[path] = ref_in_slot[path] & enable[path];
+    assign received[path]    = s0_valid & enable[path] & in_slot;
 
     pimc_queue u_queue (
       .clk            (clk),
@@ -77,6 +80,7 @@ module pimc_prepare (
       .x              (x),
       .arrive         (arrive[path]),
       .result         (result),
+      .ref_indexed    (ref_indexed[path]),
       .received       (received[path]),
       .pop            (pop[path]),
       .miss           (miss[path]),

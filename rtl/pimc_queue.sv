@@ -18,6 +18,7 @@ module pimc_queue (
   input  logic [31:0] x,
   input  logic        arrive,
   input  logic [44:0] result,
+  input  logic        ref_indexed,
   input  logic        received,
   input  logic        pop,
   input  logic        miss,
@@ -110,10 +111,25 @@ module pimc_queue (
       misses <= misses - 12'd1;
   end
 
+  // Receive indices start at the slot of reference index 0. An earlier
+  // receive sample leaves the count at zero, below every legal delay, so it
+  // passes through.
+  logic ref_started;
+  logic rx_indexed;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      ref_started <= 1'b0;
+    else if (ref_indexed)
+      ref_started <= 1'b1;
+  end
+
+  assign rx_indexed = received & (ref_started | ref_indexed);
+
   always_ff @(posedge clk) begin
     if (clear)
       received_count <= 10'd0;
-    else if (received && received_count != 10'h3FF)
+    else if (rx_indexed && received_count != 10'h3FF)
       received_count <= received_count + 10'd1;
   end
 

@@ -10,12 +10,9 @@ module pimc_reset_sync (
 
   logic [1:0] stage;
 
-  // The only asynchronous flip-flops of the block
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      stage <= 2'b00;
-    else
-      stage <= {stage[0], 1'b1};
+  // Assertion and release both synchronized
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_n};
   end
 
   assign rst = ~stage[1];

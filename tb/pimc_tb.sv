@@ -296,6 +296,10 @@ module pimc_tb;
   logic        ready_known    = 1'b0;
   logic        ready_expected = 1'b0;
 
+  // rst_n of the two cycles before the current one, [0] the later. The
+  // bench holds rst_n low in cycle -1.
+  logic [1:0]  rst_n_before   = 2'b10;
+
   // Measured figures
   int last_accepted[PATHS];
   int accepted_cycles[PATHS][$];
@@ -347,7 +351,10 @@ module pimc_tb;
 
   task automatic check_cycle(int cycle);
     logic [3:0] valid_expected = '0;
+    logic       internal_reset;
     expect_t    entry;
+
+    internal_reset = rst_n_before[1] !== 1'b1;
 
     // Expected values of this cycle
     while (expect_index < expected.size() && expected[expect_index].cycle == cycle) begin
@@ -403,7 +410,7 @@ module pimc_tb;
     end
 
     // Receive samples accepted in this cycle
-    if (rst_n === 1'b1 && stat_ready === 1'b1) begin
+    if (!internal_reset && stat_ready === 1'b1) begin
       for (int path = 0; path < PATHS; path++) begin
         if (rx_valid[path] && cycle - last_accepted[path] > 3) begin
           accepted_cycles[path].push_back(cycle);
@@ -412,15 +419,17 @@ module pimc_tb;
       end
     end
 
-    // Reset ends every sample in flight, and res_data is unknown until the
-    // path's next residual.
-    if (rst_n !== 1'b1) begin
+    // The internal reset, two cycles after rst_n, clears the block at the
+    // end of this cycle. Samples in flight are lost, and res_data is
+    // unknown until the path's next residual.
+    if (internal_reset) begin
       for (int path = 0; path < PATHS; path++) begin
         dropped_samples += accepted_cycles[path].size();
         accepted_cycles[path].delete();
       end
       lane_known = '0;
     end
+    rst_n_before = {rst_n_before[0], rst_n};
   endtask
 
   // ==========================================================================

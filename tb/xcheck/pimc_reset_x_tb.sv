@@ -65,10 +65,12 @@ module pimc_reset_x_tb;
     #0.1 rst_n = 1'b1;
   end
 
-  // Control outputs, checked from the first edge with reset applied
+  // Control outputs, checked from the third edge on. The synchronizer
+  // passes rst_n to the internal reset at the second edge, and the block
+  // clears at the third.
   always @(negedge clk) begin
     cycle = cycle + 1;
-    if (cycle > 1) begin
+    if (cycle > 2) begin
       if ($isunknown({res_valid, stat_ready, stat_alarm, scan_out})) begin
         unknown_count = unknown_count + 1;
         if (unknown_count <= 10)
