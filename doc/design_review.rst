@@ -59,12 +59,15 @@ specification.
          meet the path's own scatter write in the same cycle.                is pending.
    S3    A miss with earlier branch outputs in the FIR history     low       A pass-through sample gives e = r exactly, with no FIR    bench runs ``errors`` and
          would add their taps to a sample that has no reference.             contribution, and shifts a zero output into the history.  ``modes``
-   R12   A path enabled in cycle E, with reference sample k in a   high      Receive index 0 is the first receive sample whose slot    bench run ``modes`` (enable word
-         slot before E and its receive partner in a slot at or               is at or after the slot of reference index 0. Earlier     in each cycle of a sample period,
-         after E. Both indices counted from E, so the partner                receive samples pass through without an index. The        receive 0 to 3 cycles late), model
-         became receive index 0 without its reference, and every             pairing does not depend on the enabling cycle while each  self-tests
-         later sample of the enable was paired one sample off,               receive sample arrives no earlier than its reference and
-         with no alarm.                                                      at least four cycles before the next one.
+   R12   A path enabled in cycle E, with reference sample k in a   high      Receive index 0 is the first receive sample accepted in   bench run ``modes`` (line rate,
+         slot before E and its receive partner in a slot at or               or after the cycle in which reference index 0 was         receive 0 to 3 cycles late, enable
+         after E. Both indices counted from E, so the partner                accepted. Earlier receive samples pass through without    word in each cycle of a sample
+         became receive index 0 without its reference, and every             an index. The pairing does not depend on the enabling     period), model self-tests
+         later sample of the enable was paired one sample off,               cycle while each receive sample is accepted 0 to 3
+         with no alarm.                                                      cycles after its reference partner, at any rate.
+                                                                             Counting from the slot of reference index 0 was not
+                                                                             enough, because at the line rate a receive stream 1 to
+                                                                             3 cycles late still moved the pairing.
    R13   A path disabled and enabled again a few cycles later,     medium    None needed. Every entry of the path is discarded in the  bench run ``modes`` (DISABLE,
          with prepare entries queued and in flight and samples in            disabling and in the enabling cycle, and samples in       DELAY and ENABLE at every spacing
          the pipeline. A result of the earlier enable could be               flight at an enable write no FIR history after the        from 1 to 20 cycles)

@@ -66,12 +66,13 @@ as shown in the following table. Where the order is free, the table says so.
    DISABLE with samples of the path in the pipeline      samples with slot before t+2 finish, bank writes included; later
                                                          samples pass through; queued and in-flight entries are discarded
    ENABLE and receive samples around it                  a sample with slot before t+2 passes through as a disabled sample; a
-                                                         later one before the slot of reference index 0 passes through with
-                                                         no index; the first at or after that slot is receive index 0
+                                                         later one accepted before the cycle in which reference index 0 was
+                                                         accepted passes through with no index; the first accepted in or
+                                                         after that cycle is receive index 0
    ENABLE between a reference sample and its receive     the pairing is the same for every enabling cycle when each receive
-   partner                                               sample arrives no earlier than its reference partner and at least
-                                                         four cycles before the next reference sample; otherwise it can
-                                                         move by one sample with the enabling cycle
+   partner                                               sample is accepted 0 to 3 cycles after its reference partner, at
+                                                         any rate; otherwise it can move with the enabling cycle
+                                                         (specification section 4.1)
    DISABLE and ENABLE of one path a few cycles apart     allowed from one cycle apart; every entry of the earlier enable is
                                                          discarded, and no sample of it writes the cleared FIR history
    LOAD and a scatter write on one bank                  cannot meet: a load waits until 12 cycles after the first disabled

@@ -147,23 +147,34 @@ Cycle s is cycle 0 of the sample in the pipeline tables below.
 
 Reference indices count the accepted reference samples of the path whose slot
 lies at or after the enabling cycle (section 4.6), from 0. Receive index 0 is
-the first accepted receive sample of the path whose slot lies at or after the
-slot of reference index 0, the same slot included, and the receive index counts
-on from it. A receive sample of an enabled path with an earlier slot has no
-index. It passes through as its own residual in the same way as a sample with
-n < D (section 4.3), and it does not advance the receive index.
+the first receive sample of the path accepted in or after the cycle in which
+reference index 0 was accepted, so a receive sample accepted in the same cycle
+as reference index 0 is index 0. The receive index counts on from it. A
+receive sample of an enabled path accepted before that cycle has no index. It
+passes through as its own residual in the same way as a sample with n < D
+(section 4.3), and it does not advance the receive index.
 
-The pairing therefore does not depend on the enabling cycle when every receive
-sample arrives in the cycle of its reference partner or later, and at least
-four cycles before the next reference sample. The partner of reference sample
-k is the receive sample that the upstream sends with it. Within this window,
-receive index n is the partner of reference index n for every enabling cycle.
-At one sample every eight cycles a receive stream may trail its reference by
-0 to 4 cycles. At the line rate, where reference samples come 4 or 5 cycles
-apart, only a receive stream in the same cycle as its reference stays within
-the window. Outside it the slot of a receive sample can equal the slot of the
-next reference sample, and the pairing can then move by one sample with the
-enabling cycle.
+For streams with no dropped sample, number the samples of each stream as the
+upstream sends them, so that receive sample n and reference sample n are
+partners. Let reference sample k become index 0, and let c be the number of
+receive samples accepted in cycles before it. Receive index 0 is then receive sample c, and receive
+sample n is paired with reference sample n - D - (c - k). When every receive
+sample is accepted 0 to 3 cycles after its partner, c = k for every k, because
+the partner of reference sample k comes no earlier than it and the partner of
+reference sample k-1 comes at most 3 cycles after sample k-1, which is at
+least 4 cycles before sample k. Receive sample n is then paired with reference
+sample n - D for every enabling cycle, at any rate that the four-cycle rule
+allows.
+
+Outside this window c - k can differ from one reference sample to the next,
+and the pairing then moves with the enabling cycle. A receive
+sample accepted in or after the cycle of the reference sample after its
+partner gives c = k - 1 for that reference sample. At the line rate, where
+reference samples come 4 or 5 cycles apart, a receive stream 4 cycles late
+does so after every spacing of 4. A receive sample accepted before its partner
+gives c = k + 1 for its partner. A lag that keeps c - k the same for every
+reference sample, for example a receive stream always one cycle early, gives a
+pairing that does not move but is off by c - k samples.
 
 4.2 Delay line
 --------------

@@ -782,7 +782,7 @@ def case_errors():
 
 def case_modes():
     case = Case("modes", "enable, disable and apply in mid-traffic, disable then load, "
-                "enables in each cycle of a sample period, quick disable and enable", 6)
+                "line-rate enables in each cycle of a sample period, quick disable and enable", 6)
     rng = case.rng
     cycle = case.reset(0, 2)
     delays = [9, 6, 10, 20]
@@ -840,10 +840,10 @@ def case_modes():
     shadow_tap = case.word(shadow_step + 1, 0, model.REG_TAP_DIRECT, tap_value((24, -10)))
     case.word(cycles[0][0][560], 0, model.REG_APPLY, 0)
 
-    # Second part: paths 1 to 3 at one sample every eight cycles, enabled
-    # with the word in each of the eight cycles of a sample period, while
-    # path 0 runs at the line rate and is disabled and enabled again at
-    # every spacing from 1 to 20 cycles
+    # Second part: paths 1 to 3 at the line rate, receive 0 to 3 cycles
+    # late, enabled with the word in each cycle of a sample period, while
+    # path 0 is disabled and enabled again at every spacing from 1 to 20
+    # cycles
     begin = cycles[0][0][-1] + 30
     for path in (2, 3):
         cycle = case.disable(begin, path)
@@ -880,43 +880,40 @@ def case_modes():
 
 
 SWEEP_DELAY = 6
-SWEEP_PERIOD = 8
-SWEEP_ROUNDS = [((1, 1), (2, 2), (3, 3)), ((1, 0), (2, 3), (3, 2))]
+SWEEP_OFFSETS = 6
+SWEEP_ROUNDS = [((1, 1, 0), (2, 2, 1), (3, 3, 2)), ((1, 3, 3), (2, 0, 2), (3, 2, 0))]
 
 
 def enable_sweeps(case, begin):
-    """Enables of paths 1 to 3 at every cycle offset of a sample period.
+    """Enables of paths 1 to 3 at the line rate, the word in each of six
+    consecutive cycles from a reference sample on.
 
-    Each receive sample trails its reference by its path's phase and comes
-    at least four cycles before the next reference sample. In the first
-    round the path's slot is the cycle after the reference sample, in the
-    second the cycle after that, so that a slot falls between most
-    reference samples and their receive partners.
+    Each entry of a round gives the path, the lag of its receive stream
+    behind the reference and the offset of its first sample. A line-rate
+    stream moves against the slot counter, so every sweep meets other slot
+    phases.
     """
-    samples = SWEEP_PERIOD * (SWEEP_DELAY + 6) + 20
+    samples = SWEEP_OFFSETS * (SWEEP_DELAY + 6) + 60
     sweeps = []
     start = begin
-    for round_index, phases in enumerate(SWEEP_ROUNDS):
+    for sweep_round in SWEEP_ROUNDS:
         round_end = start
-        for path, phase in phases:
-            first = start
-            while case.slot(first + 1 + round_index) != path:
-                first += 1
+        for path, lag, offset in sweep_round:
             scene = Scene(case.rng, samples, SWEEP_DELAY, overdrive=0, spikes=0)
-            refs = [first + SWEEP_PERIOD * k for k in range(samples)]
-            case.drive(path, scene, refs, [cycle + phase for cycle in refs])
-            sweep = {"path": path, "phase": phase, "scene": scene, "refs": refs, "enables": []}
+            refs, rxs = drive_line(case, path, scene, start, samples, offset, offset + lag)
+            sweep = {"path": path, "lag": lag, "scene": scene, "refs": refs, "rxs": rxs,
+                     "enables": []}
             target = 2
-            for offset in range(SWEEP_PERIOD):
-                while case.busy(refs[target] + offset):
+            for word_offset in range(SWEEP_OFFSETS):
+                while case.busy(refs[target] + word_offset):
                     target += 1
-                word = case.word(refs[target] + offset, path, model.REG_ENABLE, 1, exact=True)
-                sweep["enables"].append((offset, target, word + 2))
-                case.disable(refs[target + SWEEP_DELAY + 4], path)
+                word = case.word(refs[target] + word_offset, path, model.REG_ENABLE, 1, exact=True)
+                disabled = case.disable(refs[target + SWEEP_DELAY + 4], path)
+                sweep["enables"].append((word_offset, word + 2, disabled))
                 target += SWEEP_DELAY + 6
             require(target < samples, "modes: sweep longer than its stream")
             sweeps.append(sweep)
-            round_end = max(round_end, refs[-1])
+            round_end = max(round_end, rxs[-1])
         start = round_end + 40
     return sweeps
 
@@ -966,7 +963,7 @@ def check_toggles(run, toggles):
 
 
 def sweep_offsets(events, sweep):
-    """Receive index less reference index of the first pair after each enable."""
+    """Receive less reference sample number of the pairs of each enable."""
     path = sweep["path"]
     scene = sweep["scene"]
     reference = {sample: index for index, sample in enumerate(scene.ref)}
@@ -974,37 +971,68 @@ def sweep_offsets(events, sweep):
     require(len(reference) == len(scene.ref) and len(receive) == len(scene.rx),
             "modes: sweep samples are not unique")
     offsets = []
-    for _, _, enabled in sweep["enables"]:
-        first = [event for event in events if event[0] == "pair" and event[2] == path
-                 and event[1] >= enabled and event[3] in reference]
-        require(first, "modes: no pair after the enable in %d" % enabled)
-        offsets.append(receive[first[0][4]] - reference[first[0][3]])
+    for _, enabled, disabled in sweep["enables"]:
+        pairs = {receive[event[4]] - reference[event[3]] for event in events
+                 if event[0] == "pair" and event[2] == path and enabled <= event[1] < disabled}
+        require(pairs, "modes: no pair after the enable in %d" % enabled)
+        offsets.append(pairs)
     return offsets
 
 
+def predicted_offset(case, sweep, enabled, rule):
+    """Pairing offset of one enable under each receive index rule.
+
+    Reference index 0 is the first reference sample with its slot at or
+    after the enabling cycle. Receive index 0 is the first receive sample
+    accepted in or after its cycle ("accept"), with its slot at or after
+    its slot ("slot"), or with its slot at or after the enabling cycle
+    ("enable").
+    """
+    path = sweep["path"]
+    refs = sweep["refs"]
+    rxs = sweep["rxs"]
+    slots = [case.next_slot(cycle + 1, path) for cycle in rxs]
+    first = next(k for k, cycle in enumerate(refs) if case.next_slot(cycle + 1, path) >= enabled)
+    if rule == "accept":
+        receive = next(n for n, cycle in enumerate(rxs) if cycle >= refs[first])
+    elif rule == "slot":
+        receive = next(n for n, slot in enumerate(slots)
+                       if slot >= case.next_slot(refs[first] + 1, path))
+    else:
+        receive = next(n for n, slot in enumerate(slots) if slot >= enabled)
+    return receive - first + SWEEP_DELAY
+
+
 def check_sweeps(case, run, trace, sweeps):
-    counted, counted_trace = model.run(case.rows_for_model(), case.end, taps=TAPS,
-                                       receive_after_reference=False)
-    moved = 0
+    lags = set()
     for sweep in sweeps:
         offsets = [entry[0] for entry in sweep["enables"]]
-        require(offsets == list(range(SWEEP_PERIOD)), "modes: enable offsets missing")
-        require(sweep_offsets(run.events, sweep) == [SWEEP_DELAY] * SWEEP_PERIOD,
+        require(offsets == list(range(SWEEP_OFFSETS)), "modes: enable offsets missing")
+        require(sweep_offsets(run.events, sweep) == [{SWEEP_DELAY}] * SWEEP_OFFSETS,
                 "modes: path %d pairs other samples after some enables" % sweep["path"])
+        require(all(predicted_offset(case, sweep, enabled, "accept") == SWEEP_DELAY
+                    for _, enabled, _ in sweep["enables"]),
+                "modes: path %d does not keep its pairing by prediction" % sweep["path"])
+        lags.add(sweep["lag"])
+    require(lags == {0, 1, 2, 3}, "modes: sweeps do not cover receive lags 0 to 3")
 
-        # A receive index counted from the enabling cycle moves the pairing
-        # whenever a slot falls between a reference sample and its partner
-        first = sweep["refs"][0]
-        slot_between = any(case.slot(cycle) == sweep["path"]
-                           for cycle in range(first + 1, first + 1 + sweep["phase"]))
-        counted_offsets = sweep_offsets(counted.events, sweep)
-        require((len(set(counted_offsets)) > 1) == slot_between,
-                "modes: path %d, phase %d: counting from the enabling cycle gives %s"
-                % (sweep["path"], sweep["phase"], counted_offsets))
-        moved += slot_between
-    require(moved >= 4, "modes: too few sweeps tell the two receive index rules apart")
-    require(residual_values(counted_trace) != residual_values(trace),
-            "modes: residuals do not show the pairing after an enable")
+    # Both wrong rules move the pairing with the enabling cycle in some
+    # sweeps, exactly where the rule predicts
+    for rule in ("slot", "enable"):
+        other, other_trace = model.run(case.rows_for_model(), case.end, taps=TAPS,
+                                       receive_index=rule)
+        moved = 0
+        for sweep in sweeps:
+            found = sweep_offsets(other.events, sweep)
+            predicted = [{predicted_offset(case, sweep, enabled, rule)}
+                         for _, enabled, _ in sweep["enables"]]
+            require(found == predicted,
+                    "modes: path %d, lag %d: the %s rule pairs at %s, predicted %s"
+                    % (sweep["path"], sweep["lag"], rule, found, predicted))
+            moved += len(set.union(*found)) > 1
+        require(moved >= 2, "modes: the %s rule moves the pairing in only %d sweeps" % (rule, moved))
+        require(residual_values(other_trace) != residual_values(trace),
+                "modes: residuals do not tell the %s rule apart" % rule)
 
 
 # ----------------------------------------------------------------------------

@@ -209,16 +209,17 @@ class Pimc:
     The keyword options other than taps select wrong variants, which the
     generator uses to show that a case can tell them apart: the write of
     the loop one slot early or late, no merge, no load hold, a receive
-    index counted from the enabling cycle, STAGE words taken while a load
-    is pending, APPLY swapping the shadow and working sets, and rst_n
-    clearing the block at once instead of through the synchronizer.
+    index counted from the enabling cycle ("enable") or from the slot of
+    reference index 0 ("slot"), STAGE words taken while a load is pending,
+    APPLY swapping the shadow and working sets, and rst_n clearing the
+    block at once instead of through the synchronizer.
 
     The outputs of a cycle are None until the internal reset has acted
     once. Cycle -1, before the first edge, counts as a cycle with rst_n low.
     """
 
     def __init__(self, taps=3, write_delay=WRITE_AFTER_SLOT, merge=True, load_hold=True,
-                 receive_after_reference=True, stage_refusal=True, apply_copies=True,
+                 receive_index="accept", stage_refusal=True, apply_copies=True,
                  reset_synchronized=True):
         if not 2 <= taps <= 4:
             raise ModelError("TAPS must lie in 2 to 4")
@@ -226,7 +227,9 @@ class Pimc:
         self.write_delay = write_delay
         self.merge = merge
         self.load_hold = load_hold
-        self.receive_after_reference = receive_after_reference
+        if receive_index not in ("accept", "slot", "enable"):
+            raise ModelError("unknown receive index rule " + receive_index)
+        self.receive_index = receive_index
         self.stage_refusal = stage_refusal
         self.apply_copies = apply_copies
         self.reset_synchronized = reset_synchronized
@@ -352,7 +355,7 @@ class Pimc:
             return
         self.last_accept[stream][path] = cycle
         slot = self.next_slot(cycle + 1, path)
-        self.holding.setdefault(slot, []).append((stream, path, lane))
+        self.holding.setdefault(slot, []).append((stream, path, lane, cycle))
 
     # ------------------------------------------------------------------------
     # Configuration
@@ -524,20 +527,20 @@ class Pimc:
     def _slot_samples(self, cycle):
         # A reference sample counts before a receive sample of the same slot
         samples = sorted(self.holding.pop(cycle, []), key=lambda sample: sample[0] != "ref")
-        for stream, path, lane in samples:
+        for stream, path, lane, accepted in samples:
             if stream == "ref":
-                self._reference(cycle, path, lane)
+                self._reference(cycle, path, lane, accepted)
             else:
-                self._receive(cycle, path, lane)
+                self._receive(cycle, path, lane, accepted)
 
-    def _reference(self, cycle, path, lane):
+    def _reference(self, cycle, path, lane, accepted):
         state = self.paths[path]
         if not state.enabled:
             return
         index = state.ref_count
         state.ref_count += 1
         if index == 0:
-            state.first_reference = cycle
+            state.first_reference = accepted
         if index & 1 == 0:
             state.pair = lane
             return
@@ -547,11 +550,21 @@ class Pimc:
         self.line_writes.setdefault(cycle + 1, []).append((path, state.epoch, index >> 1, word))
         state.pair = None
 
-    def _receive(self, cycle, path, lane):
+    def _indexed(self, state, accepted):
+        # A receive sample accepted in or after the cycle of reference
+        # index 0 has its slot at or after that sample's slot, so reference
+        # index 0 is known here
+        if self.receive_index == "enable":
+            return True
+        if state.first_reference is None:
+            return False
+        return self.receive_index == "slot" or accepted >= state.first_reference
+
+    def _receive(self, cycle, path, lane, accepted):
         state = self.paths[path]
         ri, rq = split_sample(lane)
         residual = (ri, rq)
-        if state.enabled and self.receive_after_reference and state.first_reference is None:
+        if state.enabled and not self._indexed(state, accepted):
             self.stats["before_reference"] += 1
             state.history.appendleft(((0, 0), (0, 0)))
         elif state.enabled:

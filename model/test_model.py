@@ -195,17 +195,40 @@ class Pairing(unittest.TestCase):
             self.assertEqual(self.first_offsets(refs, receives, range(READY + 8, READY + 24)),
                              {model.DELAY_RESET}, phase)
 
-    def test_outside_window(self):
-        refs = [READY + (k * 100000000) // 21848064 for k in range(60)]
-        receives = [cycle + 3 for cycle in refs]
-        self.assertEqual(len(self.first_offsets(refs, receives, range(READY + 8, READY + 72))), 2)
+    def line_rate(self, lag):
+        refs = [READY + 4 + (k * 100000000) // 21848064 for k in range(60)]
+        return refs, [cycle + lag for cycle in refs]
+
+    def test_line_rate_three_late(self):
+        refs, receives = self.line_rate(3)
+        self.assertEqual(self.first_offsets(refs, receives, range(READY + 8, READY + 72)),
+                         {model.DELAY_RESET})
+
+    def test_slot_rule_moves_at_line_rate(self):
+        refs, receives = self.line_rate(3)
+        offsets = self.first_offsets(refs, receives, range(READY + 8, READY + 72),
+                                     receive_index="slot")
+        self.assertEqual(offsets, {model.DELAY_RESET - 1, model.DELAY_RESET})
 
     def test_enable_counted_rule_moves(self):
         refs = [READY + 8 * k for k in range(40)]
         receives = [cycle + 3 for cycle in refs]
         offsets = self.first_offsets(refs, receives, range(READY + 8, READY + 24),
-                                     receive_after_reference=False)
+                                     receive_index="enable")
         self.assertEqual(len(offsets), 2)
+
+    def test_outside_window(self):
+        # Four cycles late, a receive sample meets the next reference sample
+        # after a spacing of four and moves the pairing one sample on
+        refs, receives = self.line_rate(4)
+        self.assertEqual(self.first_offsets(refs, receives, range(READY + 8, READY + 72)),
+                         {model.DELAY_RESET - 1, model.DELAY_RESET})
+
+        # One cycle early, every enable skips the partner of reference
+        # index 0, so the pairing is fixed but one sample off
+        refs, receives = self.line_rate(-1)
+        self.assertEqual(self.first_offsets(refs, receives, range(READY + 8, READY + 72)),
+                         {model.DELAY_RESET + 1})
 
 
 class Loads(unittest.TestCase):

@@ -50,6 +50,7 @@ module pimc #(
   logic [127:0] ref_hold;
   logic         rx_ahead;
   logic         s0_valid;
+  logic         s0_after_ref;
   logic [31:0]  s0_rx;
 
   pimc_ingress u_ingress (
@@ -71,6 +72,7 @@ module pimc #(
     .ref_hold     (ref_hold),
     .rx_ahead     (rx_ahead),
     .s0_valid     (s0_valid),
+    .s0_after_ref (s0_after_ref),
     .s0_rx        (s0_rx)
   );
 
@@ -206,6 +208,7 @@ module pimc #(
     .rx_ahead       (rx_ahead),
     .adapt_ahead    (adapt_ahead),
     .s0_valid       (s0_valid),
+    .s0_after_ref   (s0_after_ref),
     .s0_use         (s0_use),
     .s0_miss        (s0_miss),
     .s0_adapt       (s0_adapt),

@@ -21,6 +21,7 @@ module pimc_ingress (
   output logic [127:0] ref_hold,
   output logic         rx_ahead,
   output logic         s0_valid,
+  output logic         s0_after_ref,
   output logic [31:0]  s0_rx
 );
 
@@ -172,6 +173,23 @@ module pimc_ingress (
 
   assign ref_in_slot = ref_pending & slot_match;
 
+  // A receive sample notes whether its path's reference sample of the same
+  // slot was accepted before it or with it. Receive index 0 is the first
+  // sample accepted at or after reference index 0, so a receive sample that
+  // shares a slot with reference index 0 is indexed only if it was not
+  // accepted first.
+  logic [3:0] ref_before;
+  logic [3:0] rx_after_ref;
+
+  assign ref_before = ref_accept | (ref_pending & ~slot_match);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      rx_after_ref <= 4'd0;
+    else
+      rx_after_ref <= (rx_accept & ref_before) | (rx_after_ref & ~rx_accept);
+  end
+
   // --------------------------------------------------------------------------
   // Receive sample of the next slot
   // --------------------------------------------------------------------------
@@ -186,10 +204,14 @@ module pimc_ingress (
   assign ahead_data    = ahead_pending ? rx_hold[slot_ahead] : rx_data[32*slot_ahead +: 32];
 
   always_ff @(posedge clk) begin
-    if (rst)
-      s0_valid <= 1'b0;
-    else
-      s0_valid <= rx_ahead;
+    if (rst) begin
+      s0_valid     <= 1'b0;
+      s0_after_ref <= 1'b0;
+    end
+    else begin
+      s0_valid     <= rx_ahead;
+      s0_after_ref <= ahead_pending ? rx_after_ref[slot_ahead] : ref_before[slot_ahead];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -19,6 +19,7 @@ module pimc_queue (
   input  logic        arrive,
   input  logic [44:0] result,
   input  logic        ref_indexed,
+  input  logic        after_ref,
   input  logic        received,
   input  logic        pop,
   input  logic        miss,
@@ -111,9 +112,9 @@ module pimc_queue (
       misses <= misses - 12'd1;
   end
 
-  // Receive indices start at the slot of reference index 0. An earlier
-  // receive sample leaves the count at zero, below every legal delay, so it
-  // passes through.
+  // Receive indices start at the first receive sample accepted at or after
+  // reference index 0. An earlier receive sample leaves the count at zero,
+  // below every legal delay, so it passes through.
   logic ref_started;
   logic rx_indexed;
 
@@ -124,7 +125,7 @@ module pimc_queue (
       ref_started <= 1'b1;
   end
 
-  assign rx_indexed = received & (ref_started | ref_indexed);
+  assign rx_indexed = received & (ref_started | (ref_indexed & after_ref));
 
   always_ff @(posedge clk) begin
     if (clear)
