@@ -25,8 +25,8 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE     := THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
 STAMP     := flow/stamp.sh
 
-.PHONY: synth scan floorplan pdn gpl place ci-flow check-floorplan \
-        check-floorplan-bad clean-flow FORCE
+.PHONY: synth scan floorplan pdn gpl place stitch cts grt route final gds \
+        ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -53,6 +53,23 @@ $(FLOW)/gpl.key: $(FLOW)/pdn.key FORCE
 
 $(FLOW)/place.key: $(FLOW)/gpl.key FORCE
 	@$(STAMP) $@ "" $< flow/place.tcl $(COMMON)
+
+LATE := $(COMMON) flow/corners.tcl
+
+$(FLOW)/stitch.key: $(FLOW)/place.key FORCE
+	@$(STAMP) $@ "" $< flow/stitch.tcl $(COMMON)
+
+$(FLOW)/cts.key: $(FLOW)/stitch.key FORCE
+	@$(STAMP) $@ "" $< flow/cts.tcl $(LATE)
+
+$(FLOW)/grt.key: $(FLOW)/cts.key FORCE
+	@$(STAMP) $@ "" $< flow/grt.tcl $(LATE)
+
+$(FLOW)/route.key: $(FLOW)/grt.key FORCE
+	@$(STAMP) $@ "" $< flow/route.tcl $(COMMON)
+
+$(FLOW)/final.key: $(FLOW)/route.key FORCE
+	@$(STAMP) $@ "" $< flow/final.tcl $(LATE)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -93,7 +110,48 @@ $(FLOW)/5_gpl.odb: $(FLOW)/gpl.key $(FLOW)/4_pdn.odb
 $(FLOW)/6_place.odb: $(FLOW)/place.key $(FLOW)/5_gpl.odb
 	$(STAGE) flow/place.tcl 2>&1 | tee $(FLOW)/logs/6_place.log
 
-$(FLOW)/2_scan.odb $(FLOW)/3_floorplan.odb $(FLOW)/4_pdn.odb $(FLOW)/5_gpl.odb $(FLOW)/6_place.odb: | $(FLOW)/logs
+stitch: $(FLOW)/7_stitch.odb
+cts: $(FLOW)/8_cts.odb
+grt: $(FLOW)/9_grt.odb
+route: $(FLOW)/10_route.odb
+final: $(FLOW)/11_final.odb
+gds: $(FLOW)/11_final.gds
+
+$(FLOW)/7_stitch.odb: $(FLOW)/stitch.key $(FLOW)/6_place.odb
+	$(STAGE) flow/stitch.tcl 2>&1 | tee $(FLOW)/logs/7_stitch.log
+
+$(FLOW)/8_cts.odb: $(FLOW)/cts.key $(FLOW)/7_stitch.odb
+	$(STAGE) flow/cts.tcl 2>&1 | tee $(FLOW)/logs/8_cts.log
+
+$(FLOW)/9_grt.odb: $(FLOW)/grt.key $(FLOW)/8_cts.odb
+	$(STAGE) flow/grt.tcl 2>&1 | tee $(FLOW)/logs/9_grt.log
+
+$(FLOW)/10_route.odb: $(FLOW)/route.key $(FLOW)/9_grt.odb
+	$(STAGE) flow/route.tcl 2>&1 | tee $(FLOW)/logs/10_route.log
+
+$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_route.odb
+	$(STAGE) flow/final.tcl 2>&1 | tee $(FLOW)/logs/11_final.log
+
+# The GDS is merged by KLayout with the platform's layer map. The kit ships
+# no layout for the fake SRAMs, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW)/11_final.gds: $(FLOW)/11_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW)/klayout.lyt \
+	    --lef-files $(GDS_LEFS) --reference-dir $(FLOW)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pimc \
+	    -rd in_def=$(FLOW)/11_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$(FLOW)/11_merge.gds -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/11_gds.log
+	mv $(FLOW)/11_merge.gds $@
+
+$(FLOW)/2_scan.odb $(FLOW)/3_floorplan.odb $(FLOW)/4_pdn.odb $(FLOW)/5_gpl.odb $(FLOW)/6_place.odb \
+$(FLOW)/7_stitch.odb $(FLOW)/8_cts.odb $(FLOW)/9_grt.odb $(FLOW)/10_route.odb $(FLOW)/11_final.odb: | $(FLOW)/logs
 
 $(FLOW)/logs:
 	mkdir -p $@ $(FLOW)/reports
@@ -130,8 +188,11 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
-.PHONY: cases cases-check bench bench-selftest xcheck xcheck-fault slices-check slices-check-bad ci
+.PHONY: cases cases-check bench bench-selftest xcheck xcheck-fault slices-check slices-check-bad ci \
+        signoff check-floorplan-final loop-latency handoff scan-shift scan-shift-bad \
+        check-clock check-clock-bad check-cells check-cells-bad
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -200,3 +261,98 @@ bench-selftest:
 	build/bench-selftest/bench +test=config +flip_residual=100 +period_ns=0.889 | grep -q '^BENCH FAIL'
 	build/bench-selftest/bench +test=config +drop_alarm=2 +period_ns=0.889 | grep -q '^BENCH FAIL'
 	@echo "bench-selftest: the bench passed the clean replay and failed both corrupted ones"
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the block to GDS, then runs the sign-off command and the
+# project's own checks. Every check runs even when an earlier one fails, and
+# the target fails if any did.
+FINAL_DB := $(FLOW)/11_final.odb
+OWN_CHECKS := slices-check scan-shift scan-shift-bad xcheck check-clock check-clock-bad \
+              check-cells check-floorplan-final loop-latency
+
+signoff: $(FLOW)/11_final.gds
+	mkdir -p build/signoff
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full \
+	    2>&1 | tee build/signoff/full.log || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SLICES_DB=$(FINAL_DB) CHECK_DB=$(FINAL_DB) \
+	        || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
+
+# Shift through all sixteen chains of the final netlist, and once through a
+# copy with one flop taken out of chain 5, which must fail
+CHECK_DB   ?= $(FINAL_DB)
+SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py --db $(CHECK_DB) \
+              --chains $(FLOW)/reports/chains.tsv --stitch-report $(FLOW)/reports/stitch.rpt
+
+scan-shift:
+	$(SCAN_SHIFT) --work build/scan-shift 2>&1 | tee $(FLOW)/reports/scan_shift.rpt
+	grep -q '^SCAN PASS' $(FLOW)/reports/scan_shift.rpt
+
+scan-shift-bad:
+	mkdir -p build/scratch
+	! $(SCAN_SHIFT) --work build/scan-shift-bad --skip-flop 5:400 > build/scratch/scan_shift_bad.log 2>&1
+	grep -q '^SCAN FAIL 1 of 16 chains, first mismatch on chain 5' build/scratch/scan_shift_bad.log
+	@echo "scan-shift-bad: the shift simulation failed on the broken chain, as it must"
+
+# Insertion delay at every clock sink at SS, TT and FF, the skew and the
+# latency table for integration, on the extracted final database
+CHECK_SPEF ?= $(FLOW)/11_final.spef
+PLACED     ?= $(FLOW)/6_place.odb
+
+check-clock:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(STAGE) scripts/check_clock.tcl \
+	    2>&1 | tee $(FLOW)/logs/check_clock.log
+
+# The placed database has no tree, so the check must fail on it
+check-clock-bad:
+	mkdir -p build/scratch
+	! CHECK_DB=$(PLACED) CHECK_SPEF= CHECK_REPORT=build/scratch/clock_latency_bad.rpt \
+	    $(STAGE) scripts/check_clock.tcl > build/scratch/check_clock_bad.log 2>&1
+	grep -q 'tree is not built' build/scratch/check_clock_bad.log
+	grep -q 'CLOCK FAIL' build/scratch/check_clock_bad.log
+	@echo "check-clock-bad: the clock check failed on the placed database, which has no tree, as it must"
+
+# SLVT share and utilization
+check-cells:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -exit -no_init scripts/check_cells.tcl \
+	    2>&1 | tee $(FLOW)/logs/check_cells.log
+
+# A 20% SLVT limit, below the design's share, so the check must fail
+check-cells-bad:
+	mkdir -p build/scratch
+	! CHECK_DB=$(CHECK_DB) CHECK_SLVT_LIMIT_PCT=20 $(OPENROAD) -exit -no_init \
+	    scripts/check_cells.tcl > build/scratch/check_cells_bad.log 2>&1
+	grep -q 'CELLS FAIL' build/scratch/check_cells_bad.log
+	@echo "check-cells-bad: the cell check failed against a 20% SLVT limit, as it must"
+
+check-floorplan-final:
+	FLOORPLAN_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/reports/check_floorplan_final.rpt
+
+# The loop-latency run of the bench alone, on the RTL
+loop-latency:
+	mkdir -p build/loop-latency
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module pimc_tb \
+	    --Mdir build/loop-latency -o bench tb/pimc_tb.sv $(RTL_FILES) tb/macros/*.sv \
+	    tb/xcheck/icg_cell.v > build/loop-latency/build.log
+	build/loop-latency/bench +test=loop +period_ns=0.889 | tee build/loop-latency/loop.log | tail -3
+	tail -1 build/loop-latency/loop.log | grep -q '^BENCH PASS'
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF abstract, routed netlist, constraints, and SPEF and Liberty for
+# each corner, each corner in a session of its own
+handoff: $(FLOW)/11_final.gds
+	for corner in SS TT FF; do \
+	    CORNER=$$corner $(STAGE) flow/handoff.tcl 2>&1 | tee $(FLOW)/logs/handoff_$$corner.log; \
+	done
+	cp $(FLOW)/11_final.gds $(FLOW)/handoff/pimc.gds

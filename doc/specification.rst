@@ -581,14 +581,16 @@ included) are given in the following table.
 The block is about twice the planned size even at TAPS = 2. The gradient
 products (16 of 16 x 16 bits), the FIR and 14,173 flip-flops against a plan of
 about 10,000 account for most of the difference. TAPS = 2 with Booth
-multipliers is the design point.
+multipliers is the design point. The re-pipelining of the loop for the clock
+added partial-product and copy registers, and the block now synthesizes to
+119,393 cells (18,765 um2) with 14,746 flip-flops.
 
 11. Floorplan
 =============
 
 The core is sized from the synthesized netlist with scan flip-flops at 52%
-starting utilization and an aspect ratio of 1.35. At TAPS = 2 it is
-217.5 x 161.2 um. The macros are placed as shown in the following table, in
+starting utilization and an aspect ratio of 1.35. At TAPS = 2, with the
+re-pipelined loop, it is 227.4 x 168.5 um. The macros are placed as shown in the following table, in
 orientations that keep their M4 pins on horizontal tracks.
 
 .. table:: Macro placement
@@ -626,3 +628,29 @@ on M5 over their M4 supply pins, at a 1.08 um pitch over the banks. Signals
 use M1 to M7, and M8 and M9 carry only the supplies. The static drop is
 judged with feed points on M9 at a bump pitch of 40 um or less, with a bump
 of each rail over the bank cluster.
+
+13. Clock tree and scan chains
+==============================
+
+``clk`` enters at the centre of the south edge. Two BUFx24 buffers placed by
+the project's script form the trunk, one 3 um inside the core above the pin
+and one at the centre of the core. The leaf tree is built from the trunk net
+by the tree builder, with clusters of at most 24 sinks within 40 um, BUFx8 to
+BUFx16 buffers and clock wires estimated on M5.
+
+Clock gates with more than 24 registers are cloned by location into groups
+of at most 24, each clone at the centre of its group, and every gate is an
+ICGx4. The gates and the eight macros' clock pins are kept off the leaf tree
+while it is built and are then connected to the input net of the nearest
+leaf buffer, at most six pins on one net. A gate thus stands in place of a
+leaf buffer, and a macro is clocked one buffer ahead of the registers, which
+covers most of its 50 ps input hold.
+
+The scan flip-flops are stitched after placement into sixteen chains of 921
+or 922 flip-flops. The core is cut into sixteen vertical strips of equal flop
+count. Each chain runs north through the western half of its strip and back
+south through the eastern half, so that it starts and ends near its
+``scan_in`` and ``scan_out`` pins on the south edge. The scan flip-flops have
+an inverted output only, so every stage inverts. The two flip-flops of the
+reset synchronizer are on no chain.
+

@@ -20,4 +20,5 @@ did not reach are marked with a dash. Areas include the eight macros.
    R01b    5008ab5     synthesis, TAPS 2    --         --           --      --        --     17,843 (110,821 cells)
    R01c    11a25b0     synthesis, Booth     --         --           --      --        --     17,238 (106,102 cells)
    R02     fdc40db     detailed placement   -332.3     -336.1       --      0.099     --     18,470 (106,915 cells)
+   R03     3d56a60     detailed placement   -233.8     -210.9       --      0.100     --     20,228 (120,933 cells)
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/11_final.odb"
+gds   = "build/flow/11_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -70,3 +70,30 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset, released through the two-flop synchronizer"
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+
+# Supply bumps at a 40 um pitch for each rail, VSS offset by half a pitch,
+# VDD centred on the core over the bank cluster. The points land on the M9
+# strap of their rail under each bump and are written by
+# scripts/bump_map.tcl from the power grid's database.
+[power]
+sources.VDD = [
+    ["M9", 29.760, 6.400], ["M9", 72.960, 6.400], ["M9", 116.160, 6.400], ["M9", 159.360, 6.400],
+    ["M9", 202.560, 6.400], ["M9", 29.760, 46.400], ["M9", 72.960, 46.400], ["M9", 116.160, 46.400],
+    ["M9", 159.360, 46.400], ["M9", 202.560, 46.400], ["M9", 29.760, 86.400], ["M9", 72.960, 86.400],
+    ["M9", 116.160, 86.400], ["M9", 159.360, 86.400], ["M9", 202.560, 86.400], ["M9", 29.760, 126.400],
+    ["M9", 72.960, 126.400], ["M9", 116.160, 126.400], ["M9", 159.360, 126.400], ["M9", 202.560, 126.400],
+    ["M9", 29.760, 166.400], ["M9", 72.960, 166.400], ["M9", 116.160, 166.400], ["M9", 159.360, 166.400],
+    ["M9", 202.560, 166.400],
+]
+sources.VSS = [
+    ["M9", 6.160, 26.400], ["M9", 49.360, 26.400], ["M9", 92.560, 26.400], ["M9", 135.760, 26.400],
+    ["M9", 178.960, 26.400], ["M9", 222.160, 26.400], ["M9", 6.160, 66.400], ["M9", 49.360, 66.400],
+    ["M9", 92.560, 66.400], ["M9", 135.760, 66.400], ["M9", 178.960, 66.400], ["M9", 222.160, 66.400],
+    ["M9", 6.160, 106.400], ["M9", 49.360, 106.400], ["M9", 92.560, 106.400], ["M9", 135.760, 106.400],
+    ["M9", 178.960, 106.400], ["M9", 222.160, 106.400], ["M9", 6.160, 146.400], ["M9", 49.360, 146.400],
+    ["M9", 92.560, 146.400], ["M9", 135.760, 146.400], ["M9", 178.960, 146.400], ["M9", 222.160, 146.400],
+]

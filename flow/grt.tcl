@@ -1,0 +1,50 @@
+# ============================================================================
+# grt.tcl    Global route and hold repair on routed parasitics
+# ============================================================================
+
+source flow/setup.tcl
+source flow/corners.tcl
+open_corner_stage $flow_dir/8_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M2 carries the cell pins and the M1 rail vias, so it gets less of its
+# track supply than the layers above
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+pin_access
+global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Incremental repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_incremental.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report $flow_dir/reports/grt.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+puts [exec head -12 $report]
+
+close_stage $flow_dir/9_grt.odb
