@@ -87,8 +87,8 @@ set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]
 # Reset
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous and reaches only the two flops of the reset
-# synchronizer, which resolve its release. The bound keeps the wire short.
+# rst_n is asynchronous and reaches only the first flop of the reset
+# synchronizer, which resolves both edges. The bound keeps the wire short.
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation exists with an asynchronous input
 set_false_path -hold -from [get_ports rst_n]

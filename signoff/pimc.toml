@@ -69,7 +69,7 @@ reason = "the chains are stitched by location after global placement"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset, released through the two-flop synchronizer"
+reason = "asynchronous reset, both edges through the two-flop synchronizer"
 
 # ----------------------------------------------------------------------------
 # Power and IR drop
