@@ -75,6 +75,9 @@ set_output_delay {*}$outside -min    0 $data_outputs
 
 # rst_n is asynchronous and reaches only the first flop of the reset
 # synchronizer, which resolves both edges. The bound keeps the wire short.
+# The synchronizer samples rst_n on its D pin, so the pin gets an arrival
+# for the bound to start from
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation exists with an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
