@@ -356,3 +356,10 @@ handoff: $(FLOW)/11_final.gds
 	    CORNER=$$corner $(STAGE) flow/handoff.tcl 2>&1 | tee $(FLOW)/logs/handoff_$$corner.log; \
 	done
 	cp $(FLOW)/11_final.gds $(FLOW)/handoff/pimc.gds
+
+# Layout picture of the final database, written to runs/layout.png for the
+# README at 640 pixels and 64 colours
+picture: $(FLOW)/11_final.odb
+	DB=$(FLOW)/11_final.odb PNG=$(FLOW)/reports/layout.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl
+	convert $(FLOW)/reports/layout.png -resize 640x -colors 64 PNG8:runs/layout.png

@@ -12,7 +12,7 @@ open_corner_stage $flow_dir/10_route.odb
 
 # Filler only. Decap cells carry M1 shapes that can break spacing to the
 # routed pin vias once the wires are in.
-filler_placement FILLERxp5_ASAP7_75t_R
+filler_placement {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

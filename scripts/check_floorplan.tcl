@@ -269,6 +269,34 @@ foreach inst $scan_flops {
     }
 }
 
+# The next SI or the chain's scan_out behind a net, through the hold and
+# port buffers that repair puts on the shift paths
+proc chain_step {net chain} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+        set following {}
+        foreach current $frontier {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    return [list "NULL" 1]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return [list $inst 0]
+                }
+                if {[string match {BUF*} [[$inst getMaster] getName]]} {
+                    lappend following [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set frontier $following
+    }
+    return [list "NULL" 0]
+}
+
 if {$stitched} {
     set on_chain {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -277,15 +305,10 @@ if {$stitched} {
         set reached_out 0
         while {$net ne "NULL"} {
             set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set next [$iterm getInst]
-                }
-            }
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    set reached_out 1
-                }
+            set found [chain_step $net $chain]
+            lassign $found next out
+            if {$out} {
+                set reached_out 1
             }
             if {$next eq "NULL" || [dict exists $on_chain [$next getName]]} break
             dict set on_chain [$next getName] $chain
