@@ -29,9 +29,9 @@ specification.
    R2    A configuration word on path 0 during the workload        high      Configuration words take no slot and no delay-line port   bench run ``load``
          always fell inside a sample's four-cycle window and was             and may use any cycle of path 0's bus. The window counts
          dropped.                                                            samples only.
-   R3    The slice column could not hold the write history and     high      Only read, product, write and FIR registers are sliced.   run R02 and the slice check
-         the carried read data as bit slices (138% of its rows).             The history and the carried read data are ordinary
-                                                                             registers beside the bank cluster.
+   R3    The slice column could not hold the write history and     high      Only read, product, write and FIR registers are sliced.   runs R02 to R04 and the slice
+         the carried read data as bit slices (138% of its rows).             The history and the carried read data are ordinary        check (976 of 976 in their slots
+                                                                             registers beside the bank cluster.                        after routing)
    R4    A run of seven or more occupied slots of one path needed  medium    The engine latency is L = 16 and the queue holds 6        bench run ``burst``
          an engine latency of at most 12 cycles with a four-entry            entries. D >= 6 covers L at the highest rate.
          queue.
@@ -44,12 +44,16 @@ specification.
    R7    No ASAP7 scan flip-flop has an asynchronous reset.        medium    Every register clears synchronously from a two-flop       bench run ``reset``, four-state
                                                                              synchronizer, and the minimum reset length is counted in  reset check
                                                                              clock cycles (see R16).
-   R8    Clock gates over large groups added a tree level and      medium    Gates over large groups are cloned at leaf level. Clock   clock tree run, open
-         about 366 ps of insertion delay against 350 ps.                     wires are estimated on their real layer.
-   R9    The IR drop at the bank cluster reached 3.7% to 7.6%      medium    Feed points on M9 at a pitch of 40 um or less, a bump of  floorplan drop estimate and sign-
-         with one feed point a 50 um bump.                                   each rail over the cluster, denser upper straps there.    off drop, open
-   R10   About 56,000 cells at TAPS = 3 did not fit a 21,000 um2   medium    The core is sized from the first synthesis, which also    run R01, open: 106,102 cells at
-         core at 52%.                                                        sets TAPS. At TAPS = 2 the core is 217.5 x 161.2 um.      TAPS = 2 against 50,000
+   R8    Clock gates over large groups added a tree level and      medium    Gates over large groups are cloned at leaf level into     run R04 and make check-clock,
+         about 366 ps of insertion delay against 350 ps.                     groups of at most 24 and hung with the macros on          open: 447.3 ps at SS, 1,437 sinks
+                                                                             leaf-buffer inputs. Clock wires are estimated on M5.      over 350 ps
+   R9    The IR drop at the bank cluster reached 3.7% to 7.6%      medium    Feed points on M9 on a 40 um bump array per rail, with a  run R04 ir, open: VDD 8.17% and
+         with one feed point a 50 um bump.                                   bump of each rail over the cluster. Over the banks the    VSS 6.88% at bank 2 with the 40 um
+                                                                             M5 straps stand at a fifth of the core pitch. The upper   bump array; no estimate was made
+                                                                             straps are not yet denser there.                          at the floorplan
+   R10   About 56,000 cells at TAPS = 3 did not fit a 21,000 um2   medium    The core is sized from the synthesis, which also sets     runs R01, R03 and R04, open:
+         core at 52%.                                                        TAPS. At TAPS = 2 with the re-pipelined loop the core is  119,393 cells synthesized and
+                                                                             227.4 x 168.5 um.                                         132,328 placed against 50,000
    R11   The merge taps counted as 4, 8 and 12 cycles back picked  low       The taps are 1, 5 and 9 cycles before the merge in cycle  bench runs ``burst`` and ``loop``
          another path's writes, so in-flight updates were lost.              12.
    S1    The envelope of a full-scale complex sample reaches       medium    The envelope is rounded to 12 bits over 0 to 32767 and    bench run ``random`` (full-scale
@@ -66,8 +70,8 @@ specification.
          later sample of the enable was paired one sample off,               cycle while each receive sample is accepted 0 to 3
          with no alarm.                                                      cycles after its reference partner, at any rate.
                                                                              Counting from the slot of reference index 0 was not
-                                                                             enough, because at the line rate a receive stream 1 to
-                                                                             3 cycles late still moved the pairing.
+                                                                             enough, because at the line rate a receive stream 1 to 3
+                                                                             cycles late still moved the pairing.
    R13   A path disabled and enabled again a few cycles later,     medium    None needed. Every entry of the path is discarded in the  bench run ``modes`` (DISABLE,
          with prepare entries queued and in flight and samples in            disabling and in the enabling cycle, and samples in       DELAY and ENABLE at every spacing
          the pipeline. A result of the earlier enable could be               flight at an enable write no FIR history after the        from 1 to 20 cycles)

@@ -726,3 +726,11 @@ south through the eastern half, so that it starts and ends near its
 an inverted output only, so every stage inverts. The two flip-flops of the
 reset synchronizer are on no chain.
 
+
+14. RTL freeze
+==============
+
+The RTL is frozen. It passes every bench run bit-exact with 100% of its
+lines and branches covered, and coverage runs in CI with the bench and the
+mutants. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, and this specification changes with it.

@@ -44,6 +44,29 @@ name      = ["stat_*"]
 modes     = ["func"]
 output_ns = [0.0, 0.445]
 
+# Scan ports keep the receive and residual budgets in func, where scan_en
+# holds them off the registers' data path
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.445]
+
+# Scan ports in shift
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
 # In shift, data ports are quiet and bounded at 4 ns of the 10 ns period
 [[timing.port]]
 name      = ["ref_*", "rx_*", "res_*", "stat_*"]
@@ -97,3 +120,14 @@ sources.VSS = [
     ["M9", 178.960, 106.400], ["M9", 222.160, 106.400], ["M9", 6.160, 146.400], ["M9", 49.360, 146.400],
     ["M9", 92.560, 146.400], ["M9", 135.760, 146.400], ["M9", 178.960, 146.400], ["M9", 222.160, 146.400],
 ]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Every register is a scan flop on a chain and the reset synchronizer needs
+# no bypass in shift, so no logic reads the test-mode input
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "test-mode input of the interface, held by both modes and read by no logic"

@@ -1,0 +1,116 @@
+.. ============================================================================
+.. integration.rst    Integration notes for the pimc block
+.. ============================================================================
+
+========================
+pimc integration notes
+========================
+
+1. Block
+========
+
+``pimc`` is one flat ASAP7 block of 231.7 x 172.8 um (die) with a core of
+227.4 x 168.5 um, clocked at 889 ps. It holds 132,328 placed standard cells
+(run R04) and eight SRAM macros. Signals use M1 to M7, and M8 and M9 carry only VDD and
+VSS. The block is not signed off, and the open items are listed in the
+README and in signoff/pending. Every figure below names the run that made
+it.
+
+2. Hand-off views
+=================
+
+``make handoff`` writes the views below into build/flow/handoff, each timing
+view in an OpenROAD session of its own corner.
+
+.. table:: Hand-off views
+
+   ==========================  ==============================================
+   View                        File
+   ==========================  ==============================================
+   layout                      pimc.gds
+   abstract                    pimc.lef
+   routed netlist              pimc.v
+   constraints                 pimc_func.sdc, pimc_shift.sdc
+   parasitics                  pimc_SS.spef, pimc_TT.spef, pimc_FF.spef
+   timing views                pimc_SS.lib, pimc_TT.lib, pimc_FF.lib
+   ==========================  ==============================================
+
+The timing views are written with the clock port driven ideally, so that
+the clock port's driving cell is not counted into every arc. The SRAM
+macros have a typical view only, and every figure that depends on them is
+an estimate with a 10% derate.
+
+3. Clock
+========
+
+``clk`` enters at the centre of the south edge. The tree is described in
+section 13 of the specification. The insertion delay from the ``clk`` pin to
+the sinks, taken at the rising edge with the 5% late derate and the SDC's
+driving cell on the port, is given in the following table (run R04).
+
+.. table:: Clock insertion delay, extracted (run R04)
+
+   ======  ============  ========  ========  ========  ==========
+   Corner  Port driver   Min (ps)  Mean      Max       Flop skew
+   ======  ============  ========  ========  ========  ==========
+   SS      6.5           276.4     311.6     447.3     170.9
+   TT      4.4           211.7     239.9     364.4     152.7
+   FF      3.5           175.4     200.1     320.6     145.1
+   ======  ============  ========  ========  ========  ==========
+
+The port driver column is the share of the SDC's driving cell at the pin.
+Macro clock pins arrive at 290.6 to 387.1 ps at SS and the clock gates at
+260.2 to 363.1 ps. The table is written by ``make check-clock`` to
+build/flow/reports/clock_latency.rpt.
+
+The top-level tree should balance against the mean. The limit of 350 ps at
+SS is not met: 1,437 of the 14,919 sinks arrive later (section 6).
+
+4. Power
+========
+
+The block draws 123.4 mW in the workload run at SS (run R04), macros
+included at the 1.0 mW and 2.0 mW that the specification counts for them. VDD and
+VSS are fed from bumps above the M9 straps. The IR drop was judged with the
+assumed bump array below.
+
+* Each rail has bumps on a 40 um square grid.
+* The VDD grid is centred on the core, so a VDD bump lies over the bank
+  cluster. The VSS grid is offset from it by 20 um in x and in y, so a VSS
+  bump also lies over the cluster.
+* A bump feeds the M9 strap of its rail beneath it. The M9 straps are
+  1.6 um wide at a 21.6 um pitch, so a bump lands at most 10.8 um from its
+  grid point.
+
+The feed points are listed in signoff/pimc.toml and are written by
+scripts/bump_map.tcl. With them the static drop at SS is 8.17% on VDD and 6.88% on VSS (run
+R04), worst at bank 2, against the 3% limit. A package with a coarser bump pitch must recompute
+the drop.
+
+5. Reset and scan
+=================
+
+``rst_n`` is asynchronous. It reaches only the first flip-flop of the
+two-flop reset synchronizer and is bounded to 500 ps at the pin. The
+minimum reset length and the timing of the first accepted transfer are in
+section 3.2 of the specification.
+
+The sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]`` on the
+south edge, with 921 or 922 flip-flops each. Every stage inverts, so a chain
+with an odd length inverts its data. The chain order is written to
+build/flow/reports/chains.tsv by the stitching stage. Shift runs at 10 ns
+with ``scan_en`` and ``scan_mode`` high.
+
+6. Open items for integration
+=============================
+
+The items below concern the chip team directly. The README lists every
+open item of the block.
+
+* Setup timing at SS misses by 345 ps after extraction (run R04), so the
+  block does not yet run at 889 ps at the slow corner.
+* The insertion delay exceeds 350 ps at SS at 1,437 sinks (run R04).
+* The static drop exceeds 3% at the assumed bump array (run R04).
+* The timing views, abstract and routed netlist come from run R04, whose RTL
+  predates the frozen RTL by the review fixes R12 to R16. Views of the
+  frozen RTL follow its first layout run.
