@@ -11,7 +11,9 @@ R04 First pass to GDS and full sign-off run
 
 The run continues from the placed database of R03 (RTL of commit 3d56a60)
 with the stages of commit 2117871: ``make cts``, ``make grt`` with 8 threads
-and ``make gds`` with 12. The stages and their main lines are listed below.
+and ``make gds`` with 12. The final stage failed once for want of a filler
+in each threshold flavour and ran again with the fix of commit b91c360. The
+stages and their main lines are listed below.
 
 .. table:: Stages of R04
 

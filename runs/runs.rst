@@ -23,5 +23,5 @@ did not reach are marked with a dash. Areas include the eight macros.
    R01c    11a25b0     synthesis, Booth     --         --           --      --        --     17,238 (106,102 cells)
    R02     fdc40db     detailed placement   -332.3     -336.1       --      0.099     --     18,470 (106,915 cells)
    R03     3d56a60     detailed placement   -233.8     -210.9       --      0.100     --     20,228 (120,933 cells)
-   R04     2117871     GDS, full sign-off   -345.4     -223.7       -4.3    0         0      21,234 (132,328 cells)
+   R04     b91c360     GDS, full sign-off   -345.4     -223.7       -4.3    0         0      21,234 (132,328 cells)
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================

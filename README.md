@@ -19,7 +19,7 @@ column between them, receive pins west and residual pins east.
 ## Status
 
 The block is **not signed off**. The RTL is frozen (see below). The layout
-figures come from run R04, built by commit `2117871` from the RTL of commit
+figures come from run R04, built by the stages of commit `b91c360` from the RTL of commit
 `3d56a60`. The RTL changes made after that run (the review cases R12 to R16
 in doc/design_review.rst) have passed the bench, coverage and mutants, but
 have not been through layout yet. Bench figures are from the commit that
