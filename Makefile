@@ -205,7 +205,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 
 .PHONY: cases cases-check bench bench-selftest xcheck xcheck-fault slices-check slices-check-bad ci \
-        signoff check-floorplan-final loop-latency handoff scan-shift scan-shift-bad \
+        signoff check-floorplan-final check-floorplan-final-bad loop-latency handoff scan-shift scan-shift-bad \
         check-clock check-clock-bad check-cells check-cells-bad bump-map
 
 cases:
@@ -285,7 +285,7 @@ bench-selftest:
 # the target fails if any did.
 FINAL_DB := $(FLOW)/11_final.odb
 OWN_CHECKS := slices-check scan-shift scan-shift-bad xcheck check-clock check-clock-bad \
-              check-cells check-floorplan-final loop-latency
+              check-cells check-floorplan-final check-floorplan-final-bad loop-latency
 
 signoff: $(FLOW)/11_final.gds
 	mkdir -p build/signoff
@@ -347,8 +347,19 @@ check-cells-bad:
 	@echo "check-cells-bad: the cell check failed against a 20% SLVT limit, as it must"
 
 check-floorplan-final:
-	FLOORPLAN_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	FLOORPLAN_DB=$(CHECK_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/reports/check_floorplan_final.rpt
+	grep -q '^FLOORPLAN PASS' $(FLOW)/reports/check_floorplan_final.rpt
+
+# The same check on a copy whose first scan flop has lost its scan input
+check-floorplan-final-bad:
+	mkdir -p build/scratch
+	DB=$(CHECK_DB) BAD_DB=build/scratch/chain_break.odb $(OPENROAD) -exit -no_init tests/faults/chain_break.tcl
+	! FLOORPLAN_DB=build/scratch/chain_break.odb FLOORPLAN_DEF=$(basename $(CHECK_DB)).def \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
+	    > build/scratch/check_floorplan_final_bad.log 2>&1
+	grep -q '^fail: .*chain' build/scratch/check_floorplan_final_bad.log
+	@echo "check-floorplan-final-bad: the chain trace failed on the broken chain, as it must"
 
 # The loop-latency run of the bench alone, on the RTL
 loop-latency:

@@ -270,61 +270,121 @@ foreach inst $scan_flops {
     }
 }
 
-# The next SI or the chain's scan_out behind a net, through the hold and
-# port buffers that repair puts on the shift paths
-proc chain_step {net chain} {
-    set frontier [list $net]
-    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
-        set following {}
-        foreach current $frontier {
-            foreach bterm [$current getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    return [list "NULL" 1]
-                }
-            }
-            foreach iterm [$current getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    return [list $inst 0]
-                }
-                if {[string match {BUF*} [[$inst getMaster] getName]]} {
-                    lappend following [[$inst findITerm Y] getNet]
-                }
+# Buffers and inverters pass a chain on. Hold repair leaves strings of up
+# to 14 buffers between two flops of the routed block, so each SI is traced
+# back to its source, which needs no depth limit. Polarity is left to the
+# shift simulation.
+proc single_input {master} {
+    global single_input_masters
+    set name [$master getName]
+    if {![dict exists $single_input_masters $name]} {
+        set inputs 0
+        set outputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            switch [$mterm getIoType] {
+                INPUT  { incr inputs }
+                OUTPUT { incr outputs }
             }
         }
-        set frontier $following
+        dict set single_input_masters $name [expr {$inputs == 1 && $outputs == 1}]
     }
-    return [list "NULL" 0]
+    return [dict get $single_input_masters $name]
+}
+
+# The scan flop or scan_in port that drives a net, or an empty string
+proc chain_source {net} {
+    set visited {}
+    while {$net ne "NULL" && ![dict exists $visited $net]} {
+        dict set visited $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_in\[*\]} [$bterm getName]]} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]] && [[$driver getMTerm] getName] eq "QN"} {
+            return [$inst getName]
+        }
+        if {![single_input $master]} {
+            return ""
+        }
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
 }
 
 if {$stitched} {
-    set on_chain {}
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set length 0
-        set reached_out 0
-        while {$net ne "NULL"} {
-            set next "NULL"
-            set found [chain_step $net $chain]
-            lassign $found next out
-            if {$out} {
-                set reached_out 1
-            }
-            if {$next eq "NULL" || [dict exists $on_chain [$next getName]]} break
-            dict set on_chain [$next getName] $chain
-            incr length
-            set net [[$next findITerm QN] getNet]
+    set single_input_masters {}
+
+    # Source of every SI
+    set next_of {}
+    set unsourced 0
+    foreach inst $scan_flops {
+        set source [chain_source [[$inst findITerm SI] getNet]]
+        if {$source eq ""} {
+            incr unsourced
+            continue
         }
-        if {!$reached_out || $length == 0} {
+        dict lappend next_of $source $inst
+    }
+    if {$unsourced} {
+        fail "$unsourced scan flops have an SI driven by neither a scan flop nor a scan_in port"
+    }
+    dict for {source loads} $next_of {
+        if {[llength $loads] > 1} {
+            fail "$source drives the SI of [llength $loads] scan flops"
+        }
+    }
+
+    # Each chain from its scan_in to its scan_out
+    set on_chain {}
+    set lengths {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set source "scan_in\[$chain\]"
+        set length 0
+        while {[dict exists $next_of $source]} {
+            set inst [lindex [dict get $next_of $source] 0]
+            set source [$inst getName]
+            if {[dict exists $on_chain $source]} {
+                fail "chain $chain runs into $source a second time"
+                break
+            }
+            dict set on_chain $source $chain
+            incr length
+        }
+        set out_port [$block findBTerm "scan_out\[$chain\]"]
+        set last ""
+        if {$out_port ne "NULL"} {
+            set last [chain_source [$out_port getNet]]
+        }
+        if {$length == 0 || $last ne $source} {
             fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
         }
+        lappend lengths $length
     }
     set missed [expr {[llength $scan_flops] - [dict size $on_chain]}]
     if {$missed} {
         fail "$missed scan flops are on no chain"
     }
-    lappend notes "[dict size $on_chain] scan flops on $chain_count chains"
+    lappend notes "[dict size $on_chain] scan flops on $chain_count chains of\
+        [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 } else {
     lappend notes "[llength $scan_flops] scan flops, chains not stitched yet"
 }

@@ -77,6 +77,43 @@ def write_netlist(database, netlist, work):
         fail(f"write_verilog failed, see {log}")
 
 
+# Module names of the model files, and whether each has ports. The files
+# go through Verilator's preprocessor, because some models come from macros.
+def model_ports(paths):
+    result = subprocess.run(["verilator", "-E", "-P"] + paths, capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"the model files do not preprocess: {result.stderr.strip()[:200]}")
+    text = re.sub(r"//[^\n]*", "", result.stdout)
+    header = re.compile(r"^\s*module\s+(\w+)\s*(?:#\s*\(.*?\)\s*)?(\(.*?\))?\s*;", re.M | re.S)
+    return {match.group(1): bool(match.group(2) and match.group(2).strip("() \n"))
+            for match in header.finditer(text)}
+
+
+# Every master in the netlist needs a model. Verilator would stop on the
+# first missing one with a message that names a file search, so the whole
+# list is given here instead. Physical cells without ports are dropped.
+def check_cells(text, modelled):
+    body = text[text.find(");") + 2:]
+    instance = re.compile(r"^ ([A-Za-z_]\w*) +(\\\S+ |[A-Za-z_][\w$]*) +\(", re.M)
+    counts = {}
+    first = {}
+    for match in instance.finditer(body):
+        counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+        first.setdefault(match.group(1), match.group(2).strip())
+    unknown = sorted(master for master in counts if master not in modelled)
+    if unknown:
+        for master in unknown:
+            print(f"no model: {master}, {counts[master]} in the netlist, first {first[master]}")
+        fail(f"{len(unknown)} cell types of the netlist have no simulation model")
+    physical = [master for master in counts if not modelled[master]]
+    if physical:
+        text = re.sub(r"^ (?:" + "|".join(physical) + r") +\S+ *\(\);\n", "", text, flags=re.M)
+    kept = sum(counts.values()) - sum(counts[master] for master in physical)
+    print(f"cells: {kept} instances of {len(counts) - len(physical)} types, "
+          f"{sum(counts.values()) - kept} physical cells dropped")
+    return text
+
+
 # Database names escape brackets with a backslash. The netlist writes the
 # plain name as an escaped identifier, which ends in a space.
 def verilog_name(name):
@@ -138,19 +175,20 @@ def main():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         fail("FLOW_HOME is not set")
-    # Combinational and physical cells come from the kit, flops and clock
-    # gates from the testbench's own models
+    # Combinational and physical cells and the plain flops come from the
+    # kit, scan flops and clock gates from the testbench's own models
     cells = os.path.join(flow_home, "platforms/asap7/verilog/stdcell")
     models = sorted(path for path in glob.glob(os.path.join(cells, "asap7sc7p5t_*_RVT_*.v"))
                     if "_SEQ_" not in path)
-    models += [os.path.join(cells, "empty.v"), "tb/scan/scan_cells.v"]
+    models += [os.path.join(cells, "empty.v"), os.path.join(cells, "dff.v"), "tb/scan/scan_cells.v"]
     macros = sorted(glob.glob("tb/macros/*.sv"))
     bench = "tb/scan/scan_shift_tb.sv"
     for path in models + [bench]:
         if not os.path.isfile(path):
             fail(f"{path} not found")
-    if len(models) != 6 or len(macros) != 2:
-        fail(f"expected four kit cell files under {cells} and two macro models in tb/macros")
+    if len(models) != 7 or len(macros) != 2:
+        fail(f"expected five kit cell files under {cells}, the scan cell models and two macro models in tb/macros")
+    modelled = model_ports(models + macros)
 
     order = read_chains(arguments.chains)
     inversions = read_inversions(arguments.stitch_report, order)
@@ -170,11 +208,13 @@ def main():
     # The kit's models are RVT only. Threshold flavour does not change the
     # function, so every cell is simulated as its RVT twin.
     text = re.sub(r"(_ASAP7_75t_)(L|SL)\b", r"\1R", text)
+    text = check_cells(text, modelled)
     if arguments.skip_flop:
         text = skip_flop(text, order, arguments.skip_flop)
     simulated = os.path.join(arguments.work, "pimc_sim.v")
     with open(simulated, "w") as out:
         out.write(text)
+    written = time.time()
 
     expected = os.path.join(arguments.work, "chains.txt")
     with open(expected, "w") as out:
@@ -204,7 +244,8 @@ def main():
     for line in run.stdout.splitlines():
         if line.startswith(("SCAN", "chain", "fault")):
             print(line)
-    print(f"scan_shift: build {built - started:.0f} s, run {time.time() - built:.0f} s")
+    print(f"scan_shift: netlist {written - started:.0f} s, build {built - written:.0f} s, "
+          f"run {time.time() - built:.0f} s")
 
     passed = run.returncode == 0 and any(line.startswith("SCAN PASS") for line in run.stdout.splitlines())
     if not passed:
