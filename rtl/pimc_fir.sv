@@ -151,7 +151,19 @@ module pimc_fir #(
   end
 
   // ==========================================================================
-  // Cycle 2: tap products
+  // Cycle 2: history entries of the sample's path
+  // ==========================================================================
+
+  logic [DEPTH-1:0][71:0] selected_q;
+  logic [(TAPS-1)*32-1:0] taps_q;
+
+  always_ff @(posedge clk) begin
+    selected_q <= history[tap_path];
+    taps_q <= taps;
+  end
+
+  // ==========================================================================
+  // Cycle 3: tap products
   // ==========================================================================
 
   // Each product word holds hI*yI, hQ*yQ, hI*yQ and hQ*yI
@@ -164,18 +176,15 @@ module pimc_fir #(
     return {product[3], product[2], product[1], product[0]};
   endfunction
 
-  logic [DEPTH-1:0][71:0] selected;
   logic [DEPTH-1:0][103:0] direct_product;
   logic [DEPTH-1:0][103:0] conj_product;
-
-  assign selected = history[tap_path];
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       logic [71:0] entry;
-      entry = selected[k];
-      direct_product[k] = tap_products(taps[16 * k +: 16], entry[71:36]);
-      conj_product[k] = tap_products(taps[16 * (DEPTH + k) +: 16], entry[35:0]);
+      entry = selected_q[k];
+      direct_product[k] = tap_products(taps_q[16 * k +: 16], entry[71:36]);
+      conj_product[k] = tap_products(taps_q[16 * (DEPTH + k) +: 16], entry[35:0]);
     end
   end
 
@@ -188,7 +197,7 @@ module pimc_fir #(
   end
 
   // ==========================================================================
-  // Cycle 3: FIR sum
+  // Cycle 4: FIR sum
   // ==========================================================================
 
   // Returns fI and fQ of one tap, each 25 bits wide for the sum over taps
@@ -217,11 +226,10 @@ module pimc_fir #(
   end
 
   // Carried to cycle 6, where the residual needs it
-  logic [49:0] fir_sum_q [4:6];
+  logic [49:0] fir_sum_q [5:6];
 
   always_ff @(posedge clk) begin
-    fir_sum_q[4] <= {sum_i, sum_q};
-    fir_sum_q[5] <= fir_sum_q[4];
+    fir_sum_q[5] <= {sum_i, sum_q};
     fir_sum_q[6] <= fir_sum_q[5];
   end
 

@@ -7,8 +7,8 @@ module pimc_gradient (
   input  logic [1:0]            segment_phase,
   input  logic [3:0][55:0]      read_word,
   input  logic [3:0][7:0]       bank_weight,
-  input  logic [31:0]           residual,
-  input  logic [31:0]           x,
+  input  logic [3:0][31:0]      residual,
+  input  logic [3:0][31:0]      x,
   input  logic [3:0]            step_exponent,
   output logic [3:0][3:0][17:0] delta
 );
@@ -68,24 +68,14 @@ module pimc_gradient (
     return {high, low};
   endfunction
 
-  logic [15:0] error_i;
-  logic [15:0] error_q;
-  logic [15:0] x_i;
-  logic [15:0] x_q;
-
-  assign error_i = residual[31:16];
-  assign error_q = residual[15:0];
-  assign x_i = x[31:16];
-  assign x_q = x[15:0];
-
-  // eI*xI, eQ*xQ, eQ*xI, eI*xQ
+  // eI*xI, eQ*xQ, eQ*xI, eI*xQ, each from its own copy of e and x
   logic [3:0][47:0] error_product_q;
 
   always_ff @(posedge clk) begin
-    error_product_q[0] <= split_product(error_i, x_i);
-    error_product_q[1] <= split_product(error_q, x_q);
-    error_product_q[2] <= split_product(error_q, x_i);
-    error_product_q[3] <= split_product(error_i, x_q);
+    error_product_q[0] <= split_product(residual[0][31:16], x[0][31:16]);
+    error_product_q[1] <= split_product(residual[1][15:0], x[1][15:0]);
+    error_product_q[2] <= split_product(residual[2][15:0], x[2][31:16]);
+    error_product_q[3] <= split_product(residual[3][31:16], x[3][15:0]);
   end
 
   // ==========================================================================

@@ -43,7 +43,7 @@ module pimc_loop #(
   logic [4:0] segment_q [1:10];
   logic [3:0] step_q [1:11];
   logic [7:0] power_q [1:13];
-  logic [31:0] x_q [1:8];
+  logic [31:0] x_q [1:7];
   logic [31:0] rx_q [1:7];
   logic [31:0] weight_q;
   logic [(TAPS-1)*32-1:0] taps_q [1:2];
@@ -84,7 +84,7 @@ module pimc_loop #(
     for (int n = 2; n <= 13; n++) begin
       power_q[n] <= power_q[n - 1];
     end
-    for (int n = 2; n <= 8; n++) begin
+    for (int n = 2; n <= 7; n++) begin
       x_q[n] <= x_q[n - 1];
     end
     for (int n = 2; n <= 7; n++) begin
@@ -193,7 +193,7 @@ module pimc_loop #(
   // Residual, cycles 6 and 7
   // ==========================================================================
 
-  logic [31:0] residual;
+  logic [3:0][31:0] residual;
 
   pimc_residual u_residual (
     .clk       (clk),
@@ -214,6 +214,16 @@ module pimc_loop #(
   // Gradient, cycles 2 to 11
   // ==========================================================================
 
+  // Copies of x in cycle 8, one for each error product
+  logic [3:0][31:0] x_error_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      x_error_q[n] <= x_q[7];
+    end
+  end
+
   logic [3:0][3:0][17:0] delta;
 
   pimc_gradient u_gradient (
@@ -222,7 +232,7 @@ module pimc_loop #(
     .read_word     (read_word),
     .bank_weight   (bank_weight),
     .residual      (residual),
-    .x             (x_q[8]),
+    .x             (x_error_q),
     .step_exponent (step_q[11]),
     .delta         (delta)
   );

@@ -12,7 +12,7 @@ module pimc_residual (
   input  logic         use_entry,
   input  logic [1:0]   path,
   input  logic [31:0]  rx_bypass,
-  output logic [31:0]  residual,
+  output logic [3:0][31:0] residual,
   output logic [3:0]   res_valid,
   output logic [127:0] res_data
 );
@@ -72,12 +72,21 @@ module pimc_residual (
 
   assign residual_next = use_entry ? {round(difference_i_q), round(difference_q_q)} : rx_bypass;
 
-  logic [31:0] residual_q;
   logic [3:0] res_valid_q;
   logic [127:0] res_data_q;
 
+  // One copy of the residual for each error product, so that a residual bit
+  // drives one array. The keep attribute stops synthesis from merging them.
+  logic [3:0][31:0] residual_q;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    residual_q <= residual_next;
+    for (int n = 0; n < 4; n++) begin
+      residual_q[n] <= residual_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (lane_q[p]) begin
         res_data_q[32 * p +: 32] <= residual_next;
