@@ -25,7 +25,7 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE     := THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
 STAMP     := flow/stamp.sh
 
-.PHONY: synth synth-units scan floorplan pdn gpl place stitch cts grt route final gds \
+.PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route final gds \
         ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -37,7 +37,8 @@ COMMON := flow/setup.tcl flow/pimc_flow.sdc constraints/pimc_func.sdc
 
 $(FLOW)/synth.key: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
-	@$(STAMP) $@ "TAPS=$(TAPS) DONT_USE=$(DONT_USE)" $(RTL_FILES) flow/config.mk constraints/pimc_func.sdc
+	@$(STAMP) $@ "TAPS=$(TAPS) DONT_USE=$(DONT_USE)" $(RTL_FILES) flow/config.mk flow/flatten.tcl \
+	    constraints/pimc_func.sdc
 
 $(FLOW)/scan.key: $(FLOW)/synth.key FORCE
 	@$(STAMP) $@ "" $< flow/scan.tcl $(COMMON)
@@ -81,23 +82,23 @@ $(FLOW)/1_synth.v: $(FLOW)/synth.key
 	rm -rf $(ORFS_WORK)
 	$(ORFS) synth
 	mkdir -p $(FLOW)/reports
-	cp $(ORFS_OUT)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/asap7/pimc/base/synth_stat.txt $(FLOW)/reports/synth_stat.txt
+	cp $(ORFS_WORK)/reports/asap7/pimc/base/synth_stat.txt $(FLOW)/reports/synth_stat_units.txt
+	NETLIST_IN=$(ORFS_OUT)/1_2_yosys.v NETLIST_OUT=$@.flat STAT_OUT=$(FLOW)/reports/synth_stat.txt \
+	    yosys -q -c flow/flatten.tcl
+	mv $@.flat $@
 	grep -m1 -E '^ +[0-9]+ +[0-9.E+-]+ +cells$$' $(FLOW)/reports/synth_stat.txt
 
-# The same synthesis with the units kept apart, for the cells of each unit.
-# Logic is not optimized across unit boundaries, so the total is some 7%
-# above the flat netlist's.
-UNITS_WORK := build/units
+# Cells, area and flops of each unit, from the statistics of the synthesis,
+# which maps the units one at a time
+synth-units: $(FLOW)/1_synth.v
+	$(PYTHON) scripts/unit_cells.py $(FLOW)/reports/synth_stat_units.txt | tee $(FLOW)/reports/unit_cells.rpt
 
-synth-units:
-	rm -rf $(UNITS_WORK)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	    WORK_HOME=$(UNITS_WORK) NUM_CORES=$(THREADS) TAPS=$(TAPS) \
-	    VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)" \
-	    SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
-	$(PYTHON) scripts/unit_cells.py $(UNITS_WORK)/reports/asap7/pimc/base/synth_stat.txt \
-	    | tee $(UNITS_WORK)/unit_cells.rpt
+# Worst setup slack of each register on the synthesized netlist, with ideal
+# wires, to compare synthesis settings before placement
+synth-timing: $(FLOW)/1_synth.v
+	NETLIST=$(FLOW)/1_synth.v REPORT=$(FLOW)/reports/synth_timing.rpt $(STAGE) scripts/synth_timing.tcl \
+	    2>&1 | tee $(FLOW)/logs/synth_timing.log
+	head -12 $(FLOW)/reports/synth_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Physical stages

@@ -35,3 +35,9 @@ export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export ADDER_MAP_FILE      =
 export SYNTH_ARGS          = -noabc -booth
 export ABC_AREA            = 0
+
+# ABC maps each unit on its own. On the same RTL the netlist's worst slack
+# was 54 ps better than with one flat mapping, for 8% more cells (run R13).
+# flow/flatten.tcl then joins the units under the flat instance names.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

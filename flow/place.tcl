@@ -33,6 +33,34 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0
 detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SLVT recovery
+# ----------------------------------------------------------------------------
+
+# The repair reaches for SLVT first, which took the share to 30.6% against
+# the specification's 28% (run R13). Every SLVT cell with 40 ps of setup slack
+# at its outputs goes back to its LVT twin of the same footprint, and a
+# second repair mends the few paths that this breaks.
+set recovered 0
+foreach cell [get_cells -hierarchical -filter {ref_name =~ *_ASAP7_75t_SL} *] {
+    set slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set pin_slack [get_property $pin slack_max]
+        if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+            set slack $pin_slack
+        }
+    }
+    if {$slack < 40.0} continue
+    replace_cell $cell [string range [get_property $cell ref_name] 0 end-2]L
+    incr recovered
+}
+puts "place: $recovered SLVT cells with 40 ps of slack back to LVT"
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
