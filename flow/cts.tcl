@@ -209,7 +209,9 @@ proc add_tap {block master source_net entries} {
     set name clk_tap_$tap_count
     incr tap_count
     set tap [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+
+    # A net and an instance of one name are illegal in the Verilog netlist
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$tap findITerm A] connect $source_net
     [$tap findITerm Y] connect $net
