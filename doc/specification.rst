@@ -663,6 +663,12 @@ stages of the scatter's shift registers then brought it to 96,618 cells
 (16,379 um2) with 13,326 flip-flops (runs R06 and R08). Both orders of the
 bank-step product give the same Delta, since neither product is truncated.
 
+For the clock, the FIR tap products moved one cycle later behind a register
+of the selected history, and the residual and x gained one copy for each
+error product. Synthesis now maps each unit on its own and flattens the
+netlist after mapping, which gives 104,185 cells (17,156 um2) with 13,609
+flip-flops (run R13).
+
 11. Floorplan
 =============
 
