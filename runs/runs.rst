@@ -31,4 +31,6 @@ did not reach are marked with a dash. Areas include the eight macros.
    R09     fe1eea5     detailed placement   -219.7     -117.8       --      --        --     (105,278 cells)
    R10     4072430     clock tree trials    -266.9     --           +10.9   --        --     on R04's placement
    R11     fbdb130     global route         -273.7     -235.3       -0.9    0         --     (smaller RTL, new tree)
+   R12     ef57ec8     GDS, make signoff    -264.3     -182.9       -3.3    0         0      14,787 w/o macros
+   R13     b658b41     placement study      -46.8      -1.5         --      --        --     (106,105 cells)
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================
