@@ -25,7 +25,7 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE     := THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
 STAMP     := flow/stamp.sh
 
-.PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route final gds \
+.PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route eco final gds \
         ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -69,7 +69,10 @@ $(FLOW)/grt.key: $(FLOW)/cts.key FORCE
 $(FLOW)/route.key: $(FLOW)/grt.key FORCE
 	@$(STAMP) $@ "" $< flow/route.tcl $(COMMON)
 
-$(FLOW)/final.key: $(FLOW)/route.key FORCE
+$(FLOW)/eco.key: $(FLOW)/route.key FORCE
+	@$(STAMP) $@ "" $< flow/eco.tcl $(LATE)
+
+$(FLOW)/final.key: $(FLOW)/eco.key FORCE
 	@$(STAMP) $@ "" $< flow/final.tcl $(LATE)
 
 # ----------------------------------------------------------------------------
@@ -129,6 +132,7 @@ stitch: $(FLOW)/7_stitch.odb
 cts: $(FLOW)/8_cts.odb
 grt: $(FLOW)/9_grt.odb
 route: $(FLOW)/10_route.odb
+eco: $(FLOW)/10_eco.odb
 final: $(FLOW)/11_final.odb
 gds: $(FLOW)/11_final.gds
 
@@ -144,7 +148,10 @@ $(FLOW)/9_grt.odb: $(FLOW)/grt.key $(FLOW)/8_cts.odb
 $(FLOW)/10_route.odb: $(FLOW)/route.key $(FLOW)/9_grt.odb
 	$(STAGE) flow/route.tcl 2>&1 | tee $(FLOW)/logs/10_route.log
 
-$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_route.odb
+$(FLOW)/10_eco.odb: $(FLOW)/eco.key $(FLOW)/10_route.odb
+	$(STAGE) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/10_eco.log
+
+$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_eco.odb
 	$(STAGE) flow/final.tcl 2>&1 | tee $(FLOW)/logs/11_final.log
 
 # The GDS is merged by KLayout with the platform's layer map. The kit ships
@@ -166,7 +173,8 @@ $(FLOW)/11_final.gds: $(FLOW)/11_final.odb
 	mv $(FLOW)/11_merge.gds $@
 
 $(FLOW)/2_scan.odb $(FLOW)/3_floorplan.odb $(FLOW)/4_pdn.odb $(FLOW)/5_gpl.odb $(FLOW)/6_place.odb \
-$(FLOW)/7_stitch.odb $(FLOW)/8_cts.odb $(FLOW)/9_grt.odb $(FLOW)/10_route.odb $(FLOW)/11_final.odb: | $(FLOW)/logs
+$(FLOW)/7_stitch.odb $(FLOW)/8_cts.odb $(FLOW)/9_grt.odb $(FLOW)/10_route.odb $(FLOW)/10_eco.odb \
+$(FLOW)/11_final.odb: | $(FLOW)/logs
 
 $(FLOW)/logs:
 	mkdir -p $@ $(FLOW)/reports

@@ -32,9 +32,10 @@ repair_design
 # The route estimate is within 10 ps of the extracted slack (run R04), so
 # setup is repaired here as well as after the tree
 repair_timing -setup -setup_margin 10 -repair_tns 0
-# The same hold margin as after the tree: with 8 ps, 24 endpoints missed
-# hold by up to 4.3 ps at FF after extraction (run R04)
-repair_timing -hold -hold_margin 12
+# Hold is repaired with more margin than after the tree. With 8 ps, 24
+# endpoints missed hold by up to 4.3 ps at FF after extraction (run R04),
+# and with 12 ps, three scatter adder endpoints missed by 3.3 ps (run R12).
+repair_timing -hold -hold_margin 16
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_incremental.rpt
 global_connect
