@@ -82,14 +82,28 @@ module pimc_gradient (
   // Cycle 9: gradients
   // ==========================================================================
 
+  // Two carry-save steps and one carry-propagate add. A subtraction adds the
+  // inverted operands and 2, injected as the carries' free low bits.
   function automatic logic [15:0] gradient(input logic [47:0] first, input logic [47:0] second, input logic subtract);
-    logic signed [33:0] sum;
-    if (subtract) begin
-      sum = (34'($signed(first[47:24])) <<< 8) + 34'($signed(first[23:0])) - (34'($signed(second[47:24])) <<< 8) - 34'($signed(second[23:0]));
-    end else begin
-      sum = (34'($signed(first[47:24])) <<< 8) + 34'($signed(first[23:0])) + (34'($signed(second[47:24])) <<< 8) + 34'($signed(second[23:0]));
-    end
-    return 16'(sum >>> 17);
+    logic [33:0] first_high;
+    logic [33:0] first_low;
+    logic [33:0] second_high;
+    logic [33:0] second_low;
+    logic [33:0] partial_sum;
+    logic [33:0] partial_carry;
+    logic [33:0] final_sum;
+    logic [33:0] final_carry;
+    logic [33:0] total;
+    first_high = 34'($signed(first[47:24])) <<< 8;
+    first_low = 34'($signed(first[23:0]));
+    second_high = (34'($signed(second[47:24])) <<< 8) ^ {34{subtract}};
+    second_low = 34'($signed(second[23:0])) ^ {34{subtract}};
+    partial_sum = first_high ^ first_low ^ second_high;
+    partial_carry = {33'((first_high & first_low) | (first_high & second_high) | (first_low & second_high)), subtract};
+    final_sum = partial_sum ^ partial_carry ^ second_low;
+    final_carry = {33'((partial_sum & partial_carry) | (partial_sum & second_low) | (partial_carry & second_low)), subtract};
+    total = final_sum + final_carry;
+    return total[32:17];
   endfunction
 
   logic [3:0][15:0] gradient_next;
