@@ -99,6 +99,7 @@ synth-units: $(FLOW)/1_synth.v
 # Worst setup slack of each register on the synthesized netlist, with ideal
 # wires, to compare synthesis settings before placement
 synth-timing: $(FLOW)/1_synth.v
+	mkdir -p $(FLOW)/logs
 	NETLIST=$(FLOW)/1_synth.v REPORT=$(FLOW)/reports/synth_timing.rpt $(STAGE) scripts/synth_timing.tcl \
 	    2>&1 | tee $(FLOW)/logs/synth_timing.log
 	head -12 $(FLOW)/reports/synth_timing.rpt
