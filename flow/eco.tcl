@@ -5,10 +5,8 @@
 # Hold is repaired at global route on estimated wires, and in run R12 three
 # scatter endpoints still missed by 3.3 ps at FF once extracted. This stage
 # extracts the routed block, repairs the remaining hold misses with buffers,
-# legalizes only the new cells, and routes again only the nets that the
-# buffers cut. Setup is not repaired here: its misses at this stage cover
-# thousands of endpoints, which an ECO cannot mend without rerouting most of
-# the block.
+# legalizes only the new cells, and routes the block again from the
+# updated guides. Only hold is repaired here.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -113,21 +111,22 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# The wires of every net on a new or resized cell are routed again
-set rerouted 0
-foreach inst $touched_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
 global_route -end_incremental
 global_connect
+
+# The detailed router does not keep the old wires beside new guides: on the
+# routed block of R14 it routed every net again over them and reached 1.9
+# million violations and 42 GB before it was stopped. Every signal wire is
+# therefore removed, and the block is routed again from the new guides.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
 
 set out [open $report a]
 puts $out [format "new or resized cells   %d" [llength $touched_insts]]
