@@ -9,9 +9,13 @@ Runs
 Every run that decided something is listed in the following table, with a
 record of its own beside this file. Slack is setup at SS (0.63 V, 100 C) with
 5% OCV and 27 ps uncertainty, on placement parasitics up to R03 and on the
-sign-off's extraction for R04, where hold is at FF. The R04 DRC column is
-the router's count, and the GDS also passed the kit's deck. Columns that the run
-did not reach are marked with a dash. Areas include the eight macros.
+sign-off's extraction for R04, where hold is at FF. Later rows give the slack
+of the last stage reached: placement parasitics for a placement, the route
+estimate for global route, the flow's own extraction for R14, and the
+sign-off's extraction for a sign-off. The DRC column is the router's count;
+the GDS of a sign-off run also went through the kit's deck. Columns that the
+run did not reach are marked with a dash. Areas include the eight macros, and
+a count in parentheses is of cells where no area was recorded.
 
 .. table:: Runs
 
@@ -33,4 +37,5 @@ did not reach are marked with a dash. Areas include the eight macros.
    R11     fbdb130     global route         -273.7     -235.3       -0.9    0         --     (smaller RTL, new tree)
    R12     ef57ec8     GDS, make signoff    -264.3     -182.9       -3.3    0         0      14,787 w/o macros
    R13     b658b41     placement study      -46.8      -1.5         --      --        --     (106,105 cells)
+   R14     b242814     detail route         -76.8      --           -0.7    0         0      (107,070 cells)
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================
