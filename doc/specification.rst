@@ -666,8 +666,10 @@ bank-step product give the same Delta, since neither product is truncated.
 For the clock, the FIR tap products moved one cycle later behind a register
 of the selected history, and the residual and x gained one copy for each
 error product. Synthesis now maps each unit on its own and flattens the
-netlist after mapping, which gives 104,185 cells (17,156 um2) with 13,609
-flip-flops (run R13).
+netlist after mapping, which gave 104,185 cells (17,156 um2) with 13,609
+flip-flops (run R13). The gradient sum written as two carry-save steps and
+one carry-propagate add brought it to 105,425 cells (17,278 um2) with the
+same flip-flops, and 107,829 cells after placement (run R15).
 
 11. Floorplan
 =============
