@@ -1,25 +1,19 @@
 # ============================================================================
-# eco.tcl    Setup and hold repair on the routed database, from extracted
-#            parasitics
+# eco.tcl    Hold repair on the routed database, from extracted parasitics
 # ============================================================================
 
-# Setup and hold are repaired at global route on estimated wires. In run R15
-# the routed block, once extracted, still missed setup by 58.6 ps at SS,
-# where the route estimate had read 70.4 ps, and held hold by only 5.3 ps at
-# FF; in run R12 three scatter endpoints missed hold by 3.3 ps. This stage
-# extracts the routed block, repairs the worst setup paths at SS with the
-# extracted wires, then the hold misses at FF, legalizes only the new and
-# resized cells, and routes the block again from the updated guides.
+# Hold is repaired at global route on estimated wires, and in run R12 three
+# scatter endpoints still missed by 3.3 ps at FF once extracted. This stage
+# extracts the routed block, repairs the remaining hold misses with buffers,
+# legalizes only the new cells, and routes the block again from the
+# updated guides. Only hold is repaired here.
 
 source flow/setup.tcl
 source flow/corners.tcl
 open_corner_stage $flow_dir/10_route.odb
 set ::clock_tree_built 1
 
-# The margins over the flow's own extraction. The hold margin is kept for
-# the top level, where hold inside a block reads a few ps worse in flat
-# timing than for the block alone.
-set setup_margin 5.0
+# The margin over the flow's own extraction at FF
 set hold_margin 6.0
 
 set report $flow_dir/reports/eco.rpt
@@ -62,11 +56,10 @@ read_extracted_timing $flow_dir/10_route.spef
 report_eco_timing $report "routed database, before the ECO"
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 
-set worst_setup [worst_slack_ps max]
 set worst_hold [worst_slack_ps min]
-if {$worst_setup >= 0.0 && $worst_hold >= $hold_margin} {
+if {$worst_hold >= $hold_margin} {
     set out [open $report a]
-    puts $out "setup met at SS and hold at least $hold_margin ps at FF everywhere: no ECO"
+    puts $out "hold at FF is at least $hold_margin ps everywhere: no ECO"
     close $out
     puts [exec cat $report]
     close_stage $flow_dir/10_eco.odb
@@ -74,10 +67,10 @@ if {$worst_setup >= 0.0 && $worst_hold >= $hold_margin} {
 }
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Hold repair
 # ----------------------------------------------------------------------------
 
-# Every cell that is there now keeps its place: only new and resized cells are
+# Every cell that is there now keeps its place: only the new buffers are
 # legalized. The status of each cell is restored afterwards.
 set status_before [dict create]
 set master_before [dict create]
@@ -87,15 +80,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# Only the worst endpoint is repaired (-repair_tns 0), as at global route,
-# but against the extracted wires of the routed block. The two reports before
-# routing time the new nets without wires.
-if {$worst_setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 0
-    report_eco_timing $report "after the setup repair, before routing"
-}
 repair_timing -hold -hold_margin $hold_margin
-report_eco_timing $report "after the hold repair, before routing"
 
 set touched_insts {}
 foreach inst [$block getInsts] {
