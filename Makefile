@@ -72,7 +72,7 @@ $(FLOW)/route.key: $(FLOW)/grt.key FORCE
 $(FLOW)/eco.key: $(FLOW)/route.key FORCE
 	@$(STAMP) $@ "" $< flow/eco.tcl $(LATE)
 
-$(FLOW)/final.key: $(FLOW)/eco.key FORCE
+$(FLOW)/final.key: $(FLOW)/route.key FORCE
 	@$(STAMP) $@ "" $< flow/final.tcl $(LATE)
 
 # ----------------------------------------------------------------------------
@@ -152,7 +152,10 @@ $(FLOW)/10_route.odb: $(FLOW)/route.key $(FLOW)/9_grt.odb
 $(FLOW)/10_eco.odb: $(FLOW)/eco.key $(FLOW)/10_route.odb
 	$(STAGE) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/10_eco.log
 
-$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_eco.odb
+# The final stage takes the routed database. The ECO's reroute left 25,861
+# V1 enclosure markers in the GDS of run R15, so the ECO stays out of the
+# chain: `make eco` builds it alone.
+$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_route.odb
 	$(STAGE) flow/final.tcl 2>&1 | tee $(FLOW)/logs/11_final.log
 
 # The GDS is merged by KLayout with the platform's layer map. The kit ships
