@@ -9,9 +9,9 @@ pimc integration notes
 1. Block
 ========
 
-``pimc`` is one flat ASAP7 block of 231.7 x 172.8 um (die) with a core of
-227.4 x 168.5 um, clocked at 889 ps. It holds 132,328 placed standard cells
-(run R04) and eight SRAM macros. Signals use M1 to M7, and M8 and M9 carry only VDD and
+``pimc`` is one flat ASAP7 block of 217.0 x 162.0 um (die) with a core of
+212.7 x 157.7 um, clocked at 889 ps. It holds 119,888 standard cells after
+routing (run R16) and eight SRAM macros. Signals use M1 to M7, and M8 and M9 carry only VDD and
 VSS. The block is not signed off, and the open items are listed in the
 README and in signoff/pending. Every figure below names the run that made
 it.
@@ -46,31 +46,33 @@ an estimate with a 10% derate.
 ``clk`` enters at the centre of the south edge. The tree is described in
 section 13 of the specification. The insertion delay from the ``clk`` pin to
 the sinks, taken at the rising edge with the 5% late derate and the SDC's
-driving cell on the port, is given in the following table (run R04).
+driving cell on the port, is given in the following table (run R16).
 
-.. table:: Clock insertion delay, extracted (run R04)
+.. table:: Clock insertion delay, extracted (run R16)
 
    ======  ============  ========  ========  ========  ==========
    Corner  Port driver   Min (ps)  Mean      Max       Flop skew
    ======  ============  ========  ========  ========  ==========
-   SS      6.5           276.4     311.6     447.3     170.9
-   TT      4.4           211.7     239.9     364.4     152.7
-   FF      3.5           175.4     200.1     320.6     145.1
+   SS      6.4           214.4     251.3     303.9     87.0
+   TT      4.3           170.6     201.1     250.3     79.7
+   FF      3.5           147.1     176.5     225.2     78.1
    ======  ============  ========  ========  ========  ==========
 
 The port driver column is the share of the SDC's driving cell at the pin.
-Macro clock pins arrive at 290.6 to 387.1 ps at SS and the clock gates at
-260.2 to 363.1 ps. The table is written by ``make check-clock`` to
-build/flow/reports/clock_latency.rpt.
+At SS the 12 macro clock pins arrive at 214.4 to 249.5 ps and the 156
+clock gates at 216.7 to 276.8 ps. The table is written by
+``make check-clock`` to build/flow/reports/clock_latency.rpt.
 
-The top-level tree should balance against the mean. The limit of 350 ps at
-SS is not met: 1,437 of the 14,919 sinks arrive later (section 6).
+The top-level tree should balance against the mean. Every sink arrives
+within the 350 ps limit at SS, and the port registers lie within 42.3 ps of
+the mean arrival (sign-off of run R16).
 
 4. Power
 ========
 
-The block draws 123.4 mW in the workload run at SS (run R04), macros
-included at the 1.0 mW and 2.0 mW that the specification counts for them. VDD and
+The block draws 120.6 mW in the workload run at SS (run R16), of which
+49.5 mW is the macros' at the 1.0 mW and 2.0 mW that the specification
+counts for them, 10.4 mW the clock and 3.5 mW leakage. VDD and
 VSS are fed from bumps above the M9 straps. The IR drop was judged with the
 assumed bump array below.
 
@@ -88,9 +90,8 @@ assumed bump array below.
 The feed points are listed in signoff/pimc.toml and are printed by
 ``make bump-map`` from the power grid's database. A package whose pads are
 smaller than 16 um, or whose pitch is coarser than 40 um, must recompute
-the drop. With them the static drop at SS is 3.42% on VDD and 3.47% on VSS
-(run R05, on the core of 227.4 x 168.5 um), worst at bank 2, against the 3%
-limit.
+the drop. With them the static drop at SS is 3.59% on VDD and 3.55% on VSS
+(run R16), worst at bank 1, against the 3% limit.
 
 5. Reset and scan
 =================
@@ -101,7 +102,7 @@ minimum reset length and the timing of the first accepted transfer are in
 section 3.2 of the specification.
 
 The sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]`` on the
-south edge, with 921 or 922 flip-flops each. Every stage inverts, so a chain
+south edge, with 850 or 851 flip-flops each (13,607 in all, run R16). Every stage inverts, so a chain
 with an odd length inverts its data. The chain order is written to
 build/flow/reports/chains.tsv by the stitching stage. Shift runs at 10 ns
 with ``scan_en`` and ``scan_mode`` high.
@@ -112,13 +113,14 @@ with ``scan_en`` and ``scan_mode`` high.
 The items below concern the chip team directly. The README lists every
 open item of the block.
 
-* Setup timing at SS misses by 404 ps after extraction (run R05), so the
-  block does not yet run at 889 ps at the slow corner.
-* The insertion delay exceeds 350 ps at SS, up to 457.5 ps (run R05).
-* The static drop is 3.42% on VDD and 3.47% on VSS at the assumed bump
-  array (run R05), against 3%.
-* The timing views, abstract and routed netlist come from run R04. Its
-  Liberty views were written without the extracted wires, since the SPEF was
-  not read back before write_timing_model, so they must not be used. The
-  hand-off stage reads it back since commit 54355bc, and new views follow
-  the next full pass.
+* Setup timing at SS misses by 58.6 ps after extraction, on 343 of 27,893
+  endpoints (run R16), so the block does not yet run at 889 ps at the slow
+  corner. It meets at TT (+122.3 ps) and FF.
+* Hold at FF holds by 5.3 ps inside the block (run R16). Flat timing at the
+  top level can read a few ps worse than the block alone.
+* The static drop is 3.59% on VDD and 3.55% on VSS at the assumed bump
+  array (run R16), against 3%.
+* 53 pins exceed the 0.32 ns slew limit at SS (run R16).
+* The hand-off views have not been written from the database of run R16:
+  ``make handoff`` writes them from build/flow/11_final.odb. Views of earlier
+  runs must not be used.

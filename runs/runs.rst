@@ -13,7 +13,8 @@ sign-off's extraction for R04, where hold is at FF. Later rows give the slack
 of the last stage reached: placement parasitics for a placement, the route
 estimate for global route, the flow's own extraction for R14, and the
 sign-off's extraction for a sign-off. The DRC column is the router's count;
-the GDS of a sign-off run also went through the kit's deck. Columns that the
+the GDS of a sign-off run also went through the kit's deck, which failed
+R15's (section 5 of its record) and passed R16's. Columns that the
 run did not reach are marked with a dash. Areas include the eight macros, and
 a count in parentheses is of cells where no area was recorded.
 
@@ -38,4 +39,6 @@ a count in parentheses is of cells where no area was recorded.
    R12     ef57ec8     GDS, make signoff    -264.3     -182.9       -3.3    0         0      14,787 w/o macros
    R13     b658b41     placement study      -46.8      -1.5         --      --        --     (106,105 cells)
    R14     b242814     detail route         -76.8      --           -0.7    0         0      (107,070 cells)
+   R15     a9ff129     GDS, ECO, signoff    -57.0      -4.7         +7.4    0         0      (107,829 cells)
+   R16     9825f27     GDS, make signoff    -58.6      -4.9         +5.3    0         0      16,070 w/o macros
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================
