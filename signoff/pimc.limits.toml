@@ -81,3 +81,12 @@ max    = 0
 [[goal]]
 figure = "bench_residual_latency_cycles"
 max    = 18
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die of the frozen netlist at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 35200
