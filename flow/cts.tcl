@@ -303,7 +303,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_clock_nets
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 
@@ -315,7 +315,8 @@ if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR)} {
 
 # Setup repair after the tree works on the worst endpoints only. A full
 # pass over the thousands of failing endpoints takes hours at this size.
-repair_timing -setup -setup_margin 0 -repair_tns 0
+# The tree and the wires took 21.5 ps more at global route (run R15)
+repair_timing -setup -setup_margin 15 -repair_tns 0
 repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose

@@ -28,7 +28,7 @@ global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 # The route estimate is within 10 ps of the extracted slack (run R04), so
 # setup is repaired here as well as after the tree
 repair_timing -setup -setup_margin 10 -repair_tns 0

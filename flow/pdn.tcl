@@ -24,7 +24,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 21.6 -offset 2.000
+# M7 stands at the M8 and M9 pitch: at 21.6 um each M6 strap carried its
+# current up to 10.8 um sideways to the next M7 strap, and the drop at the
+# bank cluster was 3.59% (run R16) against at most 3%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 2.000
 # M8 and M9 carry no signals. At 21.6 um the bump current spread over
 # them dropped 8% at the bank cluster (run R04), so they stand at half that
 # pitch, one strap pair every 10.8 um.

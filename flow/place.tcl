@@ -23,7 +23,10 @@ foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 estimate_parasitics -placement
 buffer_ports
-repair_design
+# 53 pins passed repair on estimated wires and missed the 0.32 ns slew limit
+# once extracted (run R16): every repair of the flow keeps 20% of the slew
+# limit and 10% of the capacitance limit in hand.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 
@@ -31,7 +34,11 @@ estimate_parasitics -placement
 # Setup repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0
+# Setup fell by 24.2 ps from placement to the extracted routed block (run
+# R15: -34.4 ps placed, -48.9 ps after the tree, -70.4 ps at global route,
+# -58.6 ps extracted). Placement repairs toward a margin that covers it.
+set setup_margin 25
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 
@@ -41,8 +48,8 @@ estimate_parasitics -placement
 
 # The repair reaches for SLVT first, which took the share to 30.6% against
 # the specification's 28% (run R13). Every SLVT cell with 40 ps of setup slack
-# at its outputs goes back to its LVT twin of the same footprint, and a
-# second repair mends the few paths that this breaks.
+# beyond the margin at its outputs goes back to its LVT twin of the same
+# footprint, and a second repair mends the few paths that this breaks.
 set recovered 0
 foreach cell [get_cells -hierarchical -filter {ref_name =~ *_ASAP7_75t_SL} *] {
     set slack 1e9
@@ -52,14 +59,14 @@ foreach cell [get_cells -hierarchical -filter {ref_name =~ *_ASAP7_75t_SL} *] {
             set slack $pin_slack
         }
     }
-    if {$slack < 40.0} continue
+    if {$slack < 40.0 + $setup_margin} continue
     replace_cell $cell [string range [get_property $cell ref_name] 0 end-2]L
     incr recovered
 }
-puts "place: $recovered SLVT cells with 40 ps of slack back to LVT"
+puts "place: $recovered SLVT cells with [expr {40 + $setup_margin}] ps of slack back to LVT"
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
