@@ -15,8 +15,6 @@ set_clock_uncertainty -hold   8 [get_clocks clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds every scan flop on its scan input
-set_case_analysis 1 [get_ports scan_en]
 # Test mode is on for the whole of shift
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -49,6 +47,12 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 # Scan chains, south
 # ----------------------------------------------------------------------------
+
+# scan_en is timed here rather than held at 1, so that its buffer tree to
+# every scan flop and clock gate has a bound. It settles within the shift
+# ports' 4 ns budget, and takes the capture cycle's hold at the fast corner.
+set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay  {*}$outside -min    0 [get_ports scan_en]
 
 set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min    0 [get_ports {scan_in[*]}]
