@@ -635,6 +635,9 @@ residual of path p from its first ``R`` line on (section 8).
 10. Sizing
 ==========
 
+10.1 Synthesized size
+---------------------
+
 ``TAPS`` is the number of FIR taps of each branch, the lead tap included. It
 is a parameter of the top module, 2 to 4 accepted, and leaves the throughput
 unchanged. The first synthesis set it to 2, the value that comes nearest to
@@ -670,6 +673,109 @@ netlist after mapping, which gave 104,185 cells (17,156 um2) with 13,609
 flip-flops (run R13). The gradient sum written as two carry-save steps and
 one carry-propagate add brought it to 105,425 cells (17,278 um2) with the
 same flip-flops, and 107,829 cells after placement (run R15).
+
+10.2 Planned size by unit
+-------------------------
+
+The plan estimated the cells of each unit before the first synthesis, at
+TAPS = 3. At TAPS = 2 its FIR figure is 13,000 less about 4,000 for one step
+of TAPS. Run R06 measured every unit on the RTL of run R05, and run R17 on
+the RTL of run R15, both at TAPS = 2 with each unit mapped on its own and no
+logic optimized across unit boundaries. The unit counts leave out the
+macros. The figures of R17 are counted before the flattening pass, so they
+add up to 105,989 cells and 13,661 flip-flops, against 105,417 standard
+cells and 13,609 flip-flops after it (105,425 cells with the eight macros).
+The planned and measured cells of each unit are compared in the following
+table.
+
+.. table:: Cells of each unit at TAPS = 2
+
+   ====================  ======  =======  =======  ============================================
+   Unit                  Plan    R06      R17      Reason for the difference from the plan
+   ====================  ======  =======  =======  ============================================
+   gradient              8,500   48,540   34,047   four error products of 16 x 16 bits with
+                                                   their carry-save sums (R15), and 16 bank
+                                                   steps formed as (g times R) times W_i since
+                                                   R08, each product with its own copy of the
+                                                   scaled gradient and the weight (R03)
+   FIR                   9,000   26,889   23,412   eight x times s products of 16 x 14 bits,
+                                                   in two halves of s since R08, each with its
+                                                   own copy of x (R03), and the tap products
+   scatter               9,500   14,821   10,638   5,064 flip-flops, most of them in the write
+                                                   history and the read data carried to the
+                                                   merge, with alternate stages complemented
+                                                   since R08 to remove the 3,492 inverters
+                                                   that R06 found between flip-flops
+   spline                6,500   12,153   12,265   16 products of 12 x 8 bits and their bank
+                                                   sums, mapped for delay (R06)
+   prepare and queues    8,000   17,421   17,463   queues of six entries as planned, which
+                                                   alone take 7,242 cells and 2,072
+                                                   flip-flops, and 10,221 cells in the engine,
+                                                   the weights and the square root
+   configuration         2,500   2,038    2,038    under the plan
+   residual              1,000   1,730    2,047    registered lane selects (R03) and a copy of
+                                                   the residual for each error product (R13)
+   loop registers        --      1,645    1,837    registers that carry each sample's path,
+                                                   segment, step, power byte, x and receive
+                                                   sample down the loop, with a copy of x for
+                                                   each error product (R13), not budgeted by
+                                                   the plan
+   ingress               1,500   1,242    1,242    under the plan
+   delay lines and rest  2,000   1,000    1,000    under the plan, with 212 cells in each of
+                                                   the four delay-line units
+   buffers               4,000   --       --       added after synthesis, 2,412 cells by repair
+                                                   at placement (R15) and 12,059 by the clock
+                                                   tree, hold buffers and repair at global
+                                                   route (R16)
+   total                 52,500  127,479  105,989
+   ====================  ======  =======  =======  ============================================
+
+The four loop units hold 80,362 of the cells of R17 against 33,500 planned,
+down from 102,403 in R06. Most of them are in products. In this flow a
+16 x 16 product with its adder tree maps to 1,900 to 2,500 cells at 889 ps,
+about three times the figure that the plan implies (R06). Mapping each unit
+on its own costs about 7,500 cells against a flat mapping of the same RTL
+(104,140 against 96,610, run R13). The row of the delay lines also holds the
+clear engine, the reset synchronizer, the bank wrappers and the top level,
+which the plan counted with the clock gates. The clock gates are counted in
+the units that they gate.
+
+The flat netlist of R05 held 8,253 buffers that synthesis inserts for delay
+(R06, R07). Removing them saved 4,400 placed cells and left setup 133 ps
+further from its target, so they are kept (R07). Of the cells added after
+placement, only the 661 hold buffers of global route are recorded apart
+(R15). The rest of the 12,059 is not split between the clock tree, hold
+repair and timing repair.
+
+Between R06 and R17 the RTL changed only in the gradient, the FIR, the
+scatter, the residual and the loop registers. Every other unit differs by no
+more than 112 cells between the two runs, so the two columns can be compared
+unit by unit. In R06 the gradient formed its bank steps as 16 products of
+16 x 16 bits, each in four parts with its own adders and registers, for about
+39,900 cells, and the FIR split its x times s products into four parts, for
+about 17,000 cells. The smaller products and complemented stages of R08
+removed 22,953 cells from the flat netlist, and R06 had estimated about
+12,000 of them in the gradient, 3,600 in the FIR and 5,000 in the scatter.
+Measured by unit, the gradient lost 14,493 cells, the FIR 3,477 and the
+scatter 4,183. These differences include two later changes. The FIR tap
+products moved one cycle later for 361 cells (R13), and the carry-save
+gradient sum added 1,240 cells (R15). The copies of the residual and x for
+the error products added 317 cells to the residual and 192 to the loop
+registers (R13).
+
+The figures of R17 are those of the flow's own synthesis, which has mapped
+the block unit by unit and then flattened it since R13 (section 10.1),
+whereas R06 ran a separate synthesis that lay 6.8% above the flat netlist of
+its time. The new figures therefore leave the derivation of the planned size
+from the whole block unchanged. Synthesis gives 105,417 standard cells, the
+figure that the sign-off counts, and the eight macros (105,425 in all, runs
+R15 and R17). Repair at placement adds 2,412 cells, for 107,829 placed cells
+(R15). The clock tree, hold buffers and repair at global route add 12,059,
+for 119,888 cells in the routed block (R16). The planned size of the block
+at TAPS = 2 is therefore about 120,000 standard cells and the eight macros,
+of which about 108,000 cells are placed before the clock tree. It replaces
+the 52,500 of the unit estimates above. No cell is added or removed to meet
+a count.
 
 11. Floorplan
 =============
@@ -735,8 +841,8 @@ leaf buffer, at most six pins on one net. A gate thus stands in place of a
 leaf buffer, and a macro is clocked one buffer ahead of the registers, which
 covers most of its 50 ps input hold.
 
-The scan flip-flops are stitched after placement into sixteen chains of 921
-or 922 flip-flops. The core is cut into sixteen vertical strips of equal flop
+The scan flip-flops are stitched after placement into sixteen chains of 850
+or 851 flip-flops (13,607 in all, run R16). The core is cut into sixteen vertical strips of equal flop
 count. Each chain runs north through the western half of its strip and back
 south through the eastern half, so that it starts and ends near its
 ``scan_in`` and ``scan_out`` pins on the south edge. The scan flip-flops have

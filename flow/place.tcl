@@ -34,10 +34,10 @@ estimate_parasitics -placement
 # Setup repair
 # ----------------------------------------------------------------------------
 
-# Setup fell by 24.2 ps from placement to the extracted routed block (run
-# R15: -34.4 ps placed, -48.9 ps after the tree, -70.4 ps at global route,
-# -58.6 ps extracted). Placement repairs toward a margin that covers it.
-set setup_margin 25
+# A 25 ps margin here left -42.9 ps and 9.5 ns of TNS against -34.4 ps and
+# 0.44 ns without (run R17), so the margin is taken later, at the tree and
+# by the routed ECO.
+set setup_margin 0
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
