@@ -191,12 +191,12 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # The macro and clock gate pins under each buffer that feeds leaf buffers
-# move to tap buffers on that feeder's input net, each tap at the centre of
-# its pins. A gate then stands in place of a leaf buffer, and a macro is
-# clocked one buffer ahead of the flops, which covers most of its 50 ps
-# input hold. Each macro gets a tap of its own, and the gates under one
+# move to tap buffers, each tap at the centre of its pins. A macro's tap is
+# on that feeder's input net, so the macro is clocked one buffer ahead of
+# the flops, which covers most of its 50 ps input hold. A gate's tap is on
+# the feeder's output net, so the gate stands beside the leaf buffers. Each macro gets a tap of its own, and the gates under one
 # feeder are gathered nearest first into taps of up to 48 fF within 20 um,
-# so that few taps load the feeder's input net where gates crowd. A leaf
+# so that few taps load the feeder's output net where gates crowd. A leaf
 # buffer left without loads is removed.
 set tap_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set tap_load   48.0
@@ -257,8 +257,12 @@ dict for {name pins} $macro_pins {
     set feeder [$block findInst [lindex $pins 0 0]]
     add_tap $block $tap_master [[$feeder findITerm A] getNet] [lmap pin $pins {lindex $pin 1}]
 }
+# Gate taps hang on the feeder's output, beside its leaf buffers. From its
+# input they clocked the gated registers a stage early, and paths into them
+# lost that skew: -76.0 ps and 6.9 ns TNS after the tree, against -47.7 ps
+# and 3.5 ns from the output (run R17).
 dict for {name entries} $gates_by_feeder {
-    set source_net [[[$block findInst $name] findITerm A] getNet]
+    set source_net [[[$block findInst $name] findITerm Y] getNet]
     set entries [lsort -integer -index 1 $entries]
     while {[llength $entries]} {
         set group [list [lindex $entries 0]]
