@@ -70,9 +70,9 @@ $(FLOW)/route.key: $(FLOW)/grt.key FORCE
 	@$(STAMP) $@ "" $< flow/route.tcl $(COMMON)
 
 $(FLOW)/eco.key: $(FLOW)/route.key FORCE
-	@$(STAMP) $@ "" $< flow/eco.tcl $(LATE)
+	@$(STAMP) $@ "" $< flow/extract.tcl flow/eco.tcl $(LATE)
 
-$(FLOW)/final.key: $(FLOW)/route.key FORCE
+$(FLOW)/final.key: $(FLOW)/eco.key FORCE
 	@$(STAMP) $@ "" $< flow/final.tcl $(LATE)
 
 # ----------------------------------------------------------------------------
@@ -149,13 +149,14 @@ $(FLOW)/9_grt.odb: $(FLOW)/grt.key $(FLOW)/8_cts.odb
 $(FLOW)/10_route.odb: $(FLOW)/route.key $(FLOW)/9_grt.odb
 	$(STAGE) flow/route.tcl 2>&1 | tee $(FLOW)/logs/10_route.log
 
+# The routed block is extracted in a session of its own, since extraction
+# strips the router's patches from the database in memory.
 $(FLOW)/10_eco.odb: $(FLOW)/eco.key $(FLOW)/10_route.odb
+	DB=$(FLOW)/10_route.odb SPEF=$(FLOW)/10_route.spef $(STAGE) flow/extract.tcl \
+	    2>&1 | tee $(FLOW)/logs/10_extract.log
 	$(STAGE) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/10_eco.log
 
-# The final stage takes the routed database. The ECO's reroute left 25,861
-# V1 enclosure markers in the GDS of run R15, so the ECO stays out of the
-# chain: `make eco` builds it alone.
-$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_route.odb
+$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_eco.odb
 	$(STAGE) flow/final.tcl 2>&1 | tee $(FLOW)/logs/11_final.log
 
 # The GDS is merged by KLayout with the platform's layer map. The kit ships
@@ -218,7 +219,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 
 .PHONY: cases cases-check bench bench-selftest xcheck xcheck-fault slices-check slices-check-bad ci \
-        signoff check-floorplan-final check-floorplan-final-bad loop-latency handoff scan-shift scan-shift-bad \
+        signoff check-floorplan-final check-floorplan-final-bad loop-latency handoff readback scan-shift scan-shift-bad \
         check-clock check-clock-bad check-cells check-cells-bad bump-map
 
 cases:
@@ -393,9 +394,17 @@ loop-latency:
 # each corner, each corner in a session of its own
 handoff: $(FLOW)/11_final.gds
 	for corner in SS TT FF; do \
-	    CORNER=$$corner $(STAGE) flow/handoff.tcl 2>&1 | tee $(FLOW)/logs/handoff_$$corner.log; \
+	    CORNER=$$corner $(STAGE) flow/handoff.tcl 2>&1 | tee $(FLOW)/logs/handoff_$$corner.log || exit 1; \
 	done
 	cp $(FLOW)/11_final.gds $(FLOW)/handoff/pimc.gds
+
+# The hand-off views read back in a top netlist, each corner in a session of
+# its own
+readback:
+	mkdir -p $(FLOW)/logs
+	for corner in SS TT FF; do \
+	    CORNER=$$corner $(STAGE) scripts/readback.tcl 2>&1 | tee $(FLOW)/logs/readback_$$corner.log || exit 1; \
+	done
 
 # The [power] source lists of signoff/pimc.toml, from the power grid
 bump-map: $(FLOW)/4_pdn.odb

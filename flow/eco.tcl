@@ -1,150 +1,273 @@
 # ============================================================================
-# eco.tcl    Hold repair on the routed database, from extracted parasitics
+# eco.tcl    Setup and hold ECO on the extracted routed database
 # ============================================================================
-
-# Hold is repaired at global route on estimated wires, and in run R12 three
-# scatter endpoints still missed by 3.3 ps at FF once extracted. This stage
-# extracts the routed block, repairs the remaining hold misses with buffers,
-# legalizes only the new cells, and routes the block again from the
-# updated guides. Only hold is repaired here.
 
 source flow/setup.tcl
 source flow/corners.tcl
-open_corner_stage $flow_dir/10_route.odb
+set stage_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "$flow_dir/10_route.odb"}]
+set stage_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$flow_dir/10_eco.odb"}]
+set spef      [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$flow_dir/10_route.spef"}]
+open_corner_stage $stage_in
 set ::clock_tree_built 1
 
-# The margin over the flow's own extraction at FF
-set hold_margin 6.0
-
-set report $flow_dir/reports/eco.rpt
-set block [ord::get_db_block]
+set block  [ord::get_db_block]
+set report [file dirname $stage_out]/reports/eco.rpt
+file mkdir [file dirname $report]
+file delete -force $report
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# The SPEF is read for each corner, and again after the SDC, whose port
-# budgets reset the port nets' models (as in final.tcl)
-proc read_extracted_timing {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {SS FF} {
-        read_spef -corner $corner $spef
-    }
+# The SPEF comes from flow/extract.tcl, since extraction in this session
+# would strip the router's patches from the database that it writes. It is
+# read for each corner, and again after the SDC, whose port budgets reset
+# the port nets' models. A trial on an unrouted database gives ECO_SPEF empty and takes the
+# placement estimate instead. The constraints are read again after every
+# round of swaps, since a swapped register can be the reference pin of the
+# port budgets.
+proc time_block {} {
+    global spef
     read_flow_sdc
     set_propagated_clock [all_clocks]
+    if {$spef eq ""} {
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        return
+    }
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
 }
 
-proc worst_slack_ps {min_max} {
+if {$spef ne ""} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+time_block
+
+proc slack_ps {min_max} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
-proc report_eco_timing {report title} {
-    set out [open $report a]
+proc cell_counts {} {
+    set cells 0
+    set slvt  0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $cells $slvt]
+}
+
+proc slvt_share {} {
+    lassign [cell_counts] cells slvt
+    return [expr {100.0 * $slvt / $cells}]
+}
+
+proc report_eco {title} {
+    set out [open $::report a]
     puts $out "== $title"
-    puts $out [format "setup WNS         %.1f ps" [worst_slack_ps max]]
-    puts $out [format "hold WNS          %.1f ps" [worst_slack_ps min]]
-    puts $out [format "hold endpoints below 0 ps   %d" [sta::endpoint_violation_count min]]
+    puts $out [format "setup WNS at SS            %8.1f ps" [slack_ps max]]
+    puts $out [format "setup TNS at SS            %8.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $out [format "setup endpoints below 0    %8d" [sta::endpoint_violation_count max]]
+    puts $out [format "hold WNS at FF             %8.1f ps" [slack_ps min]]
+    puts $out [format "hold endpoints below 0     %8d" [sta::endpoint_violation_count min]]
+    puts $out [format "slew violations            %8d" [sta::max_slew_violation_count]]
+    puts $out [format "capacitance violations     %8d" [sta::max_capacitance_violation_count]]
+    puts $out [format "SLVT share                 %8.1f %%" [slvt_share]]
     close $out
 }
 
-file delete -force $report
-read_extracted_timing $flow_dir/10_route.spef
-report_eco_timing $report "routed database, before the ECO"
-report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_eco "routed database, before the ECO"
 
-set worst_hold [worst_slack_ps min]
-if {$worst_hold >= $hold_margin} {
-    set out [open $report a]
-    puts $out "hold at FF is at least $hold_margin ps everywhere: no ECO"
-    close $out
-    puts [exec cat $report]
-    close_stage $flow_dir/10_eco.odb
-    exit
+# ----------------------------------------------------------------------------
+# Vt swaps for setup
+# ----------------------------------------------------------------------------
+
+# An LVT or RVT cell and its SLVT twin share one layout outline and pin
+# shapes, so the swap leaves every wire in place and needs no routing. Each
+# round swaps the cells that drive the failing paths, and takes back any swap
+# that leaves the cell's own hold slack under the floor.
+set slvt_limit  27.5
+set hold_floor  4.0
+set swapped     {}
+set taken_back  0
+set refused     [dict create]
+
+# The cell of the slow corner's library: with both corners loaded, a name
+# matches a cell in each
+proc slow_cell {cell_name} {
+    foreach lib_cell [get_lib_cells -quiet */$cell_name] {
+        if {[string match *_SS_* [get_name [get_property $lib_cell library]]]} {
+            return $lib_cell
+        }
+    }
+    return ""
 }
+
+# Registers are swapped too, clock buffers and gates never
+proc drives_clock {inst} {
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc slvt_twin {cell_name} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $cell_name -> stem]} {
+        return ""
+    }
+    return [slow_cell ${stem}SL]
+}
+
+proc hold_slack_ps {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+for {set round 1} {$round <= 10} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -group_path_count 2000 \
+                       -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+    if {![llength $path_ends]} break
+
+    set candidates [dict create]
+    foreach path_end $path_ends {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -quiet -of_objects $pin]
+            if {![llength $inst] || [drives_clock $inst]} continue
+            set twin [slvt_twin [get_property $inst ref_name]]
+            if {$twin eq "" || [dict exists $refused [get_full_name $inst]]} continue
+            dict set candidates [get_full_name $inst] [list $inst $twin]
+        }
+    }
+
+    lassign [cell_counts] cells slvt
+    set batch {}
+    dict for {name entry} $candidates {
+        if {100.0 * ($slvt + 1) / $cells > $slvt_limit} break
+        lassign $entry inst twin
+        lappend batch [list $name $inst [get_property $inst ref_name]]
+        replace_cell $inst $twin
+        incr slvt
+    }
+
+    time_block
+    set count 0
+    set reverted 0
+    foreach entry $batch {
+        lassign $entry name inst original
+        if {[hold_slack_ps $inst] < $hold_floor} {
+            replace_cell $inst [slow_cell $original]
+            dict set refused $name 1
+            incr taken_back
+            incr reverted
+            continue
+        }
+        lappend swapped "$name $original"
+        incr count
+    }
+    if {$reverted} {
+        time_block
+    }
+    puts [format "eco: round %d, %d failing endpoints, %d cells to SLVT, worst setup %.1f ps" \
+              $round [llength $path_ends] $count [slack_ps max]]
+    if {!$count} break
+}
+
+set out [open $report a]
+puts $out [format "cells swapped to SLVT      %8d" [llength $swapped]]
+puts $out [format "swaps taken back for hold  %8d" $taken_back]
+close $out
 
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Every cell that is there now keeps its place: only the new buffers are
-# legalized. The status of each cell is restored afterwards.
-set status_before [dict create]
-set master_before [dict create]
-foreach inst [$block getInsts] {
-    dict set status_before [$inst getName] [$inst getPlacementStatus]
-    dict set master_before [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-
-set touched_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $master_before $name]} {
-        lappend touched_insts $inst
-    } elseif {[dict get $master_before $name] ne [[$inst getMaster] getName]} {
-        lappend touched_insts $inst
-    }
-}
-set touched_names [dict create]
-foreach inst $touched_insts {
-    dict set touched_names [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $touched_names $name]} continue
-    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status_before $name]} {
-        $inst setPlacementStatus [dict get $status_before $name]
-    }
-}
-check_placement -verbose
-
-global_route -end_incremental
-global_connect
-
-# The detailed router does not keep the old wires beside new guides: on the
-# routed block of R14 it routed every net again over them and reached 1.9
-# million violations and 42 GB before it was stopped. Every signal wire is
-# therefore removed, and the block is routed again from the new guides.
+# Only when hold at FF is below 0 ps. The new buffers are legalized with
+# every other cell locked, and only the nets whose pins changed lose their
+# wires and are routed again.
 set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+if {[slack_ps min] < 0.0} {
+    set status_before [dict create]
+    set master_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set status_before [$inst getName] [$inst getPlacementStatus]
+        dict set master_before [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 2.0
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status_before $name]} {
+            $inst setPlacementStatus [dict get $status_before $name]
+        }
+    }
+    check_placement -verbose
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $master_before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
         incr rerouted
     }
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc [file dirname $report]/eco_drc.rpt -verbose 1
 }
 
 set out [open $report a]
-puts $out [format "new or resized cells   %d" [llength $touched_insts]]
-puts $out [format "nets routed again      %d" $rerouted]
+puts $out [format "nets routed again          %8d" $rerouted]
 close $out
-
-detailed_route \
-    -output_drc $flow_dir/reports/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-read_extracted_timing $flow_dir/10_eco.spef
-report_eco_timing $report "after the ECO"
+# Figures after the swaps are on the same extracted wires. Nets routed
+# again keep their old parasitics here, and the final stage extracts anew.
+report_eco "after the ECO"
+report_checks -path_delay max -fields {slew cap} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
-puts [exec cat $report]
+set swap_list [open [file dirname $report]/eco_swaps.tsv w]
+puts $swap_list "instance\tfrom"
+foreach line $swapped {
+    puts $swap_list [join $line \t]
+}
+close $swap_list
+puts [exec head -40 $report]
 
-close_stage $flow_dir/10_eco.odb
+close_stage $stage_out

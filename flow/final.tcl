@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
-open_corner_stage $flow_dir/10_route.odb
+open_corner_stage $flow_dir/10_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -52,4 +52,8 @@ report_tns -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+
+# Settling of the scan-enable tree, from the port to its latest scan flop or
+# clock gate, for the integration notes
+report_checks -path_delay max -from [get_ports scan_en] -format full -digits 1 >> $report
 puts [exec head -20 $report]
