@@ -11,10 +11,12 @@ pimc integration notes
 
 ``pimc`` is one flat ASAP7 block of 217.0 x 162.0 um (die) with a core of
 212.7 x 157.7 um, clocked at 889 ps. It holds 119,888 standard cells after
-routing (run R16) and eight SRAM macros. Signals use M1 to M7, and M8 and M9 carry only VDD and
-VSS. The block is not signed off, and the open items are listed in the
-README and in signoff/pending. Every figure below names the run that made
-it.
+routing (run R16) and eight SRAM macros. Signals use M1 to M7, and M8 and M9
+carry only VDD and VSS. The block is not signed off. Its open items are
+listed in the status section of the README, and those that concern the chip
+are repeated in section 9. Pin places and port budgets are set by the
+floorplan and the constraints. Every other figure below names the run that
+made it.
 
 2. Hand-off views
 =================
@@ -40,7 +42,133 @@ the clock port's driving cell is not counted into every arc. The SRAM
 macros have a typical view only, and every figure that depends on them is
 an estimate with a 10% derate.
 
-3. Clock
+Each timing view carries the block's insertion delay on ``clk`` as a
+minimum and a maximum clock tree path, and its setup, hold and
+clock-to-output arcs include that delay. With an ideal clock at the top
+level, OpenSTA takes the clock tree path back off these arcs, so the port
+budgets of section 4 count from the clock at the block's registers. It
+takes the minimum or the maximum, whichever favours the check, so every
+port slack reads better than the block's own by the distance from the mean
+arrival (section 5) to the earliest or the latest sink. With a propagated
+clock the arcs are used as written. Each output has one clock-to-output
+delay in the view, used for setup and hold alike, so a top-level hold
+check at the outputs does not replace the block's own.
+
+``make readback`` reads the abstract and each corner's timing view back
+into a top netlist that holds the block once, with the clock and the port
+budgets of section 4, and writes the worst port slacks of each port group
+and the clock tree paths of each corner to build/flow/readback.
+
+3. Pins
+=======
+
+Every pin lies on the die edge, as a 0.024 x 0.192 um shape on M5 on the
+north and south edges and a 0.192 x 0.024 um shape on M4 on the west and
+east edges. Coordinates below are pin centres in um from the lower-left
+corner of the die. Path p occupies bits [32p+31:32p] of each data bus, with
+I in the upper half and Q in the lower half, and the bits of a path are
+placed in ascending order.
+
+The reference pins stand on the north edge at a 0.432 um pitch, in four
+groups that are each centred over the delay-line macro of their path. The
+groups are listed in the following table, west to east.
+
+.. table:: North edge, reference pins
+
+   ====  ==================================================================  ==================
+   Path  Pins, west to east                                                  x (um)
+   ====  ==================================================================  ==================
+   0     ``ref_tag``, ``ref_valid[0]``, ``ref_data[0]`` to ``ref_data[31]``  29.868 to 44.124
+   1     ``ref_valid[1]``, ``ref_data[32]`` to ``ref_data[63]``              66.780 to 80.604
+   2     ``ref_valid[2]``, ``ref_data[64]`` to ``ref_data[95]``              136.428 to 150.252
+   3     ``ref_valid[3]``, ``ref_data[96]`` to ``ref_data[127]``             173.148 to 186.972
+   ====  ==================================================================  ==================
+
+The receive pins stand on the west edge and the residual pins on the east
+edge, each at a 0.576 um pitch, with a quarter of the core height for each
+path and path 0 at the north. Within a path the valid bit is northmost and
+the data bits follow southward from the lowest. Both edges use the heights
+listed in the following table.
+
+.. table:: West and east edges, receive and residual pins
+
+   ====  ==================  ====================================================  =======================================================
+   Path  y (um)              West, north to south                                  East, north to south
+   ====  ==================  ====================================================  =======================================================
+   0     149.340 to 130.908  ``rx_valid[0]``, ``rx_data[0]`` to ``rx_data[31]``    ``res_valid[0]``, ``res_data[0]`` to ``res_data[31]``
+   1     109.932 to 91.500   ``rx_valid[1]``, ``rx_data[32]`` to ``rx_data[63]``   ``res_valid[1]``, ``res_data[32]`` to ``res_data[63]``
+   2     70.524 to 52.092    ``rx_valid[2]``, ``rx_data[64]`` to ``rx_data[95]``   ``res_valid[2]``, ``res_data[64]`` to ``res_data[95]``
+   3     31.068 to 12.636    ``rx_valid[3]``, ``rx_data[96]`` to ``rx_data[127]``  ``res_valid[3]``, ``res_data[96]`` to ``res_data[127]``
+   ====  ==================  ====================================================  =======================================================
+
+The south edge holds ``clk`` at its centre, with the reset, the scan
+controls and the scan inputs west of it and the scan outputs and the status
+east of it, at a 0.864 um pitch. Its pins are listed in the following
+table, west to east.
+
+.. table:: South edge
+
+   ==========================================  ==================
+   Pins                                        x (um)
+   ==========================================  ==================
+   ``rst_n``                                   88.956
+   ``scan_mode``                               89.820
+   ``scan_en``                                 90.684
+   ``scan_in[0]`` to ``scan_in[15]``           91.548 to 104.508
+   ``clk``                                     108.492
+   ``scan_out[0]`` to ``scan_out[15]``         112.524 to 125.484
+   ``stat_ready``                              126.348
+   ``stat_alarm[0]`` to ``stat_alarm[3]``      127.212 to 129.804
+   ==========================================  ==================
+
+4. Port timing
+==============
+
+Every port budget counts from the mean clock arrival at the block's
+registers, the edge that the top-level tree should balance against
+(section 5). An input budget is the time from that edge that the chip may
+take to bring a signal to the pin. An output budget is the time that the
+chip may take from the pin to its own register, setup included. The
+functional budgets are given by side in the following table.
+
+.. table:: Port budgets in functional mode
+
+   =====  ========================================  =====  ========  ========
+   Side   Ports                                     Dir    Max (ps)  Min (ps)
+   =====  ========================================  =====  ========  ========
+   north  ``ref_valid``, ``ref_data``, ``ref_tag``  in     355       0
+   west   ``rx_valid``, ``rx_data``                 in     400       0
+   east   ``res_valid``, ``res_data``               out    445       0
+   south  ``stat_ready``, ``stat_alarm``            out    445       0
+   south  ``scan_in``                               in     400       0
+   south  ``scan_out``                              out    445       0
+   =====  ========================================  =====  ========  ========
+
+The clock uncertainty is 27 ps for setup and 8 ps for hold, and the block is
+timed with a 5% derate on cells and nets each way (10% on the SRAM macros).
+The block's own logic therefore has 507 ps from a reference pin to its
+first register, 462 ps from a receive pin, and 417 ps from its last
+register to an output pin. A minimum of 0 ps means that an input may change
+at the clock edge and that an output does not change before it. Every input
+is timed with a BUFx4_ASAP7_75t_R driving it and every output with a 10 fF
+load.
+
+The ports that are not timed as functional data are listed in the following
+table.
+
+.. table:: Other port timing
+
+   ==============================  ==========================================================
+   Ports                           Timing
+   ==============================  ==========================================================
+   ``clk``                         889 ps in functional mode, 10 ns in scan shift
+   ``rst_n``                       asynchronous, at most 500 ps from the pin to the
+                                   synchronizer, no hold check (section 6)
+   ``scan_en``, ``scan_mode``      low in functional mode, high in scan shift (section 8)
+   every data and scan port        4,000 ps maximum and 0 ps minimum in scan shift
+   ==============================  ==========================================================
+
+5. Clock
 ========
 
 ``clk`` enters at the centre of the south edge. The tree is described in
@@ -67,14 +195,62 @@ The top-level tree should balance against the mean. Every sink arrives
 within the 350 ps limit at SS, and the port registers lie within 42.3 ps of
 the mean arrival (sign-off of run R16).
 
-4. Power
+6. Reset
+========
+
+``rst_n`` is active low. It passes through a synchronizer of two plain
+flip-flops, which sample it at every rising edge of ``clk`` and have no
+asynchronous pin, because no ASAP7 scan flip-flop has one. The internal
+reset follows ``rst_n`` two cycles late on both edges, and every other
+register clears synchronously while the internal reset is asserted. The
+clock must therefore run during reset. A reset that is applied and removed
+while the clock is stopped has no effect.
+
+``rst_n`` must be low across at least three rising edges of ``clk``. An
+edge that comes within the setup time of the fall of ``rst_n`` may still
+sample it high, and the internal reset is then asserted for at least two
+cycles. After power-up the outputs are unknown until the third rising edge
+that samples ``rst_n`` low. ``rst_n`` needs no timing relation to ``clk`` at the
+chip level.
+
+With ``rst_n`` low in cycles t0 to t1-1, the ports behave as listed in the
+following table. Cycle c is the period that begins at rising edge c, and an
+input driven in cycle c is sampled at edge c+1.
+
+.. table:: Reset timing at the ports
+
+   ==============  ===============================================================
+   Cycle           At the ports
+   ==============  ===============================================================
+   t0, t0+1        inputs accepted, outputs as usual
+   t0+2            no input accepted, outputs as usual
+   t0+3 to t1+1    ``res_valid``, ``stat_ready`` and ``stat_alarm`` low
+   t1+2            internal reset released, the clear engine starts
+   t1+3 to t1+66   the clear engine writes the 64 words of each control-point bank
+   t1+66           ``stat_ready`` high, first cycle whose inputs are accepted
+   ==============  ===============================================================
+
+The first transfer is therefore accepted in cycle t1+66, 66 cycles (58.7 ns)
+after the first cycle with ``rst_n`` high, and cycle t1+66 is the slot of
+path 0. Inputs are accepted only while ``stat_ready`` is high. Words driven
+before it rises are ignored and do not count in the four-cycle rule of each
+stream, so the chip may simply wait for ``stat_ready``.
+
+Reset returns every configuration register to its reset value, disables
+every path and clears the alarms, so each path must be configured and
+enabled again after a reset. The clear engine sets every control point to
+zero, and adaptation starts afresh. A sample that has not produced its
+residual by cycle t0+2 is lost. Section 3.2 of the specification gives the
+reset in full.
+
+7. Power
 ========
 
 The block draws 120.6 mW in the workload run at SS (run R16), of which
 49.5 mW is the macros' at the 1.0 mW and 2.0 mW that the specification
-counts for them, 10.4 mW the clock and 3.5 mW leakage. VDD and
-VSS are fed from bumps above the M9 straps. The IR drop was judged with the
-assumed bump array below.
+counts for them, 10.4 mW the clock and 3.5 mW leakage. VDD and VSS are fed
+from bumps above the M9 straps. The IR drop was judged with the assumed
+bump array below.
 
 * Each rail has bumps on a 40 um square grid.
 * The VDD grid is centred on the core, so a VDD bump lies over the bank
@@ -93,21 +269,44 @@ smaller than 16 um, or whose pitch is coarser than 40 um, must recompute
 the drop. With them the static drop at SS is 3.59% on VDD and 3.55% on VSS
 (run R16), worst at bank 1, against the 3% limit.
 
-5. Reset and scan
-=================
+8. Scan
+=======
 
-``rst_n`` is asynchronous. It reaches only the first flip-flop of the
-two-flop reset synchronizer and is bounded to 500 ps at the pin. The
-minimum reset length and the timing of the first accepted transfer are in
-section 3.2 of the specification.
+The block has sixteen scan chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, both on the south edge (section 3). The chains are
+stitched by location after placement, so their lengths follow the number
+of scan flip-flops in each run. In run R16 they held 13,607 flip-flops, as
+listed in the following table.
 
-The sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]`` on the
-south edge, with 850 or 851 flip-flops each (13,607 in all, run R16). Every stage inverts, so a chain
-with an odd length inverts its data. The chain order is written to
-build/flow/reports/chains.tsv by the stitching stage. Shift runs at 10 ns
-with ``scan_en`` and ``scan_mode`` high.
+.. table:: Scan chains (run R16)
 
-6. Open items for integration
+   =======  ======================================  ========================================  ======  ==============
+   Chains   Inputs                                  Outputs                                   Length  At the output
+   =======  ======================================  ========================================  ======  ==============
+   0 to 6   ``scan_in[0]`` to ``scan_in[6]``        ``scan_out[0]`` to ``scan_out[6]``        851     inverted
+   7 to 15  ``scan_in[7]`` to ``scan_in[15]``       ``scan_out[7]`` to ``scan_out[15]``       850     true
+   =======  ======================================  ========================================  ======  ==============
+
+The scan flip-flops have an inverted output only, so every stage inverts
+and a chain of odd length inverts its data. A full load takes 851 shift
+cycles. The stitching stage writes the chain order to
+build/flow/reports/chains.tsv. The two flip-flops of the reset synchronizer
+are on no chain.
+
+Shift runs at 10 ns (100 MHz) with ``scan_en`` and ``scan_mode`` high, and
+functional operation holds both low. ``scan_en`` selects the scan input of
+every scan flip-flop and is the test enable of every clock gate, so the
+gated registers shift as well. ``scan_mode`` is the test-mode input. It is
+held high for the whole of shift, but no logic in the block reads it,
+because every register outside the synchronizer is on a chain and the
+synchronizer needs no bypass.
+
+The flow builds a buffer tree for ``scan_en`` and times it over eleven
+compute periods (9,779 ps) from a clock edge, of which 400 ps are left
+outside the block. No settling time of that tree has been reported for
+run R16.
+
+9. Open items for integration
 =============================
 
 The items below concern the chip team directly. The README lists every
@@ -121,6 +320,7 @@ open item of the block.
 * The static drop is 3.59% on VDD and 3.55% on VSS at the assumed bump
   array (run R16), against 3%.
 * 53 pins exceed the 0.32 ns slew limit at SS (run R16).
+* The settling time of the ``scan_en`` tree has not been reported.
 * The hand-off views have not been written from the database of run R16:
   ``make handoff`` writes them from build/flow/11_final.odb. Views of earlier
   runs must not be used.
