@@ -56,9 +56,9 @@ name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.445]
 
-# Scan ports in shift
+# Scan ports in shift, the scan enable timed with them
 [[timing.port]]
-name     = ["scan_in*"]
+name     = ["scan_in*", "scan_en"]
 modes    = ["shift"]
 input_ns = [0.0, 4.0]
 
@@ -93,6 +93,13 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset, both edges through the two-flop synchronizer"
+
+# Shift mode leaves the synchronizer as it is: no bypass in test
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "asynchronous reset, both edges through the same two-flop synchronizer in shift"
 
 # ----------------------------------------------------------------------------
 # Power and IR drop
