@@ -96,3 +96,57 @@ specification.
          with no timed path and could change inside the setup                minimum reset length is three cycles.
          window of their next edge.
    ====  ========================================================  ========  ========================================================  ==================================
+
+2. Layout findings
+==================
+
+The layout of runs R15 and R16 was reviewed against the sign-off targets.
+Its findings carry identifiers of their own, by class: S for setup, E for
+the ECO, L for slew, P for power, H for hold, T for test, Z for size and V
+for the picture. Each row gives the failing case, its severity, the fix and
+the run that covers it.
+
+.. table:: Layout findings
+
+   ====  ========================================================  ========  ========================================================  ==================================
+   Id    Failing case                                              Severity  Fix or reason for none                                    Covered by
+   ====  ========================================================  ========  ========================================================  ==================================
+   S1    The spline's bank products missed setup by 58.6 ps once   high      Open. Their gates lie 60 to 65 um west of both slices,    run R17, section 4
+         extracted, with about 23 fF of wire at each end of the              across the bank, and read +20.6 ps at placement, so no
+         path (R16).                                                         repair before routing sees them. A fence around the
+                                                                             column failed legalization (R17).
+   S2    The FIR conjugate tap products and ``fir_sum`` missed     high      The clock gate taps moved to the feeder's output net      run R17, sections 3 and 7
+         setup within 7 ps of S1 (R16).                                      (S4), and the ECO swaps the failing paths to SLVT.
+   S3    Placed setup of -34.4 ps became -48.9 ps after the tree,  high      A 25 ps margin at placement made the placed slack worse   run R17, sections 2 and 7
+         -70.4 ps at global route and -58.6 ps extracted (R15).              (-42.9 ps, 9.5 ns TNS) and was taken back. The tree
+                                                                             repairs to a 15 ps margin, and the ECO repairs the
+                                                                             extracted routed block by Vt swaps.
+   S4    Flop skew of 87 ps at SS, with insertion up to 303.9 ps   medium    Registers behind clock gates were clocked a stage early,  run R17, section 3, and
+         of 350 ps (R16).                                                    so paths into them lost up to 114 ps. The gate taps now   check-clock
+                                                                             hang beside the leaf buffers: -47.7 ps after the tree
+                                                                             against -76.0 ps. Open: the ingress's gated port
+                                                                             registers are now 63.3 ps from the mean (R17).
+   E1    The ECO rerouted every signal net for one hold buffer,    high      Extraction stripped the router's patches from the         run R17, sections 6 and 8
+         and its GDS failed drc, lvs and routing; setup repair on            database that the ECO then wrote. The routed block is
+         the routed database stopped with RSZ-0074 (R15).                    now extracted in a session of its own, and the ECO swaps
+                                                                             cells to SLVT without touching a wire. Hold buffers and
+                                                                             a reroute of the changed nets come only below 0 ps.
+                                                                             Sizing with routing is not tried. The ECO's GDS passes
+                                                                             drc, lvs and routing, and setup went from -64.3 ps to
+                                                                             -41.2 ps (R17).
+   L1    53 pins over the 0.32 ns slew limit at SS, worst          medium    Every repair_design keeps 20% of the slew limit and 10%   run R17, section 8 (electrical)
+         0.444 ns (R16).                                                     of the capacitance limit in hand. No pin is over (R17).
+   P1    Static drop of 3.59% on VDD and 3.55% on VSS at bank 1    high      M7 at half its pitch: 2.63% and 2.36% (R17). The          run R17, sections 5 and 8 (ir)
+         against 3% (R16).                                                   estimate at placement places the rest in the M5 straps
+                                                                             at the north-west corner of bank 0, where M5 at 2.7 um
+                                                                             would halve it.
+   H1    Hold at FF of +5.3 ps in both modes (R16).                medium    The ECO takes back every swap that leaves a cell's hold   run R17, section 8
+                                                                             slack under 4 ps.
+   T1    Both sign-off modes held ``scan_en`` by case analysis,    low       Shift mode times ``scan_en`` with the 4 ns budget of the  run R17, section 8
+         so no mode timed its tree.                                          shift ports. The integration notes give its settling
+                                                                             time.
+   Z1    105,425 synthesized cells against about 50,000 planned    medium    The specification derives the planned size by unit        ``make synth-units`` (R17)
+         (R15).                                                              (section 10.2): about 120,000 cells routed.
+   V1    The README's routed picture showed only wires.            low       The picture shows the floorplan: macros, slice column     runs/layout.png
+                                                                             and pin groups.
+   ====  ========================================================  ========  ========================================================  ==================================

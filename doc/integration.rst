@@ -10,8 +10,8 @@ pimc integration notes
 ========
 
 ``pimc`` is one flat ASAP7 block of 217.0 x 162.0 um (die) with a core of
-212.7 x 157.7 um, clocked at 889 ps. It holds 119,888 standard cells after
-routing (run R16) and eight SRAM macros. Signals use M1 to M7, and M8 and M9
+212.7 x 157.7 um, clocked at 889 ps. It holds 120,007 standard cells after
+routing (run R17) and eight SRAM macros. Signals use M1 to M7, and M8 and M9
 carry only VDD and VSS. The block is not signed off. Its open items are
 listed in the status section of the README, and those that concern the chip
 are repeated in section 9. Pin places and port budgets are set by the
@@ -164,7 +164,8 @@ table.
    ``clk``                         889 ps in functional mode, 10 ns in scan shift
    ``rst_n``                       asynchronous, at most 500 ps from the pin to the
                                    synchronizer, no hold check (section 6)
-   ``scan_en``, ``scan_mode``      low in functional mode, high in scan shift (section 8)
+   ``scan_en``                     low in functional mode, timed in scan shift (section 8)
+   ``scan_mode``                   low in functional mode, high in scan shift (section 8)
    every data and scan port        4,000 ps maximum and 0 ps minimum in scan shift
    ==============================  ==========================================================
 
@@ -174,26 +175,28 @@ table.
 ``clk`` enters at the centre of the south edge. The tree is described in
 section 13 of the specification. The insertion delay from the ``clk`` pin to
 the sinks, taken at the rising edge with the 5% late derate and the SDC's
-driving cell on the port, is given in the following table (run R16).
+driving cell on the port, is given in the following table (run R17).
 
-.. table:: Clock insertion delay, extracted (run R16)
+.. table:: Clock insertion delay, extracted (run R17)
 
-   ======  ============  ========  ========  ========  ==========
-   Corner  Port driver   Min (ps)  Mean      Max       Flop skew
-   ======  ============  ========  ========  ========  ==========
-   SS      6.4           214.4     251.3     303.9     87.0
-   TT      4.3           170.6     201.1     250.3     79.7
-   FF      3.5           147.1     176.5     225.2     78.1
-   ======  ============  ========  ========  ========  ==========
+   ======  ===========  ========  ========  ========  ==========
+   Corner  Port driver  Min (ps)  Mean      Max       Flop skew
+   ======  ===========  ========  ========  ========  ==========
+   SS      6.3          211.7     255.0     337.1     120.7
+   TT      4.3          167.2     203.9     277.8     108.4
+   FF      3.5          144.9     178.5     250.4     104.7
+   ======  ===========  ========  ========  ========  ==========
 
 The port driver column is the share of the SDC's driving cell at the pin.
-At SS the 12 macro clock pins arrive at 214.4 to 249.5 ps and the 156
-clock gates at 216.7 to 276.8 ps. The table is written by
+At SS the 12 macro clock pins arrive at 211.7 to 242.3 ps and the 156
+clock gates at 244.0 to 306.3 ps. The table is written by
 ``make check-clock`` to build/flow/reports/clock_latency.rpt.
 
 The top-level tree should balance against the mean. Every sink arrives
-within the 350 ps limit at SS, and the port registers lie within 42.3 ps of
-the mean arrival (sign-off of run R16).
+within the 350 ps limit at SS. The port registers lie up to 63.3 ps from
+the mean arrival at SS, against the 44.45 ps that the port budgets allow
+(sign-off of run R17): 16 gated registers of the reference ingress are
+clocked late, so those ports have about 19 ps less than their budget.
 
 6. Reset
 ========
@@ -246,9 +249,9 @@ reset in full.
 7. Power
 ========
 
-The block draws 120.6 mW in the workload run at SS (run R16), of which
+The block draws 121.2 mW in the workload run at SS (run R17), of which
 49.5 mW is the macros' at the 1.0 mW and 2.0 mW that the specification
-counts for them, 10.4 mW the clock and 3.5 mW leakage. VDD and VSS are fed
+counts for them, 10.3 mW the clock and 3.6 mW leakage. VDD and VSS are fed
 from bumps above the M9 straps. The IR drop was judged with the assumed
 bump array below.
 
@@ -266,8 +269,10 @@ bump array below.
 The feed points are listed in signoff/pimc.toml and are printed by
 ``make bump-map`` from the power grid's database. A package whose pads are
 smaller than 16 um, or whose pitch is coarser than 40 um, must recompute
-the drop. With them the static drop at SS is 3.59% on VDD and 3.55% on VSS
-(run R16), worst at bank 1, against the 3% limit.
+the drop. With them the static drop at SS is 2.63% on VDD and 2.36% on
+VSS (run R17), against the 3% limit. The drops of the block and of the
+chip's grid add, so the chip's grid may drop at most 0.37% of the supply
+(2.3 mV at 0.63 V) up to the bumps above the block.
 
 8. Scan
 =======
@@ -275,10 +280,10 @@ the drop. With them the static drop at SS is 3.59% on VDD and 3.55% on VSS
 The block has sixteen scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, both on the south edge (section 3). The chains are
 stitched by location after placement, so their lengths follow the number
-of scan flip-flops in each run. In run R16 they held 13,607 flip-flops, as
+of scan flip-flops in each run. In run R17 they held 13,607 flip-flops, as
 listed in the following table.
 
-.. table:: Scan chains (run R16)
+.. table:: Scan chains (run R17)
 
    =======  ======================================  ========================================  ======  ==============
    Chains   Inputs                                  Outputs                                   Length  At the output
@@ -301,10 +306,13 @@ held high for the whole of shift, but no logic in the block reads it,
 because every register outside the synchronizer is on a chain and the
 synchronizer needs no bypass.
 
-The flow builds a buffer tree for ``scan_en`` and times it over eleven
-compute periods (9,779 ps) from a clock edge, of which 400 ps are left
-outside the block. No settling time of that tree has been reported for
-run R16.
+``scan_en`` is timed in shift mode with the 4,000 ps budget of the shift
+ports. It reaches its latest scan flip-flop 2,147 ps after the pin at SS
+(run R17, flow extraction), through a chain of buffers that repair
+inserted, and the flip-flop's scan setup adds 69 ps. A change of
+``scan_en`` must therefore be complete at the pin about 2.3 ns ahead of
+the next capturing edge: three periods of 889 ps for an at-speed capture,
+or within the 4 ns budget of a 10 ns shift cycle.
 
 9. Open items for integration
 =============================
@@ -312,15 +320,16 @@ run R16.
 The items below concern the chip team directly. The README lists every
 open item of the block.
 
-* Setup timing at SS misses by 58.6 ps after extraction, on 343 of 27,893
-  endpoints (run R16), so the block does not yet run at 889 ps at the slow
-  corner. It meets at TT (+122.3 ps) and FF.
-* Hold at FF holds by 5.3 ps inside the block (run R16). Flat timing at the
+* Setup timing at SS misses by 41.2 ps after extraction, on 32 of 27,893
+  endpoints (run R17), so the block does not yet run at 889 ps at the slow
+  corner. It meets at TT (+120.8 ps) and FF (+180.6 ps).
+* Hold at FF holds by 5.8 ps inside the block (run R17). Flat timing at the
   top level can read a few ps worse than the block alone.
-* The static drop is 3.59% on VDD and 3.55% on VSS at the assumed bump
-  array (run R16), against 3%.
-* 53 pins exceed the 0.32 ns slew limit at SS (run R16).
-* The settling time of the ``scan_en`` tree has not been reported.
-* The hand-off views have not been written from the database of run R16:
-  ``make handoff`` writes them from build/flow/11_final.odb. Views of earlier
-  runs must not be used.
+* The reference ingress's gated port registers reach 63.3 ps from the mean
+  clock arrival at SS, against 44.45 ps (run R17).
+* The hand-off views have not been written from the database of run R17:
+  ``make handoff`` writes them from build/flow/11_final.odb, and
+  ``make readback`` reads them back in a top netlist. Views of earlier runs
+  must not be used. The views have not been checked inside a real chip.
+* The SRAM timing and power figures rest on typical-only models and are
+  estimates.
