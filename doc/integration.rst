@@ -327,9 +327,11 @@ open item of the block.
   top level can read a few ps worse than the block alone.
 * The reference ingress's gated port registers reach 63.3 ps from the mean
   clock arrival at SS, against 44.45 ps (run R17).
-* The hand-off views have not been written from the database of run R17:
-  ``make handoff`` writes them from build/flow/11_final.odb, and
-  ``make readback`` reads them back in a top netlist. Views of earlier runs
-  must not be used. The views have not been checked inside a real chip.
+* ``make handoff`` writes the views from build/flow/11_final.odb, and
+  ``make readback`` reads them back in a top netlist. Those of run R17 were
+  read back once (the longest clock path of the SS model is 321.0 ps
+  without the late derate), but they are not yet released views. Views of
+  earlier runs must not be used. The views have not been checked inside a
+  real chip.
 * The SRAM timing and power figures rest on typical-only models and are
   estimates.

@@ -103,8 +103,9 @@ Open (the first two stand in signoff/pending with their figures):
 - The scan-enable tree is a chain of 24 buffers, 2,147 ps at SS
   (integration notes, section 8).
 - Hold at FF holds by 5.8 ps inside the block (R17).
-- The hand-off views have not been written from R17's database, and
-  release 1.0 has not been made.
+- The hand-off views were written from R17's database and read back at the
+  top (runs/r17_handoff_readback.rst), but are not committed as released
+  views under a `[[rebuilt]]` entry, and release 1.0 has not been made.
 - Two mutants survive with no output effect that a test can show;
   tb/README.rst gives the analysis of each.
 - The reset synchronizer samples `rst_n` on the clock in both directions, so
