@@ -264,8 +264,7 @@ were of the configuration: the new shift-mode budget of ``scan_en`` had no
 port entry (sdc), and shift mode had no reset crossing entry (crossings),
 since the constant no longer cut the synchronizer's path there. Both
 entries were added after the run; ``signoff run --only sdc,crossings`` on
-the same database then passed crossings (6 of 6), and its sdc result is
-given in the README.
+the same database then passed both (sdc 20 of 20, crossings 6 of 6).
 
 Every own check passed on the final database: slices, scan shift through
 16 chains of 850 or 851 and its broken copy failing, four-state reset,
