@@ -194,10 +194,12 @@ clock_tree_synthesis \
 # move to tap buffers, each tap at the centre of its pins. A macro's tap is
 # on that feeder's input net, so the macro is clocked one buffer ahead of
 # the flops, which covers most of its 50 ps input hold. A gate's tap is on
-# the feeder's output net, so the gate stands beside the leaf buffers. Each macro gets a tap of its own, and the gates under one
-# feeder are gathered nearest first into taps of up to 48 fF within 20 um,
-# so that few taps load the feeder's output net where gates crowd. A leaf
-# buffer left without loads is removed.
+# the feeder's output net, so the gate stands beside the leaf buffers; a
+# gate of port registers hangs on that net without a tap (below). Each
+# macro gets a tap of its own, and the gates under one feeder are gathered
+# nearest first into taps of up to 48 fF within 20 um, so that few taps
+# load the feeder's net where gates crowd. A leaf buffer left without loads
+# is removed.
 set tap_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set tap_load   48.0
 set tap_reach  [expr {20 * $dbu}]
@@ -237,7 +239,66 @@ proc clock_driver {net} {
     return [$driver getInst]
 }
 
+# Registers on port paths: reached from a data input through logic, or
+# driving an output through logic. Clock, reset and the scan controls are
+# not data ports. Sign-off holds these registers within 5% of the period of
+# the mean clock arrival.
+proc sequential_master {master} {
+    return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+proc port_registers {block} {
+    set registers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in {clk rst_n scan_en scan_mode}} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set frontier [list [$bterm getNet]]
+        set seen [dict create]
+        while {[llength $frontier]} {
+            set next {}
+            foreach net $frontier {
+                if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+                dict set seen [$net getName] 1
+                if {$forward} {
+                    set hops [lmap iterm [$net getITerms] {
+                        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+                    }]
+                } else {
+                    set driver [$net getFirstOutput]
+                    set hops [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+                }
+                foreach inst $hops {
+                    if {[sequential_master [$inst getMaster]]} {
+                        dict set registers [$inst getName] 1
+                        continue
+                    }
+                    foreach iterm [$inst getITerms] {
+                        set wanted [expr {$forward ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+                        if {$wanted && [$iterm getNet] ne "NULL"} {
+                            lappend next [$iterm getNet]
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return $registers
+}
+
+# A gate whose registers include a port register
+proc gates_port_registers {gate registers} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $registers [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set port_regs [port_registers $block]
 set gates_by_feeder [dict create]
+set port_gates_by_feeder [dict create]
 set macro_pins [dict create]
 set leaf_nets {}
 foreach iterm $early_pins {
@@ -249,6 +310,8 @@ foreach iterm $early_pins {
     set entry [list $iterm {*}[sink_location $iterm] $cap]
     if {[[$inst getMaster] isBlock]} {
         dict lappend macro_pins [$inst getName] [list [$feeder getName] $entry]
+    } elseif {[gates_port_registers $inst $port_regs]} {
+        dict lappend port_gates_by_feeder [$feeder getName] $entry
     } else {
         dict lappend gates_by_feeder [$feeder getName] $entry
     }
@@ -257,12 +320,9 @@ dict for {name pins} $macro_pins {
     set feeder [$block findInst [lindex $pins 0 0]]
     add_tap $block $tap_master [[$feeder findITerm A] getNet] [lmap pin $pins {lindex $pin 1}]
 }
-# Gate taps hang on the feeder's output, beside its leaf buffers. From its
-# input they clocked the gated registers a stage early, and paths into them
-# lost that skew: -76.0 ps and 6.9 ns TNS after the tree, against -47.7 ps
-# and 3.5 ns from the output (run R17).
-dict for {name entries} $gates_by_feeder {
-    set source_net [[[$block findInst $name] findITerm Y] getNet]
+# Gates are gathered nearest first into taps of up to 48 fF within 20 um
+proc add_gate_taps {block master source_net entries} {
+    global tap_load tap_reach
     set entries [lsort -integer -index 1 $entries]
     while {[llength $entries]} {
         set group [list [lindex $entries 0]]
@@ -282,9 +342,36 @@ dict for {name entries} $gates_by_feeder {
             }
         }
         set entries [lsort -integer -index 1 $entries]
-        add_tap $block $tap_master $source_net $group
+        add_tap $block $master $source_net $group
     }
 }
+
+# Gate taps hang on the feeder's output, beside its leaf buffers. From its
+# input they clocked the gated registers a stage early, and paths into them
+# lost that skew: -76.0 ps and 6.9 ns TNS after the tree, against -47.7 ps
+# and 3.5 ns from the output (run R17).
+dict for {name entries} $gates_by_feeder {
+    add_gate_taps $block $tap_master [[[$block findInst $name] findITerm Y] getNet] $entries
+}
+
+# Gates of port registers take no tap: each hangs on its feeder's output
+# net itself, in place of a leaf buffer, so that its registers arrive with
+# the plain flops. Behind a tap, the gated ingress registers came 70 ps
+# after the mean at SS, against the port skew limit of 44.45 ps (run R17).
+# Taps on the feeder's input net instead loaded the upper tree and made
+# plain port registers late (+42.2 ps after the tree, against +28.7 ps
+# without taps; trials on R17's placement).
+set port_gate_count 0
+dict for {name entries} $port_gates_by_feeder {
+    set source_net [[[$block findInst $name] findITerm Y] getNet]
+    foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $source_net
+    }
+    incr port_gate_count [llength $entries]
+}
+puts "cts: [dict size $port_regs] port registers, $port_gate_count of their clock gates on feeder nets"
 set removed 0
 foreach leaf_net [lsort -unique $leaf_nets] {
     if {[llength [$leaf_net getITerms]] == 1} {
