@@ -141,7 +141,9 @@ proc hold_slack_ps {inst} {
     return $worst
 }
 
-for {set round 1} {$round <= 10} {incr round} {
+set last_worst -1e9
+set last_count 1000000
+for {set round 1} {$round <= 20} {incr round} {
     set path_ends [find_timing_paths -path_delay max -group_path_count 2000 \
                        -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
     if {![llength $path_ends]} break
@@ -187,15 +189,101 @@ for {set round 1} {$round <= 10} {incr round} {
     if {$reverted} {
         time_block
     }
+    set worst [slack_ps max]
     puts [format "eco: round %d, %d failing endpoints, %d cells to SLVT, worst setup %.1f ps" \
-              $round [llength $path_ends] $count [slack_ps max]]
-    if {!$count} break
+              $round [llength $path_ends] $count $worst]
+    # Rounds end once neither the worst slack nor the count of failing
+    # endpoints improves
+    if {!$count || ($worst < $last_worst + 0.1 && [llength $path_ends] >= $last_count)} break
+    set last_worst $worst
+    set last_count [llength $path_ends]
 }
 
 set out [open $report a]
 puts $out [format "cells swapped to SLVT      %8d" [llength $swapped]]
 puts $out [format "swaps taken back for hold  %8d" $taken_back]
 close $out
+
+# ----------------------------------------------------------------------------
+# Sizing and buffering for setup
+# ----------------------------------------------------------------------------
+
+# ECO_SIZE=1 resizes and buffers the failing paths after the swaps, legalizes
+# the changed cells with every other cell locked, and routes the nets that
+# they touch again. It is off in the chain: on R17's database it took setup
+# from -35.0 to -28.4 ps with placement estimates on the changed nets, but
+# its detailed route covered the whole block at 41.8 GB and had 645
+# violations at 60% of its first pass after 11 minutes, when it was stopped.
+set resized 0
+set buffered 0
+set moved_nets [dict create]
+if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE) && [slack_ps max] < 0.0} {
+    set status_before [dict create]
+    set master_before [dict create]
+    set place_before  [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set status_before $name [$inst getPlacementStatus]
+        dict set master_before $name [[$inst getMaster] getName]
+        dict set place_before  $name [$inst getLocation]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    # The resizer estimates the nets that it changes from placement, and
+    # the extracted parasitics stand for the rest
+    estimate_parasitics -placement
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+    puts [format "eco: before sizing %.1f ps" [slack_ps max]]
+    repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_vt_swap -verbose
+    puts [format "eco: after sizing %.1f ps" [slack_ps max]]
+    # Resized cells grow, so they are free to move; new cells are placed
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $master_before $name]
+            && [dict get $master_before $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status_before $name]} {
+            $inst setPlacementStatus [dict get $status_before $name]
+        }
+    }
+    check_placement -verbose
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $master_before $name]} {
+            incr buffered
+        } elseif {[dict get $master_before $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {[dict get $place_before $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set moved_nets [$net getName] $net
+            }
+        }
+    }
+    puts "eco: $resized resized, $buffered new cells, [dict size $moved_nets] nets to route again"
+    dict for {name net} $moved_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc [file dirname $report]/eco_size_drc.rpt -verbose 1
+}
 
 # ----------------------------------------------------------------------------
 # Hold repair
@@ -249,7 +337,9 @@ if {[slack_ps min] < 0.0} {
 }
 
 set out [open $report a]
-puts $out [format "nets routed again          %8d" $rerouted]
+puts $out [format "cells resized              %8d" $resized]
+puts $out [format "cells added for setup      %8d" $buffered]
+puts $out [format "nets routed again          %8d" [expr {$rerouted + [dict size $moved_nets]}]]
 close $out
 
 # ----------------------------------------------------------------------------
