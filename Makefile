@@ -304,6 +304,7 @@ OWN_CHECKS := slices-check scan-shift scan-shift-bad xcheck check-clock check-cl
 signoff: $(FLOW)/11_final.gds
 	mkdir -p build/signoff
 	failed=""; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full \
 	    2>&1 | tee build/signoff/full.log || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
@@ -397,6 +398,14 @@ handoff: $(FLOW)/11_final.gds
 	    CORNER=$$corner $(STAGE) flow/handoff.tcl 2>&1 | tee $(FLOW)/logs/handoff_$$corner.log || exit 1; \
 	done
 	cp $(FLOW)/11_final.gds $(FLOW)/handoff/pimc.gds
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FLOW)/11_final.spef CHECK_REPORT=$(FLOW)/handoff/pimc_clock_latency.rpt \
+	    $(STAGE) scripts/check_clock.tcl 2>&1 | tee $(FLOW)/logs/handoff_clock.log
+
+# The released views of views/ from the last hand-off; each names its generator
+release-views:
+	mkdir -p views
+	cp $(FLOW)/handoff/pimc.lef $(FLOW)/handoff/pimc_SS.lib $(FLOW)/handoff/pimc_TT.lib \
+	    $(FLOW)/handoff/pimc_FF.lib $(FLOW)/handoff/pimc_clock_latency.rpt views/
 
 # The hand-off views read back in a top netlist, each corner in a session of
 # its own

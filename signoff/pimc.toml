@@ -279,3 +279,22 @@ sources.VSS = [
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "test-mode input of the interface, held by both modes and read by no logic"
+
+# ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+
+# The abstract, the timing models of the three corners and the clock
+# latency table are committed under views/ (make release-views) and must
+# equal the ones that make handoff builds from the final database
+[[rebuilt]]
+committed = "views/pimc.lef"
+built     = "build/flow/handoff/pimc.lef"
+
+[[rebuilt]]
+committed = "views/pimc_*.lib"
+built     = "build/flow/handoff/pimc_*.lib"
+
+[[rebuilt]]
+committed = "views/pimc_clock_latency.rpt"
+built     = "build/flow/handoff/pimc_clock_latency.rpt"
