@@ -204,6 +204,18 @@ puts $out [format "cells swapped to SLVT      %8d" [llength $swapped]]
 puts $out [format "swaps taken back for hold  %8d" $taken_back]
 close $out
 
+# Legalizes the cells left free, then gives every cell its status back
+proc legalize_changed {block status_before} {
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status_before $name]} {
+            $inst setPlacementStatus [dict get $status_before $name]
+        }
+    }
+    check_placement -verbose
+}
+
 # ----------------------------------------------------------------------------
 # Sizing and buffering for setup
 # ----------------------------------------------------------------------------
@@ -249,14 +261,7 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE) && [slack_ps max] < 0.0} {
             $inst setPlacementStatus PLACED
         }
     }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $status_before $name]} {
-            $inst setPlacementStatus [dict get $status_before $name]
-        }
-    }
-    check_placement -verbose
+    legalize_changed $block $status_before
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $master_before $name]} {
@@ -305,14 +310,7 @@ if {[slack_ps min] < 0.0} {
     }
     global_route -start_incremental
     repair_timing -hold -hold_margin 2.0
-    detailed_placement
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $status_before $name]} {
-            $inst setPlacementStatus [dict get $status_before $name]
-        }
-    }
-    check_placement -verbose
+    legalize_changed $block $status_before
 
     set touched [dict create]
     foreach inst [$block getInsts] {
