@@ -115,33 +115,43 @@ the run that covers it.
          extracted, with about 23 fF of wire at each end of the              across the bank, and read +20.6 ps at placement, so no
          path (R16).                                                         repair before routing sees them. A fence around the
                                                                              column failed legalization (R17).
-   S2    The FIR conjugate tap products and ``fir_sum`` missed     high      The clock gate taps moved to the feeder's output net      run R17, sections 3 and 7
-         setup within 7 ps of S1 (R16).                                      (S4), and the ECO swaps the failing paths to SLVT.
+   S2    The FIR conjugate tap products and ``fir_sum`` missed     high      Open. The clock gate taps moved to the feeder's output    runs R17 (sections 3 and 7) and
+         setup within 7 ps of S1 (R16).                                      net (S4), and the ECO swaps the failing paths to SLVT:    R18 (section 3)
+                                                                             -28.9 ps on 29 endpoints (R18). The FIR product
+                                                                             registers' slots at the centre of the slice column leave
+                                                                             about 19 fF of wire after their last gate.
    S3    Placed setup of -34.4 ps became -48.9 ps after the tree,  high      A 25 ps margin at placement made the placed slack worse   run R17, sections 2 and 7
          -70.4 ps at global route and -58.6 ps extracted (R15).              (-42.9 ps, 9.5 ns TNS) and was taken back. The tree
                                                                              repairs to a 15 ps margin, and the ECO repairs the
                                                                              extracted routed block by Vt swaps.
-   S4    Flop skew of 87 ps at SS, with insertion up to 303.9 ps   medium    Registers behind clock gates were clocked a stage early,  run R17, section 3, and
-         of 350 ps (R16).                                                    so paths into them lost up to 114 ps. The gate taps now   check-clock
+   S4    Flop skew of 87 ps at SS, with insertion up to 303.9 ps   medium    Registers behind clock gates were clocked a stage early,  runs R17 (section 3) and R18
+         of 350 ps (R16).                                                    so paths into them lost up to 114 ps. The gate taps now   (section 2), check-clock, clocks
                                                                              hang beside the leaf buffers: -47.7 ps after the tree
-                                                                             against -76.0 ps. Open: the ingress's gated port
-                                                                             registers are now 63.3 ps from the mean (R17).
-   E1    The ECO rerouted every signal net for one hold buffer,    high      Extraction stripped the router's patches from the         run R17, sections 6 and 8
-         and its GDS failed drc, lvs and routing; setup repair on            database that the ECO then wrote. The routed block is
+                                                                             against -76.0 ps (R17). That clocked the ingress's gated
+                                                                             port registers 63.3 ps from the mean (R17); the gates of
+                                                                             port registers now hang on the feeder's net without a
+                                                                             tap (R18): 28.3 ps at SS, none over.
+   E1    The ECO rerouted every signal net for one hold buffer,    high      Extraction stripped the router's patches from the         runs R17 (sections 6 and 8) and
+         and its GDS failed drc, lvs and routing; setup repair on            database that the ECO then wrote. The routed block is     R18 (section 3)
          the routed database stopped with RSZ-0074 (R15).                    now extracted in a session of its own, and the ECO swaps
-                                                                             cells to SLVT without touching a wire. Hold buffers and
-                                                                             a reroute of the changed nets come only below 0 ps.
-                                                                             Sizing with routing is not tried. The ECO's GDS passes
-                                                                             drc, lvs and routing, and setup went from -64.3 ps to
-                                                                             -41.2 ps (R17).
+                                                                             cells to SLVT without touching a wire until the slack
+                                                                             levels off. Hold buffers and a reroute of the changed
+                                                                             nets come only below 0 ps. The ECO's GDS passes drc, lvs
+                                                                             and routing; setup went from -66.1 ps to -28.9 ps (R18).
+                                                                             Sizing and buffering with the incremental router ran
+                                                                             (RSZ-0074 gone with placement estimates for the changed
+                                                                             nets, -35.0 to -28.4 ps on R17), but its detailed route
+                                                                             took up the whole block at 41.8 GB and was stopped; it
+                                                                             stays off in the chain (ECO_SIZE=1).
    L1    53 pins over the 0.32 ns slew limit at SS, worst          medium    Every repair_design keeps 20% of the slew limit and 10%   run R17, section 8 (electrical)
          0.444 ns (R16).                                                     of the capacitance limit in hand. No pin is over (R17).
    P1    Static drop of 3.59% on VDD and 3.55% on VSS at bank 1    high      M7 at half its pitch: 2.63% and 2.36% (R17). The          run R17, sections 5 and 8 (ir)
          against 3% (R16).                                                   estimate at placement places the rest in the M5 straps
                                                                              at the north-west corner of bank 0, where M5 at 2.7 um
                                                                              would halve it.
-   H1    Hold at FF of +5.3 ps in both modes (R16).                medium    The ECO takes back every swap that leaves a cell's hold   run R17, section 8
-                                                                             slack under 4 ps.
+   H1    Hold at FF of +5.3 ps in both modes (R16).                medium    The ECO takes back every swap that leaves a cell's hold   runs R17 (section 8) and R18
+                                                                             slack under 4 ps. Open: +0.7 ps at FF (R18), a two-cell
+                                                                             path with its capture clock 49 ps late.
    T1    Both sign-off modes held ``scan_en`` by case analysis,    low       Shift mode times ``scan_en`` with the 4 ns budget of the  run R17, section 8
          so no mode timed its tree.                                          shift ports. The integration notes give its settling
                                                                              time.
