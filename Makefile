@@ -298,8 +298,9 @@ bench-selftest:
 # project's own checks. Every check runs even when an earlier one fails, and
 # the target fails if any did.
 FINAL_DB := $(FLOW)/11_final.odb
-OWN_CHECKS := slices-check scan-shift scan-shift-bad xcheck check-clock check-clock-bad \
-              check-cells check-floorplan-final check-floorplan-final-bad loop-latency
+OWN_CHECKS := slices-check scan-shift scan-shift-bad netlist-bench netlist-bench-bad xcheck \
+              check-clock check-clock-bad check-cells check-floorplan-final check-floorplan-final-bad \
+              loop-latency
 
 signoff: $(FLOW)/11_final.gds
 	mkdir -p build/signoff
@@ -313,6 +314,20 @@ signoff: $(FLOW)/11_final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
+
+# The bench's eleven tests on the final netlist as scan-shift writes it for
+# simulation, and on a copy with one residual flop's D pin tied low, which
+# must fail
+NETLIST_SIM := build/scan-shift/pimc_sim.v
+netlist-bench:
+	scripts/netlist_bench.sh $(NETLIST_SIM) build/netlist-bench | tee build/netlist-bench.log
+	grep -q '^NETLIST BENCH PASS' build/netlist-bench.log
+
+netlist-bench-bad:
+	! scripts/netlist_bench.sh $(NETLIST_SIM) build/netlist-bench-bad \
+	    'u_loop.u_residual.res_data[0]$$_DFFE_PP_' > build/netlist-bench-bad.log 2>&1
+	grep -q '^NETLIST BENCH FAIL in:' build/netlist-bench-bad.log
+	@echo "netlist-bench-bad: the bench failed on the netlist with a broken residual flop, as it must"
 
 # Shift through all sixteen chains of the final netlist, and once through a
 # copy with one flop taken out of chain 5, which must fail

@@ -235,8 +235,23 @@ netlist (13,609 of 13,609 registers' next states) and gatesim passed 22 of
 22 on it. The synthesized netlist is R17's, on whose final netlist, also
 proved equal to it, the rtl check passed. The verdicts of the two checks
 contradict each other, so the item stands in signoff/pending with a reason
-starting 'tool:'. No own check stands in for it yet; that is listed as
-open.
+starting 'tool:'.
+
+An own check stands in for it, added after the run (``make netlist-bench``,
+scripts/netlist_bench.sh): the bench's eleven tests built by Verilator
+around the final netlist that ``make scan-shift`` writes for simulation
+(every cell as its RVT twin, the kit's cell models, the project's scan
+flop and macro models). On R18's netlist every test passed, in under two
+seconds each after a build of about two and a half minutes:
+
+::
+
+    netlist bench: workload passed, BENCH 0 mismatches, 0 figure errors, 0 case errors
+    NETLIST BENCH PASS 11 of 11 tests on build/scan-shift/pimc_sim.v
+
+With the D pin of ``u_loop.u_residual.res_data[0]`` tied low in a copy
+(``make netlist-bench-bad``), every test failed, as it must. It checks the
+bench's cases by simulation, not every state by proof.
 
 6. Hand-off views and release run
 =================================
@@ -303,7 +318,8 @@ made.
   FIR product registers. Sizing and buffering on the routed block need a
   detailed route that fits beside the other runs; the FIR product slots may
   have to move towards their logic, which restarts the flow at placement.
-- rtl: a 'tool:' row; no own check stands in yet.
+- rtl: a 'tool:' row; the bench on the final netlist stands in, by
+  simulation only.
 - Hold at FF, +0.7 ps: met, with no margin for flat timing at the top.
 - The GRT stage's hold repair inserted 5,571 buffers at a 16 ps margin on
   estimates, and the extracted hold at FF is +0.6 ps before the ECO: the

@@ -58,6 +58,7 @@ README.
 | DRC, LVS and routing of the ECO's GDS       | clean             | clean                                      | R18 drc, lvs, routing |
 | Equivalence to the synthesized netlist      | pass              | pass, 13,609 of 13,609 registers           | R18 equiv      |
 | RTL match of the final netlist              | pass              | fail: 1,528 registers unpaired (tool row)  | R18 rtl        |
+| Bench on the final netlist (stand-in)       | 11 of 11 tests    | 11 of 11, bit-exact to the model           | R18 netlist-bench |
 | Gate-level bench, synthesized and final     | pass              | 22 of 22                                   | R18 gatesim    |
 | Committed views equal to the built ones     | all               | 5 of 5                                     | R18 rebuilt    |
 | Scan shift through all 16 chains            | pass              | pass, 850 or 851 flops a chain             | R18 scan-shift |
@@ -91,7 +92,10 @@ same database, while equiv in the same run proved the final netlist equal
 to the synthesized one register by register, and R17's rtl check had
 passed on a netlist proved equal to that same synthesized netlist. The
 item now stands in signoff/pending with a reason that starts with
-'tool:'; no own check stands in for it yet. The release run on the same
+'tool:'. The own check `make netlist-bench` stands in for it: it runs the
+bench's eleven tests on R18's final netlist, and all eleven are bit-exact
+to the model; on a copy with one residual flip-flop broken it fails. It is
+a simulation of the bench's cases, not a proof. The release run on the same
 database and commit (`signoff run signoff/pimc.toml --release`) ended
 SIGNOFF FAIL with 28 passed, held by setup and rtl, so release 1.0 is not
 made. Every own check of `make signoff` passed, and each failing
@@ -121,8 +125,8 @@ Open (the first two stand in signoff/pending):
   41.8 GB and was stopped; it stays off in the chain (`ECO_SIZE=1`). The
   spline's product logic still lies 60 to 65 um from its slices (R17,
   section 4).
-- The rtl check fails on its register pairing (tool row above); no own
-  check stands in for it yet.
+- The rtl check fails on its register pairing (tool row above); the bench
+  on the final netlist stands in, which is a simulation, not a proof.
 - Hold at FF holds by only 0.7 ps inside the block (R18), on a two-cell
   path whose capture clock comes 49 ps after its launch clock.
 - The scan-enable tree is a chain of 24 buffers, 2,127 ps at SS
@@ -167,7 +171,8 @@ minutes on this machine (commit 25cccd1).
 `make signoff` rebuilds the block from a clean checkout to GDS, builds the
 hand-off views, runs the whole `signoff run signoff/pimc.toml` (whose
 rebuilt check compares the committed views/ with the built ones), and then the project's own checks
-(slice placement, scan shift and its broken-chain copy, four-state reset,
+(slice placement, scan shift and its broken-chain copy, the bench on the
+final netlist and on a broken copy, four-state reset,
 insertion delay and skew, SLVT share and utilization, floorplan and pin
 sides, loop latency). It takes several hours and runs outside CI.
 
@@ -188,6 +193,7 @@ Other targets:
 | `make scan-shift`, `make scan-shift-bad` | shift through all sixteen chains, and through a broken copy (fails) |
 | `make check-clock`, `make check-clock-bad` | insertion delay and skew at SS, TT and FF, and on a database without a tree (fails) |
 | `make check-cells`, `make check-cells-bad` | SLVT share and utilization, and against a 20% limit (fails) |
+| `make netlist-bench`, `make netlist-bench-bad` | the bench's eleven tests on the final netlist written by scan-shift, and on a copy with a broken residual flop (fails) |
 | `make xcheck`, `make xcheck-fault` | four-state reset check, and on a broken copy (fails) |
 | `make bench-selftest` | the bench on a replaying stand-in, clean and corrupted   |
 | `make picture`        | the floorplan picture of the final database              |
