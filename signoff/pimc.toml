@@ -84,6 +84,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after global placement"
 
+# Synthesis flattens two unpacked register arrays into groups of other
+# indices: the scatter's history (eight entries of four 62-bit words, each
+# the inverse of the one before) into history_q[0][k] and history_q[1][k],
+# and the loop's sample delay line x_q[1:7] into x_q[0] to x_q[3]. The rtl
+# check pairs neither with the RTL's entries (R18's netlist), so what they
+# feed rests on its random runs. equiv proves these flops against the
+# synthesized netlist by name.
+[[retimed]]
+registers = ["u_loop.u_scatter.history_q", "u_loop.x_q"]
+reason = "synthesis flattens the history array and the sample delay line into groups of other indices"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
