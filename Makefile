@@ -61,7 +61,7 @@ $(FLOW)/stitch.key: $(FLOW)/place.key FORCE
 	@$(STAMP) $@ "" $< flow/stitch.tcl $(COMMON)
 
 $(FLOW)/cts.key: $(FLOW)/stitch.key FORCE
-	@$(STAMP) $@ "" $< flow/cts.tcl $(LATE)
+	@$(STAMP) $@ "" $< flow/cts.tcl flow/useful_skew.tcl $(LATE)
 
 $(FLOW)/grt.key: $(FLOW)/cts.key FORCE
 	@$(STAMP) $@ "" $< flow/grt.tcl $(LATE)

@@ -404,6 +404,11 @@ if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR)} {
     exit
 }
 
+# Useful skew on registers whose one side has slack to spare
+source flow/useful_skew.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # Setup repair after the tree works on the worst endpoints only. A full
 # pass over the thousands of failing endpoints takes hours at this size.
 # The tree and the wires took 21.5 ps more at global route (run R15)
@@ -426,6 +431,7 @@ foreach line $taps {
     puts $out "  $line"
 }
 puts $out "gate clones      $clones"
+puts $out "useful skew      $skew_late_count registers later on $skew_buffers delay buffers, $skew_early_count earlier on [dict size $skew_early] feeder nets"
 close $out
 report_clock_skew -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
