@@ -827,19 +827,34 @@ that feeds the M9 straps of its rail beneath it.
 13. Clock tree and scan chains
 ==============================
 
-``clk`` enters at the centre of the south edge. Two BUFx24 buffers placed by
-the project's script form the trunk, one 3 um inside the core above the pin
-and one at the centre of the core. The leaf tree is built from the trunk net
-by the tree builder, with clusters of at most 24 sinks within 40 um, BUFx8 to
-BUFx16 buffers and clock wires estimated on M5.
+``clk`` enters at the centre of the south edge. Two BUFx16f buffers placed
+by the project's script form the trunk, one 3 um inside the core above the
+pin and one at the centre of the core. The leaf tree is built from the trunk
+net by the tree builder, with clusters of at most 30 sinks within 40 um,
+BUFx8 to BUFx16f buffers and clock wires estimated on M5. Clock buffers and
+gates are SLVT.
 
-Clock gates with more than 24 registers are cloned by location into groups
-of at most 24, each clone at the centre of its group, and every gate is an
-ICGx4. The gates and the eight macros' clock pins are kept off the leaf tree
-while it is built and are then connected to the input net of the nearest
-leaf buffer, at most six pins on one net. A gate thus stands in place of a
-leaf buffer, and a macro is clocked one buffer ahead of the registers, which
-covers most of its 50 ps input hold.
+A clock gate drives at most one leaf cluster: a gate with more than 30
+registers, or with registers spread over more than 30 um, is cloned by
+location, each clone at the centre of its part, and every gate is an
+ICGx8DC. The gates and the eight macros' clock pins are kept on the clock
+net as plain sinks while the tree is built and are then lifted: each macro
+gets a BUFx24 tap of its own on the input net of the buffer that feeds the
+leaf buffers, so that it is clocked one buffer ahead of the registers, which
+covers most of its 50 ps input hold; the gates of other registers are
+gathered into BUFx24 taps of at most 48 fF within 20 um on that buffer's
+output net; the gates of port registers hang on that output net without a
+tap, so that their registers arrive with the plain registers.
+
+After the tree, useful skew moves single registers (flow/useful_skew.tcl,
+from the slacks with placement parasitics). A register whose setup slack at
+D is under 20 ps while the paths that it launches have 45 ps more is
+clocked later, by a BUFx2 delay buffer on its leaf net that drives at most
+eight such registers within 12 um. A register whose launched paths have
+under 20 ps while its D has 60 ps more is clocked earlier, from the net that
+feeds its leaf buffer, at most six on one such net. Port registers, macros
+and gates keep their clock, and no register is made later than the latest
+clock pin of the tree. Timing repair follows.
 
 The scan flip-flops are stitched after placement into sixteen chains of 850
 or 851 flip-flops (13,607 in all, run R16). The core is cut into sixteen vertical strips of equal flop

@@ -431,7 +431,7 @@ foreach line $taps {
     puts $out "  $line"
 }
 puts $out "gate clones      $clones"
-puts $out "useful skew      $skew_late_count registers later on $skew_buffers delay buffers, $skew_early_count earlier on [dict size $skew_early] feeder nets"
+puts $out "useful skew      $skew_late_count registers later on $skew_buffers delay buffers"
 close $out
 report_clock_skew -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report

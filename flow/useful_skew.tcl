@@ -7,14 +7,18 @@
 #
 # A register whose setup slack at D is short while the paths that it
 # launches have slack to spare is clocked later: its clock pin moves to a
-# delay buffer on its leaf net. A register whose launched paths are short
-# while its D has slack to spare is clocked earlier: its clock pin moves from
-# the leaf net to the net that feeds the leaf buffer, one buffer up. A move
-# is made only where the register keeps more slack on its other side than
-# on the side that it helps, so that no path loses more than the moved one
-# gains. The registers on port paths keep their clock, since sign-off holds
-# them within 5% of the period of the mean arrival; so do the macros and the
-# clock gates.
+# delay buffer on its leaf net. A move is made only where the register
+# keeps more slack on its launching side than on the side that it helps,
+# so that no path loses more than the moved one gains. The registers on
+# port paths keep their clock, since sign-off holds them within 5% of the
+# period of the mean arrival; so do the macros and the clock gates.
+#
+# Registers are not clocked earlier. Run R19 hung such registers on the net
+# that feeds their leaf buffer (up to six on a net); those nets run over
+# 20 um to 15 to 25 leaf buffers and gates, so 43 clock pins saw up to
+# 186 ps of slew at TT against 60, and the gates of port registers on the
+# same nets came late enough to put 64 port registers over the port skew
+# limit at TT and FF.
 #
 # Each register moves once, in one pass. The later steps (timing repair,
 # the hold buffers, routing) are read from the slacks after it.
@@ -22,7 +26,6 @@
 set skew_margin     20.0
 set skew_delay_cell BUFx2_ASAP7_75t_L
 set skew_group_max  8
-set skew_feed_max   6
 set skew_reach      [expr {12 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 
 # Slack in ps through a pin, for setup; a pin that no path reaches reads
@@ -48,18 +51,23 @@ set skew_block [ord::get_db_block]
 set skew_db    [ord::get_db]
 set skew_delay_master [$skew_db findMaster $skew_delay_cell]
 set skew_late   [dict create]
-set skew_early  [dict create]
-set skew_feed_count [dict create]
 set skew_late_count 0
-set skew_early_count 0
 
-# No register is made later than the latest clock pin is now, so that the
-# insertion delay keeps its maximum
+# No register is made later than the latest register on a plain leaf
+# buffer is now. Run R19 capped at the latest clock pin of all (a gated
+# one), and with placement estimates that let delayed registers reach
+# 364.3 ps at SS once routed, against the 350 ps limit.
 sta::find_timing
 set skew_late_cap 0.0
-foreach pin [all_registers -clock_pins] {
+foreach cell [all_registers -cells] {
+    set pin [$cell find_pin CLK]
+    if {$pin eq "NULL"} continue
+    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    if {![string match clkbuf_leaf_* [[[$net getFirstOutput] getInst] getName]]} continue
     set skew_late_cap [expr {max($skew_late_cap, [skew_arrival $pin])}]
 }
+puts [format "useful skew: latest register on a plain leaf buffer %.1f ps" $skew_late_cap]
 
 foreach cell [all_registers -cells] {
     set inst [sta::sta_to_db_inst $cell]
@@ -86,17 +94,9 @@ foreach cell [all_registers -cells] {
 
     if {$d_slack < $skew_margin && $q_slack - $d_slack > 45.0 \
             && [skew_arrival $c_pin] + 45.0 < $skew_late_cap} {
-        # Later by one delay buffer (about 20 ps at SS)
+        # Later by one delay buffer (21 to 42 ps at SS, placement estimates)
         dict lappend skew_late [$leaf_net getName] $inst
         incr skew_late_count
-    } elseif {$plain_leaf && $q_slack < $skew_margin && $d_slack - $q_slack > 60.0} {
-        # Earlier by one leaf buffer (about 28 ps at SS), a few on each feeder
-        set feed_net [[$driver_inst findITerm A] getNet]
-        set feed_name [$feed_net getName]
-        if {[dict exists $skew_feed_count $feed_name] && [dict get $skew_feed_count $feed_name] >= $skew_feed_max} continue
-        dict incr skew_feed_count $feed_name
-        dict lappend skew_early $feed_name $inst
-        incr skew_early_count
     }
 }
 
@@ -155,14 +155,4 @@ dict for {net_name insts} $skew_late {
     }
 }
 
-# Earlier: the clock pin moves to the net that feeds its leaf buffer
-dict for {net_name insts} $skew_early {
-    set feed_net [$skew_block findNet $net_name]
-    foreach inst $insts {
-        set iterm [$inst findITerm CLK]
-        $iterm disconnect
-        $iterm connect $feed_net
-    }
-}
-
-puts "useful skew: $skew_late_count registers later on $skew_buffers delay buffers, $skew_early_count earlier on [dict size $skew_early] feeder nets"
+puts "useful skew: $skew_late_count registers later on $skew_buffers delay buffers"
