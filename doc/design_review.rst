@@ -119,7 +119,10 @@ the run that covers it.
          setup within 7 ps of S1 (R16).                                      net (S4), and the ECO swaps the failing paths to SLVT:    R18 (section 3)
                                                                              -28.9 ps on 29 endpoints (R18). The FIR product
                                                                              registers' slots at the centre of the slice column leave
-                                                                             about 19 fF of wire after their last gate.
+                                                                             about 19 fF of wire after their last gate. R18's
+                                                                             worst paths lost 24 to 72 ps to clock skew (run R19,
+                                                                             section 3): useful skew after the tree (S4) took setup
+                                                                             to -15.1 ps on 19 endpoints (R19).
    S3    Placed setup of -34.4 ps became -48.9 ps after the tree,  high      A 25 ps margin at placement made the placed slack worse   run R17, sections 2 and 7
          -70.4 ps at global route and -58.6 ps extracted (R15).              (-42.9 ps, 9.5 ns TNS) and was taken back. The tree
                                                                              repairs to a 15 ps margin, and the ECO repairs the
@@ -130,7 +133,11 @@ the run that covers it.
                                                                              against -76.0 ps (R17). That clocked the ingress's gated
                                                                              port registers 63.3 ps from the mean (R17); the gates of
                                                                              port registers now hang on the feeder's net without a
-                                                                             tap (R18): 28.3 ps at SS, none over.
+                                                                             tap (R18): 28.3 ps at SS, none over. Useful skew (R19)
+                                                                             delays registers whose launched paths have slack;
+                                                                             its moves of registers to an earlier clock failed the
+                                                                             clock slew and port skew and were removed (R19,
+                                                                             section 6; measured at the tree only).
    E1    The ECO rerouted every signal net for one hold buffer,    high      Extraction stripped the router's patches from the         runs R17 (sections 6 and 8) and
          and its GDS failed drc, lvs and routing; setup repair on            database that the ECO then wrote. The routed block is     R18 (section 3)
          the routed database stopped with RSZ-0074 (R15).                    now extracted in a session of its own, and the ECO swaps
@@ -150,8 +157,8 @@ the run that covers it.
                                                                              at the north-west corner of bank 0, where M5 at 2.7 um
                                                                              would halve it.
    H1    Hold at FF of +5.3 ps in both modes (R16).                medium    The ECO takes back every swap that leaves a cell's hold   runs R17 (section 8) and R18
-                                                                             slack under 4 ps. Open: +0.7 ps at FF (R18), a two-cell
-                                                                             path with its capture clock 49 ps late.
+                                                                             slack under 4 ps. +0.7 ps at FF in R18; +9.6 ps at FF
+                                                                             in R19, whose tree has 7,244 hold buffers.
    T1    Both sign-off modes held ``scan_en`` by case analysis,    low       Shift mode times ``scan_en`` with the 4 ns budget of the  run R17, section 8
          so no mode timed its tree.                                          shift ports. The integration notes give its settling
                                                                              time.

@@ -329,9 +329,14 @@ The items below concern the chip team directly. The README lists every
 open item of the block.
 
 * Setup timing at SS misses by 28.9 ps after extraction, on 29 of 27,893
-  endpoints (run R18), so the block does not yet run at 889 ps at the slow
-  corner. It meets at TT (+135.5 ps) and FF (+192.6 ps).
-* Hold at FF holds by 0.7 ps inside the block (run R18). Flat timing at the
+  endpoints, in run R18, whose views are released, so the block does not
+  yet run at 889 ps at the slow corner. It meets at TT (+135.5 ps) and FF
+  (+192.6 ps). The later run R19 reached -15.1 ps with useful skew after
+  the tree, but failed its clock checks (clock-pin slew at TT, port skew
+  at TT and FF, insertion over 350 ps), so its views are not released and
+  the figures of this document stay R18's.
+* Hold at FF holds by 0.7 ps inside the block (run R18; +9.6 ps in R19,
+  whose views are not released). Flat timing at the
   top level can read a few ps worse than the block alone, so the chip's
   flat hold analysis must include the block's netlist and parasitics.
 * The released views (section 2) are of run R18. ``make readback`` read

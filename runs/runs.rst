@@ -43,4 +43,5 @@ a count in parentheses is of cells where no area was recorded.
    R16     9825f27     GDS, make signoff    -58.6      -4.9         +5.3    0         0      16,070 w/o macros
    R17     0a3c78c     GDS, ECO, signoff    -41.2      -0.4         +5.8    0         0      16,071 w/o macros
    R18     25cccd1     tree on, signoff     -28.9      -0.3         +0.7    0         0      16,071 w/o macros
+   R19     a43c3da     tree on, signoff     -15.1      -0.1         +9.6    0         0      16,223 w/o macros
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================
