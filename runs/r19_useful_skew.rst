@@ -245,8 +245,11 @@ registers arrive exactly as on the tree without the step (229.4 / 248.1 /
 299.1 and 243.2 / 309.0 / 337.3 ps), and the delayed ones stay under the
 latest plain one; the delay buffers' output slew is at most 47.4 ps at SS.
 The trial's database is the tree stage of the next run (its stage key
-written over the committed scripts); it has not been routed or signed off
-in this session.
+written over the committed scripts). Global route ran on it after R19's
+sign-off (``make grt THREADS=4``, commit 151a1dd): no overflow, 805,441 um,
+-53.0 ps and 3.11 ns TNS on estimates, hold +13.2 ps with 5,352 hold
+buffers, against -61.6 ps and 3.47 ns in R19. It has not been routed in
+detail or signed off.
 
 7. Open
 =======
