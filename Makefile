@@ -17,12 +17,20 @@ ORFS_WORK := $(FLOW)/orfs
 ORFS_OUT  := $(ORFS_WORK)/results/asap7/pimc/base
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# A stage's result depends on its thread count, so each stage runs on a
+# pinned count whatever THREADS says: four up to global route, eight from
+# detailed route on. THREADS sets only the checks and the sign-off command.
+EARLY_THREADS := 4
+LATE_THREADS  := 8
+
 ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) \
-             NUM_CORES=$(THREADS) TAPS=$(TAPS) \
+             NUM_CORES=$(EARLY_THREADS) TAPS=$(TAPS) \
              VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
 
 STAGE     := THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
+STAGE_EARLY := THREADS=$(EARLY_THREADS) $(OPENROAD) -exit -no_init -threads $(EARLY_THREADS)
+STAGE_LATE  := THREADS=$(LATE_THREADS) $(OPENROAD) -exit -no_init -threads $(LATE_THREADS)
 STAMP     := flow/stamp.sh
 
 .PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route eco final gds \
@@ -115,19 +123,19 @@ gpl: $(FLOW)/5_gpl.odb
 place: $(FLOW)/6_place.odb
 
 $(FLOW)/2_scan.odb: $(FLOW)/scan.key $(FLOW)/1_synth.v
-	$(STAGE) flow/scan.tcl 2>&1 | tee $(FLOW)/logs/2_scan.log
+	$(STAGE_EARLY) flow/scan.tcl 2>&1 | tee $(FLOW)/logs/2_scan.log
 
 $(FLOW)/3_floorplan.odb: $(FLOW)/floorplan.key $(FLOW)/2_scan.odb
-	$(STAGE) flow/floorplan.tcl 2>&1 | tee $(FLOW)/logs/3_floorplan.log
+	$(STAGE_EARLY) flow/floorplan.tcl 2>&1 | tee $(FLOW)/logs/3_floorplan.log
 
 $(FLOW)/4_pdn.odb: $(FLOW)/pdn.key $(FLOW)/3_floorplan.odb
-	$(STAGE) flow/pdn.tcl 2>&1 | tee $(FLOW)/logs/4_pdn.log
+	$(STAGE_EARLY) flow/pdn.tcl 2>&1 | tee $(FLOW)/logs/4_pdn.log
 
 $(FLOW)/5_gpl.odb: $(FLOW)/gpl.key $(FLOW)/4_pdn.odb
-	GPL_MODE=$(GPL_MODE) $(STAGE) flow/gpl.tcl 2>&1 | tee $(FLOW)/logs/5_gpl.log
+	GPL_MODE=$(GPL_MODE) $(STAGE_EARLY) flow/gpl.tcl 2>&1 | tee $(FLOW)/logs/5_gpl.log
 
 $(FLOW)/6_place.odb: $(FLOW)/place.key $(FLOW)/5_gpl.odb
-	$(STAGE) flow/place.tcl 2>&1 | tee $(FLOW)/logs/6_place.log
+	$(STAGE_EARLY) flow/place.tcl 2>&1 | tee $(FLOW)/logs/6_place.log
 
 stitch: $(FLOW)/7_stitch.odb
 cts: $(FLOW)/8_cts.odb
@@ -138,26 +146,26 @@ final: $(FLOW)/11_final.odb
 gds: $(FLOW)/11_final.gds
 
 $(FLOW)/7_stitch.odb: $(FLOW)/stitch.key $(FLOW)/6_place.odb
-	$(STAGE) flow/stitch.tcl 2>&1 | tee $(FLOW)/logs/7_stitch.log
+	$(STAGE_EARLY) flow/stitch.tcl 2>&1 | tee $(FLOW)/logs/7_stitch.log
 
 $(FLOW)/8_cts.odb: $(FLOW)/cts.key $(FLOW)/7_stitch.odb
-	$(STAGE) flow/cts.tcl 2>&1 | tee $(FLOW)/logs/8_cts.log
+	$(STAGE_EARLY) flow/cts.tcl 2>&1 | tee $(FLOW)/logs/8_cts.log
 
 $(FLOW)/9_grt.odb: $(FLOW)/grt.key $(FLOW)/8_cts.odb
-	$(STAGE) flow/grt.tcl 2>&1 | tee $(FLOW)/logs/9_grt.log
+	$(STAGE_EARLY) flow/grt.tcl 2>&1 | tee $(FLOW)/logs/9_grt.log
 
 $(FLOW)/10_route.odb: $(FLOW)/route.key $(FLOW)/9_grt.odb
-	$(STAGE) flow/route.tcl 2>&1 | tee $(FLOW)/logs/10_route.log
+	$(STAGE_LATE) flow/route.tcl 2>&1 | tee $(FLOW)/logs/10_route.log
 
 # The routed block is extracted in a session of its own, since extraction
 # strips the router's patches from the database in memory.
 $(FLOW)/10_eco.odb: $(FLOW)/eco.key $(FLOW)/10_route.odb
-	DB=$(FLOW)/10_route.odb SPEF=$(FLOW)/10_route.spef $(STAGE) flow/extract.tcl \
+	DB=$(FLOW)/10_route.odb SPEF=$(FLOW)/10_route.spef $(STAGE_LATE) flow/extract.tcl \
 	    2>&1 | tee $(FLOW)/logs/10_extract.log
-	$(STAGE) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/10_eco.log
+	$(STAGE_LATE) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/10_eco.log
 
 $(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_eco.odb
-	$(STAGE) flow/final.tcl 2>&1 | tee $(FLOW)/logs/11_final.log
+	$(STAGE_LATE) flow/final.tcl 2>&1 | tee $(FLOW)/logs/11_final.log
 
 # The GDS is merged by KLayout with the platform's layer map. The kit ships
 # no layout for the fake SRAMs, so their cells stay empty.
