@@ -114,7 +114,12 @@ the run that covers it.
    S1    The spline's bank products missed setup by 58.6 ps once   high      Open. Their gates lie 60 to 65 um west of both slices,    run R17, section 4
          extracted, with about 23 fF of wire at each end of the              across the bank, and read +20.6 ps at placement, so no
          path (R16).                                                         repair before routing sees them. A fence around the
-                                                                             column failed legalization (R17).
+                                                                             column failed legalization (R17). Fixing the weight
+                                                                             copies beside the product slots left the logic
+                                                                             outside the column, which the slices fill, and the
+                                                                             products failed first at global route, -68.6 ps
+                                                                             (R20, section 6). A wider column is a change of the
+                                                                             floorplan.
    S2    The FIR conjugate tap products and ``fir_sum`` missed     high      Open. The clock gate taps moved to the feeder's output    runs R17 (sections 3 and 7) and
          setup within 7 ps of S1 (R16).                                      net (S4), and the ECO swaps the failing paths to SLVT:    R18 (section 3)
                                                                              -28.9 ps on 29 endpoints (R18). The FIR product
@@ -122,7 +127,13 @@ the run that covers it.
                                                                              about 19 fF of wire after their last gate. R18's
                                                                              worst paths lost 24 to 72 ps to clock skew (run R19,
                                                                              section 3): useful skew after the tree (S4) took setup
-                                                                             to -15.1 ps on 19 endpoints (R19).
+                                                                             to -15.1 ps on 19 endpoints (R19) and, with the later
+                                                                             move only, -24.9 ps on 9 endpoints with the clocks
+                                                                             passing (R20). The worst path's last gate drives 54 um
+                                                                             to its slot; operand registers fixed beside the slots
+                                                                             cut the conjugate products' D wires from 58.9 to
+                                                                             24.6 um at placement (R20, section 6; not taken, see
+                                                                             S1).
    S3    Placed setup of -34.4 ps became -48.9 ps after the tree,  high      A 25 ps margin at placement made the placed slack worse   run R17, sections 2 and 7
          -70.4 ps at global route and -58.6 ps extracted (R15).              (-42.9 ps, 9.5 ns TNS) and was taken back. The tree
                                                                              repairs to a 15 ps margin, and the ECO repairs the
@@ -137,7 +148,9 @@ the run that covers it.
                                                                              delays registers whose launched paths have slack;
                                                                              its moves of registers to an earlier clock failed the
                                                                              clock slew and port skew and were removed (R19,
-                                                                             section 6; measured at the tree only).
+                                                                             section 6). With the later move only, the clocks pass:
+                                                                             port skew 29.2 ps at SS, clock-pin slew 43.6 ps at TT,
+                                                                             latest flip-flop 321.9 ps at SS (R20).
    E1    The ECO rerouted every signal net for one hold buffer,    high      Extraction stripped the router's patches from the         runs R17 (sections 6 and 8) and
          and its GDS failed drc, lvs and routing; setup repair on            database that the ECO then wrote. The routed block is     R18 (section 3)
          the routed database stopped with RSZ-0074 (R15).                    now extracted in a session of its own, and the ECO swaps
@@ -149,7 +162,11 @@ the run that covers it.
                                                                              (RSZ-0074 gone with placement estimates for the changed
                                                                              nets, -35.0 to -28.4 ps on R17), but its detailed route
                                                                              took up the whole block at 41.8 GB and was stopped; it
-                                                                             stays off in the chain (ECO_SIZE=1).
+                                                                             stays off in the chain (ECO_SIZE=1). Three paths per
+                                                                             failing endpoint and two idle rounds before stopping
+                                                                             took R20's routed block from -24.9 to -8.1 ps in a
+                                                                             trial that grew to 27.5 GB (R20, section 8); off in
+                                                                             the chain (ECO_WIDE=1).
    L1    53 pins over the 0.32 ns slew limit at SS, worst          medium    Every repair_design keeps 20% of the slew limit and 10%   run R17, section 8 (electrical)
          0.444 ns (R16).                                                     of the capacitance limit in hand. No pin is over (R17).
    P1    Static drop of 3.59% on VDD and 3.55% on VSS at bank 1    high      M7 at half its pitch: 2.63% and 2.36% (R17). The          run R17, sections 5 and 8 (ir)
@@ -158,7 +175,8 @@ the run that covers it.
                                                                              would halve it.
    H1    Hold at FF of +5.3 ps in both modes (R16).                medium    The ECO takes back every swap that leaves a cell's hold   runs R17 (section 8) and R18
                                                                              slack under 4 ps. +0.7 ps at FF in R18; +9.6 ps at FF
-                                                                             in R19, whose tree has 7,244 hold buffers.
+                                                                             in R19, whose tree has 7,244 hold buffers; +7.3 ps in
+                                                                             both modes in R20.
    T1    Both sign-off modes held ``scan_en`` by case analysis,    low       Shift mode times ``scan_en`` with the 4 ns budget of the  run R17, section 8
          so no mode timed its tree.                                          shift ports. The integration notes give its settling
                                                                              time.

@@ -10,8 +10,8 @@ pimc integration notes
 ========
 
 ``pimc`` is one flat ASAP7 block of 217.0 x 162.0 um (die) with a core of
-212.7 x 157.7 um, clocked at 889 ps. It holds 120,043 standard cells after
-routing (run R18) and eight SRAM macros. Signals use M1 to M7, and M8 and M9
+212.7 x 157.7 um, clocked at 889 ps. It holds 120,338 placed instances after
+routing (run R20) and eight SRAM macros. Signals use M1 to M7, and M8 and M9
 carry only VDD and VSS. The block is not signed off. Its open items are
 listed in the status section of the README, and those that concern the chip
 are repeated in section 9. Pin places and port budgets are set by the
@@ -27,8 +27,8 @@ of section 5. The abstract, the three timing views and the latency table
 are released views: ``make release-views`` copies them to views/, each
 names its generator in its first lines, and the sign-off's rebuilt check
 holds the committed copies equal to the ones that ``make signoff`` builds
-(run R18, 5 of 5). The layout, netlist, constraints and parasitics stay
-build products. The released views are of run R18, whose block is not
+(run R20, 5 of 5). The layout, netlist, constraints and parasitics stay
+build products. The released views are of run R20, whose block is not
 signed off (section 9).
 
 .. table:: Hand-off views
@@ -183,28 +183,31 @@ table.
 ``clk`` enters at the centre of the south edge. The tree is described in
 section 13 of the specification. The insertion delay from the ``clk`` pin to
 the sinks, taken at the rising edge with the 5% late derate and the SDC's
-driving cell on the port, is given in the following table (run R18).
+driving cell on the port, is given in the following table (run R20).
 
-.. table:: Clock insertion delay, extracted (run R18)
+.. table:: Clock insertion delay, extracted (run R20)
 
    ======  ===========  ========  ========  ========  ==========
    Corner  Port driver  Min (ps)  Mean      Max       Flop skew
    ======  ===========  ========  ========  ========  ==========
-   SS      6.3          207.3     250.6     320.2     108.4
-   TT      4.3          163.3     199.8     262.3     96.8
-   FF      3.5          141.3     174.8     235.3     93.3
+   SS      6.3          209.9     253.9     321.9     107.5
+   TT      4.3          165.9     202.7     263.9     95.9
+   FF      3.5          143.8     177.4     236.9     92.4
    ======  ===========  ========  ========  ========  ==========
 
 The port driver column is the share of the SDC's driving cell at the pin.
-At SS the 12 macro clock pins arrive at 207.3 to 234.9 ps and the 156
-clock gates at 207.3 to 296.2 ps. The table is written by
+At SS the 12 macro clock pins arrive at 209.9 to 240.1 ps and the 156
+clock gates at 209.5 to 298.0 ps. The tree delays 677 registers whose
+launched paths have slack on delay buffers (useful skew, specification
+section 13); none of them arrives later than the latest register on a
+plain leaf buffer. The table is written by
 ``make check-clock`` to build/flow/reports/clock_latency.rpt, and by
 ``make handoff`` to the released views/pimc_clock_latency.rpt.
 
 The top-level tree should balance against the mean. Every sink arrives
-within the 350 ps limit at SS. The port registers lie at most 28.3 ps from
-the mean arrival at SS (22.7 ps at FF), within the 44.45 ps that the port
-budgets allow (sign-off of run R18).
+within the 350 ps limit at SS. The port registers lie at most 29.2 ps from
+the mean arrival at SS (24.3 ps at TT, 22.5 ps at FF), within the 44.45 ps
+that the port budgets allow (sign-off of run R20).
 
 6. Reset
 ========
@@ -257,9 +260,9 @@ reset in full.
 7. Power
 ========
 
-The block draws 121.1 mW in the workload run at SS (run R18), of which
+The block draws 121.1 mW in the workload run at SS (run R20), of which
 49.5 mW is the macros' at the 1.0 mW and 2.0 mW that the specification
-counts for them, 10.3 mW the clock and 3.6 mW leakage. VDD and VSS are fed
+counts for them, 10.6 mW the clock and 3.5 mW leakage. VDD and VSS are fed
 from bumps above the M9 straps. The IR drop was judged with the assumed
 bump array below.
 
@@ -277,10 +280,10 @@ bump array below.
 The feed points are listed in signoff/pimc.toml and are printed by
 ``make bump-map`` from the power grid's database. A package whose pads are
 smaller than 16 um, or whose pitch is coarser than 40 um, must recompute
-the drop. With them the static drop at SS is 2.64% on VDD and 2.34% on
-VSS (run R18), against the 3% limit. The drops of the block and of the
-chip's grid add, so the chip's grid may drop at most 0.36% of the supply
-(2.3 mV at 0.63 V) up to the bumps above the block.
+the drop. With them the static drop at SS is 2.58% on VDD and 2.37% on
+VSS (run R20), against the 3% limit. The drops of the block and of the
+chip's grid add, so the chip's grid may drop at most 0.42% of the supply
+(2.6 mV at 0.63 V) up to the bumps above the block.
 
 8. Scan
 =======
@@ -288,10 +291,10 @@ chip's grid add, so the chip's grid may drop at most 0.36% of the supply
 The block has sixteen scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, both on the south edge (section 3). The chains are
 stitched by location after placement, so their lengths follow the number
-of scan flip-flops in each run. In run R18 they held 13,607 flip-flops, as
-listed in the following table.
+of scan flip-flops in each run. In runs R17 to R20, which share one
+stitching, they held 13,607 flip-flops, as listed in the following table.
 
-.. table:: Scan chains (run R18)
+.. table:: Scan chains (runs R17 to R20)
 
    =======  ======================================  ========================================  ======  ==============
    Chains   Inputs                                  Outputs                                   Length  At the output
@@ -315,9 +318,9 @@ because every register outside the synchronizer is on a chain and the
 synchronizer needs no bypass.
 
 ``scan_en`` is timed in shift mode with the 4,000 ps budget of the shift
-ports. It reaches its latest scan flip-flop 2,127 ps after the pin at SS
-(run R18, flow extraction), through a chain of buffers that repair
-inserted, and the flip-flop's scan setup adds 69 ps. A change of
+ports. It reaches its latest scan flip-flop 2,088 ps after the pin at SS
+(sign-off of run R20, shift mode), through a chain of buffers that repair
+inserted, and the flip-flop's scan setup adds 68 ps. A change of
 ``scan_en`` must therefore be complete at the pin about 2.2 ns ahead of
 the next capturing edge: three periods of 889 ps for an at-speed capture,
 or within the 4 ns budget of a 10 ns shift cycle.
@@ -328,22 +331,18 @@ or within the 4 ns budget of a 10 ns shift cycle.
 The items below concern the chip team directly. The README lists every
 open item of the block.
 
-* Setup timing at SS misses by 28.9 ps after extraction, on 29 of 27,893
-  endpoints, in run R18, whose views are released, so the block does not
-  yet run at 889 ps at the slow corner. It meets at TT (+135.5 ps) and FF
-  (+192.6 ps). The later run R19 reached -15.1 ps with useful skew after
-  the tree, but failed its clock checks (clock-pin slew at TT, port skew
-  at TT and FF, insertion over 350 ps), so its views are not released and
-  the figures of this document stay R18's.
-* Hold at FF holds by 0.7 ps inside the block (run R18; +9.6 ps in R19,
-  whose views are not released). Flat timing at the
-  top level can read a few ps worse than the block alone, so the chip's
-  flat hold analysis must include the block's netlist and parasitics.
-* The released views (section 2) are of run R18. ``make readback`` read
-  them back once in a top netlist: every port group met its budget at SS,
-  TT and FF, and the longest clock path of the SS model is 305.0 ps
-  without the late derate (runs/r18_port_skew_views.rst, section 6). The
-  views have not been checked inside a real chip, and the block is not
-  signed off, so release 1.0 has not been made.
+* Setup timing at SS misses by 24.9 ps after extraction, on 9 of 27,893
+  endpoints, in run R20, whose views are released, so the block does not
+  yet run at 889 ps at the slow corner. It meets at TT (+140.8 ps) and FF
+  (+199.2 ps). Every other check of the sign-off passes in R20, the
+  clocks among them.
+* Hold at FF holds by 7.3 ps inside the block in both modes (run R20).
+  Flat timing at the top level can read a few ps worse than the block
+  alone, so the chip's flat hold analysis must include the block's
+  netlist and parasitics.
+* The released views (section 2) are of run R20. ``make readback`` read
+  them back once in a top netlist (runs/r20_later_skew_signoff.rst,
+  section 7). The views have not been checked inside a real chip, and the
+  block is not signed off, so release 1.0 has not been made.
 * The SRAM timing and power figures rest on typical-only models and are
   estimates.

@@ -141,11 +141,20 @@ proc hold_slack_ps {inst} {
     return $worst
 }
 
+# ECO_WIDE=1 (off in the chain) takes the three worst paths into every
+# failing endpoint and ends the rounds only after two in a row that improve
+# neither the worst slack nor the TNS, up to 30 rounds. On R20's routed
+# block the chain's rounds stopped at -24.9 ps with the worst path's cells
+# never swapped; the wide rounds reached -8.1 ps in 22 rounds, but the
+# session grew to 27.5 GB (R20's record, section 8).
+set wide [expr {[info exists ::env(ECO_WIDE)] && $::env(ECO_WIDE)}]
 set last_worst -1e9
 set last_count 1000000
-for {set round 1} {$round <= 20} {incr round} {
-    set path_ends [find_timing_paths -path_delay max -group_path_count 2000 \
-                       -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+set last_tns -1e12
+set idle 0
+for {set round 1} {$round <= ($wide ? 30 : 20)} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -group_path_count [expr {$wide ? 6000 : 2000}] \
+                       -endpoint_path_count [expr {$wide ? 3 : 1}] -slack_max 0.0 -sort_by_slack]
     if {![llength $path_ends]} break
 
     set candidates [dict create]
@@ -193,7 +202,22 @@ for {set round 1} {$round <= 20} {incr round} {
     puts [format "eco: round %d, %d failing endpoints, %d cells to SLVT, worst setup %.1f ps" \
               $round [llength $path_ends] $count $worst]
     # Rounds end once neither the worst slack nor the count of failing
-    # endpoints improves
+    # endpoints improves (wide rounds: two in a row that improve neither the
+    # worst slack nor the TNS)
+    if {$wide} {
+        set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+        puts [format "eco: round %d, TNS %.1f ps, %d failing endpoints" \
+                  $round $tns [sta::endpoint_violation_count max]]
+        if {$worst < $last_worst + 0.1 && $tns < $last_tns + 1.0} {
+            incr idle
+        } else {
+            set idle 0
+        }
+        if {!$count || $idle >= 2} break
+        set last_worst [expr {max($worst, $last_worst)}]
+        set last_tns [expr {max($tns, $last_tns)}]
+        continue
+    }
     if {!$count || ($worst < $last_worst + 0.1 && [llength $path_ends] >= $last_count)} break
     set last_worst $worst
     set last_count [llength $path_ends]
