@@ -58,7 +58,7 @@ $(FLOW)/pdn.key: $(FLOW)/floorplan.key FORCE
 	@$(STAMP) $@ "" $< flow/pdn.tcl $(COMMON)
 
 $(FLOW)/gpl.key: $(FLOW)/pdn.key FORCE
-	@$(STAMP) $@ "GPL_MODE=$(GPL_MODE)" $< flow/gpl.tcl $(COMMON)
+	@$(STAMP) $@ "GPL_MODE=$(GPL_MODE)" $< flow/gpl.tcl flow/slices.tcl flow/slice_plan.tcl $(COMMON)
 
 $(FLOW)/place.key: $(FLOW)/gpl.key FORCE
 	@$(STAMP) $@ "" $< flow/place.tcl $(COMMON)

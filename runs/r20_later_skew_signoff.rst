@@ -313,8 +313,19 @@ the kernel stopped the session for want of memory: it had grown to
 shared the machine. No database was written, so the figures stand on the
 timer's own extraction of R20's routed wires, with the swaps unrouted
 (they need no routing) and no hold check after the last round; they were
-not signed off. Where the memory grows was not found; each round reads
-the SPEF of both corners again with the constraints.
+not signed off.
+
+A session that read R20's routed database and wires and then the
+constraints and both corners' SPEF again three times grew from 2.99 GB to
+4.06 and 5.12 GB: each reading keeps about 1 GB, and the rounds read them
+after every batch of swaps. A copy of the wide rounds that read them once
+(the port budgets' reference register, ``spline_conj[35]``, kept out of
+the swaps) stayed small, and its paths followed the rounds above
+(report_checks read -20.3 ps after round 11, as the rounds above did),
+but the timer's worst slack and TNS read -1105.3 ps and -374.9 ns with 4
+failing endpoints from the first round on, so its rounds stopped at 11
+(build/scratch/eco3). That copy is not kept; why the figures go wrong
+without the new reading was not found.
 
 The commit that carries this record adds these rounds to flow/eco.tcl
 behind ``ECO_WIDE=1``, off in the chain, so that the chain's ECO and
