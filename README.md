@@ -28,7 +28,11 @@ useful-skew step that only delays registers, then `make grt`, `make gds`
 and `make signoff THREADS=8`, and after `make release-views` a second
 `signoff run signoff/pimc.toml --record`. runs/r20_later_skew_signoff.rst
 gives each figure with the tool's lines. The released views under views/
-are R20's. Bench figures are from the commit that carries this README.
+are R20's. The later commits leave every stage of the chain doing what it
+did in R20 (the ECO's wider rounds stand behind `ECO_WIDE=1`, off), so a
+`make signoff` from a clean checkout of this commit is meant to repeat
+R20's figures; that has not been run for this commit. Bench figures are
+from the commit that carries this README.
 
 | Target (specification)                      | Goal              | Measured                                   | Run            |
 |---------------------------------------------|-------------------|--------------------------------------------|----------------|
@@ -163,8 +167,8 @@ signoff/pimc.toml --only lock,design,bench,coverage,mutants`, the bench
 against a replaying stand-in that must fail on corrupted outputs, the
 four-state reset check and its failing copy, the floorplan check on a bad
 input, the flow through global placement with `signoff run --early` and the
-floorplan and slice checks. In a clean clone with an empty HOME it took 11
-minutes on this machine (commit 25cccd1).
+floorplan and slice checks. In a clean clone with an empty HOME it took 14
+minutes on this machine (commit be3d129).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, builds the
 hand-off views, runs the whole `signoff run signoff/pimc.toml` (whose
