@@ -358,7 +358,15 @@ release; every other check passed, rebuilt (5 of 5) and the record (18 of
   (section 8) reached -8.1 ps on 4 endpoints in a trial, and need a run
   of their own with the memory growth bounded. Fixing only the FIR
   operands beside their slots is the next trial at placement (section 6);
-  the gradient's registers need a change of structure.
+  the gradient's registers need a change of structure. In
+  rtl/pimc_gradient.sv one multiplier forms ``gradient_q`` times
+  ``reciprocal_q[10]`` and its 24-bit results go to sixteen kept copies,
+  one set a bank, which the placer spreads towards each bank's delta
+  logic, so the product crosses the die within its cycle. Kept copies of
+  ``gradient_q`` and ``reciprocal_q[10]`` a bank (+30.3 and +33.5 ps at
+  their D pins in R20) would let each bank's multiplier sit beside its
+  copies; that is an RTL change with this path report as its reason, not
+  made.
 - The spline's product logic stays 45 um or more from its slices (S1):
   the column has no room for it.
 - Release 1.0: not made; the release run fails on setup at SS alone.
