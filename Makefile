@@ -8,6 +8,7 @@ SHELL     := /bin/bash
 THREADS        ?= 8
 TAPS           ?= 2
 GPL_MODE       ?= timing
+FIR_OPERANDS   ?= 0
 OPENROAD       ?= openroad
 SIGNOFF_CONFIG ?= signoff/pimc.toml
 RTL_FILES      ?= $(wildcard $(shell jq -r '.files[]' design.json 2>/dev/null))
@@ -58,7 +59,7 @@ $(FLOW)/pdn.key: $(FLOW)/floorplan.key FORCE
 	@$(STAMP) $@ "" $< flow/pdn.tcl $(COMMON)
 
 $(FLOW)/gpl.key: $(FLOW)/pdn.key FORCE
-	@$(STAMP) $@ "GPL_MODE=$(GPL_MODE)" $< flow/gpl.tcl flow/slices.tcl flow/slice_plan.tcl $(COMMON)
+	@$(STAMP) $@ "GPL_MODE=$(GPL_MODE) FIR_OPERANDS=$(FIR_OPERANDS)" $< flow/gpl.tcl flow/slices.tcl flow/slice_plan.tcl $(COMMON)
 
 $(FLOW)/place.key: $(FLOW)/gpl.key FORCE
 	@$(STAMP) $@ "" $< flow/place.tcl $(COMMON)
@@ -132,7 +133,7 @@ $(FLOW)/4_pdn.odb: $(FLOW)/pdn.key $(FLOW)/3_floorplan.odb
 	$(STAGE_EARLY) flow/pdn.tcl 2>&1 | tee $(FLOW)/logs/4_pdn.log
 
 $(FLOW)/5_gpl.odb: $(FLOW)/gpl.key $(FLOW)/4_pdn.odb
-	GPL_MODE=$(GPL_MODE) $(STAGE_EARLY) flow/gpl.tcl 2>&1 | tee $(FLOW)/logs/5_gpl.log
+	GPL_MODE=$(GPL_MODE) FIR_OPERANDS=$(FIR_OPERANDS) $(STAGE_EARLY) flow/gpl.tcl 2>&1 | tee $(FLOW)/logs/5_gpl.log
 
 $(FLOW)/6_place.odb: $(FLOW)/place.key $(FLOW)/5_gpl.odb
 	$(STAGE_EARLY) flow/place.tcl 2>&1 | tee $(FLOW)/logs/6_place.log

@@ -132,8 +132,9 @@ the run that covers it.
                                                                              passing (R20). The worst path's last gate drives 54 um
                                                                              to its slot; operand registers fixed beside the slots
                                                                              cut the conjugate products' D wires from 58.9 to
-                                                                             24.6 um at placement (R20, section 6; not taken, see
-                                                                             S1).
+                                                                             24.6 um at placement (R20, section 6). With only the
+                                                                             FIR operands fixed (FIR_OPERANDS=1, off in the
+                                                                             chain): -13.2 ps placed, -19.1 ps after the tree.
    S3    Placed setup of -34.4 ps became -48.9 ps after the tree,  high      A 25 ps margin at placement made the placed slack worse   run R17, sections 2 and 7
          -70.4 ps at global route and -58.6 ps extracted (R15).              (-42.9 ps, 9.5 ns TNS) and was taken back. The tree
                                                                              repairs to a 15 ps margin, and the ECO repairs the

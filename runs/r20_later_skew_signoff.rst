@@ -252,9 +252,38 @@ threads), against R20's stages on R17's placement:
 At global route the spline's bank 2 products fail first (-68.6 to
 -39.3 ps on four bits): their weight copies now sit in the column while
 their logic stays east of bank 2, so each weight bit crosses the bank.
-The trial is not taken. Fixing only the FIR operands, which drew their
-logic beside the FIR blocks, is the next trial at placement; the
-spline's weights stay free.
+The trial is not taken.
+
+A second trial fixed only the FIR operands (104 flip-flops, the spline's
+weights free) in the same build folder, from global placement on (four
+threads):
+
+.. table:: FIR operand registers fixed beside the FIR blocks
+
+   ============================================  ==============  ==============
+   Figure                                        R17 / R20       second trial
+   ============================================  ==============  ==============
+   placed WNS, TNS, failing endpoints            -34.1 ps,       -13.2 ps,
+                                                 0.40 ns, 30     0.07 ns, 19
+   spline products at D, sums at D               -5.1, -13.4 ps  -1.0, +4.4 ps
+   FIR conjugate, direct products at D           +0.9, -0.6 ps   +1.1, -4.6 ps
+   gradient's scaled registers at D              -34.1 ps        -13.2 ps
+   FIR conjugate products' D nets, mean / max    58.9 / 86.6 um  24.2 / 53.2 um
+   FIR direct products' D nets, mean / max       26.3 / 42.8 um  25.6 / 42.3 um
+   clock tree WNS, TNS, hold                     -28.8 ps,       -19.1 ps,
+                                                 0.68 ns, +11.2  0.25 ns, +11.9
+   useful skew                                   677 registers,  651 registers,
+                                                 174 buffers     167 buffers
+   ============================================  ==============  ==============
+
+The FIR conjugate products' logic again moved beside its block (drivers at
+(107.7, 39.3) um), and the spline's stayed where it was. Part of the
+gain lies outside the FIR (the gradient's scaling, -13.2 ps against
+-34.1 ps), which a new global placement moves by itself, so the figures
+compare placements, not the anchors alone. The anchors stand in
+flow/slices.tcl behind ``FIR_OPERANDS=1``, off in the chain, with the
+setting in the placement stage's key. Its global route had not
+ended when this record was written.
 
 7. Read-back of the views
 =========================
@@ -357,7 +386,8 @@ release; every other check passed, rebuilt (5 of 5) and the record (18 of
   products (S2) and the gradient's scaling. The ECO's wide rounds
   (section 8) reached -8.1 ps on 4 endpoints in a trial, and need a run
   of their own with the memory growth bounded. Fixing only the FIR
-  operands beside their slots is the next trial at placement (section 6);
+  operands beside their blocks (section 6, second trial, -13.2 ps placed
+  and -19.1 ps after the tree) is the next run from global placement;
   the gradient's registers need a change of structure. In
   rtl/pimc_gradient.sv one multiplier forms ``gradient_q`` times
   ``reciprocal_q[10]`` and its 24-bit results go to sixteen kept copies,

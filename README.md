@@ -127,8 +127,11 @@ Open (the first stands in signoff/pending):
   slots cut the FIR conjugate products' D wires from 58.9 to 24.6 um at
   placement, but the spline's product logic stays outside the column,
   which has no room for it, and with its weight copies fixed there too
-  the spline's products failed first at global route (-68.6 ps); the
-  trial is not taken (R20, section 6). Sizing and buffering with
+  the spline's products failed first at global route (-68.6 ps); that
+  trial is not taken. With only the FIR operands fixed, a second trial
+  placed at -13.2 ps and read -19.1 ps after the tree (R20, section 6);
+  it stands behind `FIR_OPERANDS=1`, off in the chain, and is the next
+  run from global placement. Sizing and buffering with
   the incremental router stays off in the chain (`ECO_SIZE=1`): its
   detailed route took up the whole block at 41.8 GB (R18).
 - The scan-enable tree is a chain of 24 buffers, 2,088 ps at SS
@@ -184,7 +187,7 @@ Other targets:
 |-----------------------|----------------------------------------------------------|
 | `make cases`          | regenerates tests/cases from the model                   |
 | `make synth`          | ORFS synthesis (TAPS = 2)                                |
-| `make place`          | scan swap, floorplan, power grid, global and detailed placement |
+| `make place`          | scan swap, floorplan, power grid, global and detailed placement; `FIR_OPERANDS=1` fixes the FIR taps and samples beside the FIR blocks (off in the chain) |
 | `make stitch`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the stages after placement, each saving a database |
 | `make eco`            | extraction of the routed block in its own session, then SLVT swaps on failing paths (no wire moves) until they level off, and hold repair with a reroute of the changed nets only below 0 ps; `ECO_SIZE=1` adds sizing and buffering with an incremental route, and `ECO_WIDE=1` three paths per failing endpoint with two idle rounds before stopping (both off in the chain) |
 | `make handoff`        | GDS, LEF abstract, routed netlist, SDC, SPEF and Liberty for each corner (one corner a session), and the clock latency table |
