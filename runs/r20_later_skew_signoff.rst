@@ -282,8 +282,11 @@ gain lies outside the FIR (the gradient's scaling, -13.2 ps against
 -34.1 ps), which a new global placement moves by itself, so the figures
 compare placements, not the anchors alone. The anchors stand in
 flow/slices.tcl behind ``FIR_OPERANDS=1``, off in the chain, with the
-setting in the placement stage's key. Its global route had not
-ended when this record was written.
+setting in the placement stage's key. Its global route had no overflow
+(805,105 um); setup repair there went from -76.2 ps (the spline's bank 3
+products) to -27.5 ps, against R20's -53.0 ps after its whole stage; the
+stage's hold repair had not ended when this record was written, so its
+final figures are not known.
 
 7. Read-back of the views
 =========================
