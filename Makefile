@@ -426,14 +426,23 @@ loop-latency:
 # ----------------------------------------------------------------------------
 
 # GDS, LEF abstract, routed netlist, constraints, and SPEF and Liberty for
-# each corner, each corner in a session of its own
-handoff: $(FLOW)/11_final.gds
+# each corner, each corner in a session of its own. The views are written
+# again only when the final layout or a script that writes them is newer
+# than the last complete hand-off, so make signoff after make handoff does
+# not write them twice.
+HANDOFF_DONE := $(FLOW)/handoff/done
+handoff: $(HANDOFF_DONE)
+
+$(HANDOFF_DONE): $(FLOW)/11_final.gds flow/handoff.tcl flow/setup.tcl flow/pimc_flow.sdc \
+                 constraints/pimc_func.sdc constraints/pimc_shift.sdc scripts/check_clock.tcl
+	rm -f $@
 	for corner in SS TT FF; do \
 	    CORNER=$$corner $(STAGE) flow/handoff.tcl 2>&1 | tee $(FLOW)/logs/handoff_$$corner.log || exit 1; \
 	done
 	cp $(FLOW)/11_final.gds $(FLOW)/handoff/pimc.gds
 	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FLOW)/11_final.spef CHECK_REPORT=$(FLOW)/handoff/pimc_clock_latency.rpt \
 	    $(STAGE) scripts/check_clock.tcl 2>&1 | tee $(FLOW)/logs/handoff_clock.log
+	touch $@
 
 # The released views of views/ from the last hand-off; each names its generator
 release-views:
