@@ -148,7 +148,10 @@ proc save_state {} {
 # neither the worst slack nor the TNS, or after 30. On R20's routed block
 # one path per endpoint stopped at -24.9 ps with the worst path's cells never
 # swapped, and three paths per endpoint reached -8.1 ps in 22 rounds (R20's
-# record, section 8).
+# record, section 8). The capturing register of each path is a candidate
+# too: on R21's ECO database, whose worst path was all SLVT but its
+# capturing register, that register's swap alone took setup from -9.5 to
+# -1.6 ps in one round (R21's record).
 set slvt_limit  27.5
 set hold_floor  4.0
 set max_rounds  30
@@ -208,6 +211,17 @@ while {$phase ne "finish" && !$swaps_done && $session_rounds < $rounds_per_sessi
 
     set candidates [dict create]
     foreach path_end $path_ends {
+        # The capturing register too, whose setup time falls with the faster
+        # flavor. An output port has no cell and is left out.
+        if {[catch {get_cells -quiet -of_objects [get_property $path_end endpoint]} end_inst]} {
+            set end_inst {}
+        }
+        if {[llength $end_inst] && ![drives_clock $end_inst]} {
+            set twin [slvt_twin [get_property $end_inst ref_name]]
+            if {$twin ne "" && ![dict exists $refused [get_full_name $end_inst]]} {
+                dict set candidates [get_full_name $end_inst] [list $end_inst $twin]
+            }
+        }
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} continue
