@@ -34,7 +34,7 @@ STAGE_EARLY := THREADS=$(EARLY_THREADS) $(OPENROAD) -exit -no_init -threads $(EA
 STAGE_LATE  := THREADS=$(LATE_THREADS) $(OPENROAD) -exit -no_init -threads $(LATE_THREADS)
 STAMP     := flow/stamp.sh
 
-.PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route eco final gds \
+.PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route eco eco-clock final gds \
         ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -81,7 +81,10 @@ $(FLOW)/route.key: $(FLOW)/grt.key FORCE
 $(FLOW)/eco.key: $(FLOW)/route.key FORCE
 	@$(STAMP) $@ "ECO_ROUNDS=$(ECO_ROUNDS)" $< flow/extract.tcl flow/eco.tcl $(LATE)
 
-$(FLOW)/final.key: $(FLOW)/eco.key FORCE
+$(FLOW)/eco_clock.key: $(FLOW)/eco.key FORCE
+	@$(STAMP) $@ "" $< flow/eco_clock.tcl $(LATE)
+
+$(FLOW)/final.key: $(FLOW)/eco_clock.key FORCE
 	@$(STAMP) $@ "" $< flow/final.tcl $(LATE)
 
 # ----------------------------------------------------------------------------
@@ -143,6 +146,7 @@ cts: $(FLOW)/8_cts.odb
 grt: $(FLOW)/9_grt.odb
 route: $(FLOW)/10_route.odb
 eco: $(FLOW)/10_eco.odb
+eco-clock: $(FLOW)/10_eco_clock.odb
 final: $(FLOW)/11_final.odb
 gds: $(FLOW)/11_final.gds
 
@@ -175,7 +179,13 @@ $(FLOW)/10_eco.odb: $(FLOW)/eco.key $(FLOW)/10_route.odb
 	test -e $(FLOW)/eco_state/done
 	ECO_PHASE=finish $(STAGE_LATE) flow/eco.tcl 2>&1 | tee -a $(FLOW)/logs/10_eco.log
 
-$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_eco.odb
+# The useful-skew delay buffers of the registers that still fail setup
+# after the swap rounds take a slower flavor of the same outline
+# (flow/eco_clock.tcl)
+$(FLOW)/10_eco_clock.odb: $(FLOW)/eco_clock.key $(FLOW)/10_eco.odb
+	$(STAGE_LATE) flow/eco_clock.tcl 2>&1 | tee $(FLOW)/logs/10_eco_clock.log
+
+$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_eco_clock.odb
 	$(STAGE_LATE) flow/final.tcl 2>&1 | tee $(FLOW)/logs/11_final.log
 
 # The GDS is merged by KLayout with the platform's layer map. The kit ships
@@ -197,7 +207,7 @@ $(FLOW)/11_final.gds: $(FLOW)/11_final.odb
 	mv $(FLOW)/11_merge.gds $@
 
 $(FLOW)/2_scan.odb $(FLOW)/3_floorplan.odb $(FLOW)/4_pdn.odb $(FLOW)/5_gpl.odb $(FLOW)/6_place.odb \
-$(FLOW)/7_stitch.odb $(FLOW)/8_cts.odb $(FLOW)/9_grt.odb $(FLOW)/10_route.odb $(FLOW)/10_eco.odb \
+$(FLOW)/7_stitch.odb $(FLOW)/8_cts.odb $(FLOW)/9_grt.odb $(FLOW)/10_route.odb $(FLOW)/10_eco.odb $(FLOW)/10_eco_clock.odb \
 $(FLOW)/11_final.odb: | $(FLOW)/logs
 
 $(FLOW)/logs:
