@@ -11,8 +11,9 @@ record of its own beside this file. Slack is setup at SS (0.63 V, 100 C) with
 5% OCV and 27 ps uncertainty, on placement parasitics up to R03 and on the
 sign-off's extraction for R04, where hold is at FF. Later rows give the slack
 of the last stage reached: placement parasitics for a placement, the route
-estimate for global route, the flow's own extraction for R14 and R21, and the
-sign-off's extraction for a sign-off. The DRC column is the router's count;
+estimate for global route, the flow's own extraction for R14, and the
+sign-off's extraction for a sign-off. R21c is R21's routed block through
+the later ECO and clock stage (its record, section 1). The DRC column is the router's count;
 the GDS of a sign-off run also went through the kit's deck, which failed
 R15's (section 5 of its record) and passed R16's. Columns that the
 run did not reach are marked with a dash. Areas include the eight macros, and
@@ -45,5 +46,6 @@ a count in parentheses is of cells where no area was recorded.
    R18     25cccd1     tree on, signoff     -28.9      -0.3         +0.7    0         0      16,071 w/o macros
    R19     a43c3da     tree on, signoff     -15.1      -0.1         +9.6    0         0      16,223 w/o macros
    R20     151a1dd     tree on, signoff     -24.9      -0.06        +7.3    0         0      16,093 w/o macros
-   R21     f5144c2     ECO, 2 rounds        -16.9      -0.02        +8.5    0         0      (clean chain)
+   R21     f5144c2     GDS, make signoff    -9.5       -0.01        +8.5    0         0      16,134 w/o macros
+   R21c    88c51aa     ECO on, signoff      +0.2       0            +8.5    0         0      16,134 w/o macros
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================
