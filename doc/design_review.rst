@@ -120,9 +120,11 @@ the run that covers it.
                                                                              products failed first at global route, -68.6 ps
                                                                              (R20, section 6). A wider column is a change of the
                                                                              floorplan.
-   S2    The FIR conjugate tap products and ``fir_sum`` missed     high      Open. The clock gate taps moved to the feeder's output    runs R17 (sections 3 and 7) and
-         setup within 7 ps of S1 (R16).                                      net (S4), and the ECO swaps the failing paths to SLVT:    R18 (section 3)
-                                                                             -28.9 ps on 29 endpoints (R18). The FIR product
+                                                                             The products no longer fail setup: none of R21c's
+                                                                             endpoints is below 0 ps. The structure stays open.
+   S2    The FIR conjugate tap products and ``fir_sum`` missed     high      Met in R21c. The clock gate taps moved to the feeder's    runs R17 (sections 3 and 7),
+         setup within 7 ps of S1 (R16).                                      output net (S4), and the ECO swaps the failing paths to   R18 (section 3) and R21
+                                                                             SLVT: -28.9 ps on 29 endpoints (R18). The FIR product     (sections 4 to 8)
                                                                              registers' slots at the centre of the slice column leave
                                                                              about 19 fF of wire after their last gate. R18's
                                                                              worst paths lost 24 to 72 ps to clock skew (run R19,
@@ -132,9 +134,15 @@ the run that covers it.
                                                                              passing (R20). The worst path's last gate drives 54 um
                                                                              to its slot; operand registers fixed beside the slots
                                                                              cut the conjugate products' D wires from 58.9 to
-                                                                             24.6 um at placement (R20, section 6). With only the
-                                                                             FIR operands fixed (FIR_OPERANDS=1, now the
-                                                                             default): -13.2 ps placed, -19.1 ps after the tree.
+                                                                             24.6 um at placement (R20, section 6).
+                                                                             With only the FIR operands fixed (FIR_OPERANDS=1, now
+                                                                             the default): -13.2 ps placed, -19.1 ps after the tree,
+                                                                             -9.5 ps on one endpoint after the ECO (R21, into
+                                                                             fir_sum_q[5][21], all SLVT but its capturing register).
+                                                                             The ECO now swaps the capturing register too (-1.6 ps,
+                                                                             R21b), and a stage after it gives that register's
+                                                                             useful-skew delay buffer the slower RVT flavor: +0.2 ps
+                                                                             in the flow, setup met at SS in the sign-off of R21c.
    S3    Placed setup of -34.4 ps became -48.9 ps after the tree,  high      A 25 ps margin at placement made the placed slack worse   runs R17 (sections 2 and 7) and
          -70.4 ps at global route and -58.6 ps extracted (R15).              (-42.9 ps, 9.5 ns TNS) and was taken back. The tree       R21 (section 3)
                                                                              repairs to a 15 ps margin, and the ECO repairs the
@@ -145,9 +153,9 @@ the run that covers it.
                                                                              and routed before the next, and sizing, Vt and pin
                                                                              swaps after the hold repair end the stage at -27.1 ps
                                                                              against -65.6 ps on the same tree (R21).
-   S4    Flop skew of 87 ps at SS, with insertion up to 303.9 ps   medium    Registers behind clock gates were clocked a stage early,  runs R17 (section 3) and R18
-         of 350 ps (R16).                                                    so paths into them lost up to 114 ps. The gate taps now   (section 2), check-clock, clocks
-                                                                             hang beside the leaf buffers: -47.7 ps after the tree
+   S4    Flop skew of 87 ps at SS, with insertion up to 303.9 ps   medium    Registers behind clock gates were clocked a stage early,  runs R17 (section 3), R18
+         of 350 ps (R16).                                                    so paths into them lost up to 114 ps. The gate taps now   (section 2) and R21 (section 6),
+                                                                             hang beside the leaf buffers: -47.7 ps after the tree     check-clock, clocks
                                                                              against -76.0 ps (R17). That clocked the ingress's gated
                                                                              port registers 63.3 ps from the mean (R17); the gates of
                                                                              port registers now hang on the feeder's net without a
@@ -157,7 +165,12 @@ the run that covers it.
                                                                              clock slew and port skew and were removed (R19,
                                                                              section 6). With the later move only, the clocks pass:
                                                                              port skew 29.2 ps at SS, clock-pin slew 43.6 ps at TT,
-                                                                             latest flip-flop 321.9 ps at SS (R20).
+                                                                             latest flip-flop 321.9 ps at SS (R20). R21c gives one
+                                                                             delay buffer, whose register still failed setup after
+                                                                             the ECO, the slower RVT flavor (flow/eco_clock.tcl),
+                                                                             under the latest plain-leaf register: latest flip-flop
+                                                                             322.7 ps at SS, port skew 25.9 ps, clock-pin slew
+                                                                             55.5 ps at TT (R21c).
    E1    The ECO rerouted every signal net for one hold buffer,    high      Extraction stripped the router's patches from the         runs R17 (sections 6 and 8) and
          and its GDS failed drc, lvs and routing; setup repair on            database that the ECO then wrote. The routed block is     R18 (section 3)
          the routed database stopped with RSZ-0074 (R15).                    now extracted in a session of its own, and the ECO swaps
@@ -176,6 +189,11 @@ the run that covers it.
                                                                              now takes five paths per endpoint in sessions of six
                                                                              rounds that keep the state between them (10.5 GB peak
                                                                              a session on R20's block).
+                                                                             The rounds take each path's capturing register as a
+                                                                             candidate too: on R21's routed block 13 rounds in three
+                                                                             sessions swapped 118 cells, none taken back, from -24.8
+                                                                             to -1.6 ps, with no wire moved (R21b, against -9.5 ps
+                                                                             without the registers).
    L1    53 pins over the 0.32 ns slew limit at SS, worst          medium    Every repair_design keeps 20% of the slew limit and 10%   run R17, section 8 (electrical)
          0.444 ns (R16).                                                     of the capacitance limit in hand. No pin is over (R17).
    P1    Static drop of 3.59% on VDD and 3.55% on VSS at bank 1    high      M7 at half its pitch: 2.63% and 2.36% (R17). The          run R17, sections 5 and 8 (ir)
@@ -186,6 +204,7 @@ the run that covers it.
                                                                              slack under 4 ps. +0.7 ps at FF in R18; +9.6 ps at FF
                                                                              in R19, whose tree has 7,244 hold buffers; +7.3 ps in
                                                                              both modes in R20.
+                                                                             +8.5 ps in both modes in R21 and R21c.
    T1    Both sign-off modes held ``scan_en`` by case analysis,    low       Shift mode times ``scan_en`` with the 4 ns budget of the  run R17, section 8
          so no mode timed its tree.                                          shift ports. The integration notes give its settling
                                                                              time.

@@ -10,9 +10,10 @@ pimc integration notes
 ========
 
 ``pimc`` is one flat ASAP7 block of 217.0 x 162.0 um (die) with a core of
-212.7 x 157.7 um, clocked at 889 ps. It holds 120,338 placed instances after
-routing (run R20) and eight SRAM macros. Signals use M1 to M7, and M8 and M9
-carry only VDD and VSS. The block is not signed off. Its open items are
+212.7 x 157.7 um, clocked at 889 ps. It holds 120,717 placed instances after
+routing (run R21c) and eight SRAM macros. Signals use M1 to M7, and M8 and M9
+carry only VDD and VSS. The block is signed off in run R21c; release 1.0
+has not been made. Its open items are
 listed in the status section of the README, and those that concern the chip
 are repeated in section 9. Pin places and port budgets are set by the
 floorplan and the constraints. Every other figure below names the run that
@@ -27,9 +28,8 @@ of section 5. The abstract, the three timing views and the latency table
 are released views: ``make release-views`` copies them to views/, each
 names its generator in its first lines, and the sign-off's rebuilt check
 holds the committed copies equal to the ones that ``make signoff`` builds
-(run R20, 5 of 5). The layout, netlist, constraints and parasitics stay
-build products. The released views are of run R20, whose block is not
-signed off (section 9).
+(run R21c, 5 of 5). The layout, netlist, constraints and parasitics stay
+build products. The released views are of run R21c (section 9).
 
 .. table:: Hand-off views
 
@@ -183,31 +183,32 @@ table.
 ``clk`` enters at the centre of the south edge. The tree is described in
 section 13 of the specification. The insertion delay from the ``clk`` pin to
 the sinks, taken at the rising edge with the 5% late derate and the SDC's
-driving cell on the port, is given in the following table (run R20).
+driving cell on the port, is given in the following table (run R21c).
 
-.. table:: Clock insertion delay, extracted (run R20)
+.. table:: Clock insertion delay, extracted (run R21c)
 
    ======  ===========  ========  ========  ========  ==========
    Corner  Port driver  Min (ps)  Mean      Max       Flop skew
    ======  ===========  ========  ========  ========  ==========
-   SS      6.3          209.9     253.9     321.9     107.5
-   TT      4.3          165.9     202.7     263.9     95.9
-   FF      3.5          143.8     177.4     236.9     92.4
+   SS      6.3          214.4     256.5     322.7     103.9
+   TT      4.3          170.7     204.8     263.0     90.1
+   FF      3.5          148.8     179.2     235.0     85.2
    ======  ===========  ========  ========  ========  ==========
 
 The port driver column is the share of the SDC's driving cell at the pin.
-At SS the 12 macro clock pins arrive at 209.9 to 240.1 ps and the 156
-clock gates at 209.5 to 298.0 ps. The tree delays 677 registers whose
-launched paths have slack on delay buffers (useful skew, specification
+At SS the 12 macro clock pins arrive at 214.4 to 228.0 ps and the 156
+clock gates at 214.3 to 297.8 ps. The tree delays 651 registers whose
+launched paths have slack on 167 delay buffers (useful skew, specification
 section 13); none of them arrives later than the latest register on a
-plain leaf buffer. The table is written by
+plain leaf buffer. One of those buffers, whose register still failed setup
+after the ECO, has the slower RVT flavor (flow/eco_clock.tcl). The table is written by
 ``make check-clock`` to build/flow/reports/clock_latency.rpt, and by
 ``make handoff`` to the released views/pimc_clock_latency.rpt.
 
 The top-level tree should balance against the mean. Every sink arrives
-within the 350 ps limit at SS. The port registers lie at most 29.2 ps from
-the mean arrival at SS (24.3 ps at TT, 22.5 ps at FF), within the 44.45 ps
-that the port budgets allow (sign-off of run R20).
+within the 350 ps limit at SS. The port registers lie at most 25.9 ps from
+the mean arrival at SS (21.9 ps at TT, 22.6 ps at FF), within the 44.45 ps
+that the port budgets allow (sign-off of run R21c).
 
 6. Reset
 ========
@@ -260,7 +261,7 @@ reset in full.
 7. Power
 ========
 
-The block draws 121.1 mW in the workload run at SS (run R20), of which
+The block draws 121.2 mW in the workload run at SS (run R21c), of which
 49.5 mW is the macros' at the 1.0 mW and 2.0 mW that the specification
 counts for them, 10.6 mW the clock and 3.5 mW leakage. VDD and VSS are fed
 from bumps above the M9 straps. The IR drop was judged with the assumed
@@ -280,10 +281,11 @@ bump array below.
 The feed points are listed in signoff/pimc.toml and are printed by
 ``make bump-map`` from the power grid's database. A package whose pads are
 smaller than 16 um, or whose pitch is coarser than 40 um, must recompute
-the drop. With them the static drop at SS is 2.58% on VDD and 2.37% on
-VSS (run R20), against the 3% limit. The drops of the block and of the
-chip's grid add, so the chip's grid may drop at most 0.42% of the supply
-(2.6 mV at 0.63 V) up to the bumps above the block.
+the drop. With them the static drop at SS is 2.28% on VDD and 2.33% on
+VSS (run R21c), against the 3% limit. The drops of the block and of the
+chip's grid add, so the chip's grid may drop at most 0.67% of the supply
+(4.2 mV at 0.63 V) up to the bumps above the block, the worse rail's
+share.
 
 8. Scan
 =======
@@ -291,10 +293,10 @@ chip's grid add, so the chip's grid may drop at most 0.42% of the supply
 The block has sixteen scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, both on the south edge (section 3). The chains are
 stitched by location after placement, so their lengths follow the number
-of scan flip-flops in each run. In runs R17 to R20, which share one
-stitching, they held 13,607 flip-flops, as listed in the following table.
+of scan flip-flops in each run. In runs R17 to R21c they held 13,607
+flip-flops, as listed in the following table (scan-shift of R21c).
 
-.. table:: Scan chains (runs R17 to R20)
+.. table:: Scan chains (runs R17 to R21c)
 
    =======  ======================================  ========================================  ======  ==============
    Chains   Inputs                                  Outputs                                   Length  At the output
@@ -318,12 +320,13 @@ because every register outside the synchronizer is on a chain and the
 synchronizer needs no bypass.
 
 ``scan_en`` is timed in shift mode with the 4,000 ps budget of the shift
-ports. It reaches its latest scan flip-flop 2,088 ps after the pin at SS
-(sign-off of run R20, shift mode), through a chain of buffers that repair
-inserted, and the flip-flop's scan setup adds 68 ps. A change of
-``scan_en`` must therefore be complete at the pin about 2.2 ns ahead of
-the next capturing edge: three periods of 889 ps for an at-speed capture,
-or within the 4 ns budget of a 10 ns shift cycle.
+ports. It reaches its latest scan flip-flop 1,985 ps after the pin at SS
+(sign-off of run R21, shift mode; R20 2,088 ps), through a chain of 22
+buffers that repair inserted, and the flip-flop's scan setup adds 64 ps.
+A change of ``scan_en`` must therefore be complete at the pin about
+2.1 ns ahead of the next capturing edge: three periods of 889 ps for an
+at-speed capture, or within the 4 ns budget of a 10 ns shift cycle. The
+ECO and the clock stage of R21c change no cell of that chain.
 
 9. Open items for integration
 =============================
@@ -331,18 +334,18 @@ or within the 4 ns budget of a 10 ns shift cycle.
 The items below concern the chip team directly. The README lists every
 open item of the block.
 
-* Setup timing at SS misses by 24.9 ps after extraction, on 9 of 27,893
-  endpoints, in run R20, whose views are released, so the block does not
-  yet run at 889 ps at the slow corner. It meets at TT (+140.8 ps) and FF
-  (+199.2 ps). Every other check of the sign-off passes in R20, the
-  clocks among them.
-* Hold at FF holds by 7.3 ps inside the block in both modes (run R20).
+* The block meets setup at SS by 0.2 ps after extraction in run R21c,
+  whose views are released, and by 130.3 ps at TT and 195.0 ps at FF. Its
+  sign-off ended SIGNOFF PASS with every check passing. The margin at SS
+  is thin, so a change of the block's layout needs its whole sign-off
+  again.
+* Hold at FF holds by 8.5 ps inside the block in both modes (run R21c).
   Flat timing at the top level can read a few ps worse than the block
   alone, so the chip's flat hold analysis must include the block's
   netlist and parasitics.
-* The released views (section 2) are of run R20. ``make readback`` read
-  them back once in a top netlist (runs/r20_later_skew_signoff.rst,
-  section 7). The views have not been checked inside a real chip, and the
-  block is not signed off, so release 1.0 has not been made.
+* The released views (section 2) are of run R21c. ``make readback`` read
+  them back once in a top netlist (runs/r21_clean_chain.rst, section 9).
+  The views have not been checked inside a real chip, and release 1.0 has
+  not been made: the release run has not run on R21c.
 * The SRAM timing and power figures rest on typical-only models and are
   estimates.

@@ -850,11 +850,14 @@ After the tree, useful skew moves single registers (flow/useful_skew.tcl,
 from the slacks with placement parasitics). A register whose setup slack at
 D is under 20 ps while the paths that it launches have 45 ps more is
 clocked later, by a BUFx2 delay buffer on its leaf net that drives at most
-eight such registers within 12 um. A register whose launched paths have
-under 20 ps while its D has 60 ps more is clocked earlier, from the net that
-feeds its leaf buffer, at most six on one such net. Port registers, macros
-and gates keep their clock, and no register is made later than the latest
-clock pin of the tree. Timing repair follows.
+eight such registers within 12 um. Registers are not clocked earlier: such
+moves broke the clock-pin slew and the port skew (run R19) and were
+removed. Port registers, macros and gates keep their clock, and no
+register is made later than the latest register on a plain leaf buffer.
+Timing repair follows. After the routed block's ECO, a delay buffer whose
+register still misses setup may take the next slower flavor of the same
+outline (flow/eco_clock.tcl), under the same cap and only if hold at FF
+keeps 4 ps; in run R21c one buffer, with one register, took RVT.
 
 The scan flip-flops are stitched after placement into sixteen chains of 850
 or 851 flip-flops (13,607 in all, run R16). The core is cut into sixteen vertical strips of equal flop

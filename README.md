@@ -12,7 +12,7 @@ division at 245.76 Msps each.
 
 ![Floorplan](runs/layout.png)
 
-The picture shows the floorplan of run R20 (217.0 x 162.0 um): the four
+The picture shows the floorplan of run R21c (217.0 x 162.0 um): the four
 delay-line SRAMs along the north edge, the four banks in the centre with
 the sliced registers in the column between them, receive pins west,
 residual pins east, and clock, reset, scan and status pins south. It is
@@ -20,64 +20,59 @@ drawn by `make picture` (flow/picture.tcl) from the final database.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The
-layout figures come from run R20, built with the flow of commit `151a1dd`
-(RTL of commit `391abdc`, sign-off configuration of commit `e52ccfb`):
-R17's synthesis, placement and scan stitching, the clock tree with the
-useful-skew step that only delays registers, then `make grt`, `make gds`
-and `make signoff THREADS=8`, and after `make release-views` a second
-`signoff run signoff/pimc.toml --record`. runs/r20_later_skew_signoff.rst
-gives each figure with the tool's lines. The released views under views/
-are R20's. Three later changes make the chain differ from R20: the FIR
-taps and samples are fixed beside the FIR blocks before global placement
-(`FIR_OPERANDS=1`, the default), global route legalizes and routes after
-each repair and ends with a setup recovery by sizing, Vt and pin swaps,
-and the ECO swaps on the five worst paths into each failing endpoint, in
-sessions of six rounds. Run R21 rebuilt the chain with all three from an
-empty build folder (commit `f5144c2`, runs/r21_clean_chain.rst): placed
--13.2 ps (TNS 0.07 ns), -19.1 ps after the tree, and -27.1 ps (TNS
-1.06 ns, hold +11.0 ps) at the end of global route, against -65.6 ps
-(5.29 ns) with the previous global-route script on the same tree. R21's
-detailed route had 0 violations, and the routed block, extracted by the
-flow, read -24.8 ps on 25 endpoints (TNS 0.19 ns, hold +8.5 ps) before
-the ECO, against R20's -38.4 ps; two ECO rounds took it to -16.9 ps on 3
-endpoints before the ECO was stopped for the session's time. R21's final
-stage and sign-off have not run, so this table stays R20's. Bench
-figures are from the commit that carries this README.
+The block is **signed off** in run R21c: `signoff run signoff/pimc.toml
+--record` ended SIGNOFF PASS, every own check of `make signoff` passed,
+and signoff/pending is empty. Release 1.0 has not been made: the release
+run (`signoff run --release`) did not run, and the whole chain with the
+last two flow changes has not yet run in one piece from an empty build
+folder. The layout figures come from run R21c, built with the flow of
+commit `88c51aa` (RTL of commit `391abdc`). Run R21 rebuilt the block from
+an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
+one endpoint. R21c went on from R21's routed database with two changes,
+each judged on that last path: the ECO swaps each failing path's
+capturing register too (commit `4af53cc`, -1.6 ps), and a stage after it
+gives a useful-skew delay buffer whose register still fails the next
+slower flavor (commit `88c51aa`, +0.2 ps). Its ECO, final stage, GDS and
+views ran in a second folder with the Makefile's commands and thread
+counts and were copied into the build folder with the stage keys written
+as make writes them; `make release-views`, then the sign-off command and
+the own checks of `make signoff` ran there. runs/r21_clean_chain.rst gives
+each figure with the tool's lines. The released views under views/ are
+R21c's. Bench figures are from the commit that carries this README.
 
-| Target (specification)                      | Goal              | Measured                                   | Run            |
-|---------------------------------------------|-------------------|--------------------------------------------|----------------|
-| Workload residual rate, lowest path         | >= 245.5 Msps     | 245.76 Msps                                | bench workload |
-| Dropped samples in the workload             | 0                 | 0                                          | bench workload |
-| Receive-to-residual latency                 | <= 18 cycles      | 12 cycles                                  | bench workload |
-| Residuals bit-exact to the model            | all               | all, 14 of 14 runs                         | bench          |
-| Line and branch coverage                    | >= 90%            | 100% and 100%                              | bench coverage |
-| Mutants caught, all / control               | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20                      | bench mutants  |
-| Synthesized cells                           | <= 150,000        | 105,425                                    | R17            |
-| Placed setup WNS at SS, ideal clocks        | >= -44 ps         | -34.1 ps, TNS -0.40 ns (met)               | R17 place      |
-| Setup slack at SS, extracted, func          | >= 0              | -24.9 ps, 9 of 27,893 endpoints, 0.058 ns (open) | R20 slack |
-| Setup slack at TT and FF, func              | >= 0              | +140.8 ps and +199.2 ps                    | R20 slack      |
-| Setup slack in shift mode                   | >= 0              | +469.1 ps at SS, `scan_en` timed           | R20 slack      |
-| Hold slack at FF, func and shift            | >= 0              | +7.3 ps                                    | R20 slack      |
-| Slew, capacitance, fanout                   | within limits     | met, worst slew 0.304 ns of 0.32           | R20 electrical |
-| Clock insertion delay at SS, every sink     | <= 350 ps         | 209.5 to 321.9 ps (met)                    | R20 check-clock |
-| Clock-pin slew at TT                        | <= 60 ps          | 43.6 ps (met)                              | R20 clocks     |
-| Port registers from the mean clock arrival  | <= 44.45 ps       | 29.2 / 24.3 / 22.5 ps at SS / TT / FF (met) | R20 clocks    |
-| Workload power at SS                        | --                | 121.1 mW                                   | R20 power      |
-| Static IR drop per rail at SS               | <= 3%             | VDD 2.58%, VSS 2.37%                       | R20 ir         |
-| Die area                                    | <= 35,200 um2     | 35,158.2 um2                               | R20 goals      |
-| SLVT share                                  | <= 28% of cells   | 22.5%                                      | R20 check-cells |
-| Utilization, start and final                | 52% at start      | 54.7% at floorplan, 55.8% placed           | R17            |
-| Sliced flops within 1.5 um of their slot    | all, in bit order | all, after the ECO                         | R20 slices     |
-| Detailed-route violations                   | 0                 | 0                                          | R20            |
-| DRC, LVS and routing of the ECO's GDS       | clean             | clean                                      | R20 drc, lvs, routing |
-| Equivalence to the synthesized netlist      | pass              | pass, 13,609 of 13,609 registers           | R20 equiv      |
-| RTL match of the final netlist              | pass              | pass, 11,894 of 13,943 next states proved, the rest by 64 random runs | R20 rtl |
-| Bench on the final netlist (own check)      | 11 of 11 tests    | 11 of 11, bit-exact to the model           | R20 netlist-bench |
-| Gate-level bench, synthesized and final     | pass              | 22 of 22                                   | R20 gatesim    |
-| Committed views equal to the built ones     | all               | 5 of 5                                     | R20 rebuilt    |
-| Scan shift through all 16 chains            | pass              | pass, 850 or 851 flops a chain             | R20 scan-shift |
-| No control output unknown after reset       | none              | none (Icarus)                              | make xcheck    |
+| Target (specification)                     | Goal                | Measured                                                              | Run                    |
+|--------------------------------------------|---------------------|-----------------------------------------------------------------------|------------------------|
+| Workload residual rate, lowest path        | >= 245.5 Msps       | 245.76 Msps                                                           | bench workload         |
+| Dropped samples in the workload            | 0                   | 0                                                                     | bench workload         |
+| Receive-to-residual latency                | <= 18 cycles        | 12 cycles                                                             | bench workload         |
+| Residuals bit-exact to the model           | all                 | all, 14 of 14 runs                                                    | bench                  |
+| Line and branch coverage                   | >= 90%              | 100% and 100%                                                         | bench coverage         |
+| Mutants caught, all / control              | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20                                                   | bench mutants          |
+| Synthesized cells                          | <= 150,000          | 105,425                                                               | R21                    |
+| Placed setup WNS at SS, ideal clocks       | >= -44 ps           | -13.2 ps, TNS -0.07 ns (met)                                          | R21 place              |
+| Setup slack at SS, extracted, func         | >= 0                | +0.2 ps, 0 of 27,893 endpoints (met)                                  | R21c slack             |
+| Setup slack at TT and FF, func             | >= 0                | +130.3 ps and +195.0 ps                                               | R21c slack             |
+| Setup slack in shift mode                  | >= 0                | +466.7 ps at SS, `scan_en` timed                                      | R21c slack             |
+| Hold slack at FF, func and shift           | >= 0                | +8.5 ps                                                               | R21c slack             |
+| Slew, capacitance, fanout                  | within limits       | met, worst slew 0.316 ns of 0.32                                      | R21c electrical        |
+| Clock insertion delay at SS, every sink    | <= 350 ps           | 218.8 to 322.7 ps (met)                                               | R21c check-clock       |
+| Clock-pin slew at TT                       | <= 60 ps            | 55.5 ps (met)                                                         | R21c clocks            |
+| Port registers from the mean clock arrival | <= 44.45 ps         | 25.9 / 21.9 / 22.6 ps at SS / TT / FF (met)                           | R21c clocks            |
+| Workload power at SS                       | --                  | 121.2 mW                                                              | R21c power             |
+| Static IR drop per rail at SS              | <= 3%               | VDD 2.28%, VSS 2.33%                                                  | R21c ir                |
+| Die area                                   | <= 35,200 um2       | 35,158.2 um2                                                          | R21c goals             |
+| SLVT share                                 | <= 28% of cells     | 23.0%                                                                 | R21c check-cells       |
+| Utilization, start and final               | 52% at start        | 54.7% at floorplan, 55.8% placed                                      | R17                    |
+| Sliced flops within 1.5 um of their slot   | all, in bit order   | all, after the ECO                                                    | R21c slices            |
+| Detailed-route violations                  | 0                   | 0                                                                     | R21                    |
+| DRC, LVS and routing of the ECO's GDS      | clean               | clean                                                                 | R21c drc, lvs, routing |
+| Equivalence to the synthesized netlist     | pass                | pass, 13,609 of 13,609 registers                                      | R21c equiv             |
+| RTL match of the final netlist             | pass                | pass, 11,902 of 13,943 next states proved, the rest by 64 random runs | R21c rtl               |
+| Bench on the final netlist (own check)     | 11 of 11 tests      | 11 of 11, bit-exact to the model                                      | R21c netlist-bench     |
+| Gate-level bench, synthesized and final    | pass                | 22 of 22                                                              | R21c gatesim           |
+| Committed views equal to the built ones    | all                 | 5 of 5                                                                | R21c rebuilt           |
+| Scan shift through all 16 chains           | pass                | pass, 850 or 851 flops a chain                                        | R21c scan-shift        |
+| No control output unknown after reset      | none                | none (Icarus)                                                         | make xcheck            |
 
 The size of the block is shown beside the plan in the following table
 (specification, section 10.2).
@@ -86,67 +81,55 @@ The size of the block is shown beside the plan in the following table
 |---------------------------|---------------|----------------|----------------------|
 | Synthesized               | --            | 105,417        | 105,425 (R17)        |
 | Placed, before the tree   | about 50,000  | about 108,000  | 108,008 (R17)        |
-| Routed                    | --            | about 120,000  | 120,338 (R20)        |
+| Routed                    | --            | about 120,000  | 120,717 (R21c)       |
 
 ### Exit criteria
 
-| Criterion (requirements)                                         | State (run R20)                                              |
+| Criterion (requirements)                                         | State (run R21c)                                             |
 |------------------------------------------------------------------|--------------------------------------------------------------|
-| The full sign-off run passes                                     | not met: SIGNOFF OPEN, 28 passed; slack open (setup at SS)   |
+| The full sign-off run passes                                     | met: SIGNOFF PASS, 29 passed                                 |
 | ... together with the slice-placement check                      | met: SLICES PASS after the ECO                               |
 | ... and the loop-latency test                                    | met                                                          |
 | The four-path workload fills every occupied slot, none dropped   | met: 245.76 Msps on every path, 0 dropped                    |
 | The residuals match the model bit for bit                        | met: 14 of 14 bench runs, and gatesim 22 of 22               |
-| Release bars (`signoff run --release`)                           | not met: SIGNOFF FAIL, 29 passed; setup at SS alone fails (R20) |
+| Release bars (`signoff run --release`)                           | not run on R21c (R20: SIGNOFF FAIL on setup at SS alone)     |
 
-The sign-off of R20 with its views released ended SIGNOFF OPEN with 28
-checks passed: every check passes except setup at SS, which stands on the
-pending list at -24.9 ps on 9 endpoints (0.058 ns in all). The useful-skew
-step now only delays registers (677 of them, on 174 delay buffers, none
-later than the latest register on a plain leaf buffer), so the clocks that
-failed in R19 pass: port skew 29.2 ps at SS, clock-pin slew 43.6 ps at TT,
-and the latest flip-flop at 321.9 ps at SS. The first sign-off of R20
-(`make signoff`) failed only rebuilt, since views/ then held R18's views;
-every own check of `make signoff` passed, and each failing demonstration
-failed as it must.
+R21c's sign-off passed every check of the command and every own check,
+with setup at SS met by 0.2 ps on the FIR's `scaled_q[320]`. The margin
+is thin: the FIR's product and scaling paths sit within a few
+picoseconds of 0 at SS, so any change to the layout needs the whole
+sign-off again. The first sign-off of R21 (`make signoff`, SIGNOFF OPEN)
+missed setup at SS by 9.5 ps on one endpoint and passed everything else,
+the own checks included.
 
 Closed: the specification, interface, review tables (R1 to R16 and the
 layout findings S1 to V1) and integration notes; the reference model and
 its cases; the full RTL at TAPS = 2, frozen; the testbench, coverage and
 mutants; the constraints of both modes, with the scan enable timed in
-shift; the flow from synthesis to GDS with the ECO in the chain, rebuilt by
-`make signoff` from a clean checkout (R17; R18 to R20 rebuilt it from the
-clock tree on), each stage on a pinned thread count; placed setup within
--44 ps; slew; the clocks (insertion, clock-pin slew and port skew, R20);
-the static drop within 3%; hold at FF (+7.3 ps, R20); the rtl check;
-DRC, LVS and routing of the ECO's GDS; the planned size in the
-specification; the hand-off views of R20, with the abstract, the three
-timing models and the clock latency table committed under views/ and read
-back at the top; the slice, scan, four-state, cell, floorplan and
-loop-latency checks, each with its failing demonstration.
+shift; the flow from synthesis to GDS with the ECO and the clock stage in
+the chain, each stage on a pinned thread count; placed setup within
+-44 ps; setup at SS, TT and FF and in shift, hold at FF, slew, the clocks
+(insertion, clock-pin slew and port skew), the static drop within 3%, the
+rtl and equivalence checks, DRC, LVS and routing (R21c); the planned size
+in the specification; the hand-off views of R21c, with the abstract, the
+three timing models and the clock latency table committed under views/
+and read back at the top; the slice, scan, four-state, cell, floorplan
+and loop-latency checks, each with its failing demonstration.
 
-Open (the first stands in signoff/pending):
-- Setup misses at SS by 24.9 ps on 9 endpoints after extraction (R20).
-  The worst path ends on a FIR conjugate tap product, whose last gate
-  drives 54 um of wire to its slot; the next two (-9.8 ps) end on a FIR
-  product and on the gradient's scaling, whose registers spread across the
-  die. The ECO's SLVT swaps stop once a round gains nothing; a trial with
-  three paths per endpoint and two idle rounds before stopping went on
-  to -8.1 ps on 4 endpoints before the session ran out of memory at
-  27.5 GB (R20, section 8); the chain's ECO now takes five paths per
-  endpoint in sessions of six rounds, 10.5 GB at most a session. Operand registers fixed beside the product
-  slots cut the FIR conjugate products' D wires from 58.9 to 24.6 um at
-  placement, but the spline's product logic stays outside the column,
-  which has no room for it, and with its weight copies fixed there too
-  the spline's products failed first at global route (-68.6 ps); that
-  trial is not taken. With only the FIR operands fixed, a second trial
-  placed at -13.2 ps and read -19.1 ps after the tree (R20, section 6);
-  it is the default (`FIR_OPERANDS=1`) from global placement on. Sizing and buffering with
-  the incremental router stays off in the chain (`ECO_SIZE=1`): its
-  detailed route took up the whole block at 41.8 GB (R18).
-- The scan-enable tree is a chain of 24 buffers, 2,088 ps at SS
-  (integration notes, section 8).
-- Release 1.0 is not made.
+Open:
+- Release 1.0 is not made: `signoff run --release` has not run on R21c,
+  and no `make signoff` from an empty build folder has yet run the whole
+  chain with the ECO's capturing registers and the clock stage in one
+  piece (R21 ran it before them; R21c's last stages ran in a second
+  folder, runs/r21_clean_chain.rst, section 1).
+- Setup at SS holds by 0.2 ps. Global route without gate cloning in its
+  first setup repair read -29.6 ps against -65.6 ps after that repair's
+  legalization in a trial whose stage end was not read (R21, section 7);
+  it is the next change at global route.
+- The spline's product logic stays outside the slice column (review
+  finding S1); it no longer fails setup.
+- The scan-enable tree is a chain of 22 buffers, 1,985 ps at SS (R21,
+  integration notes, section 8).
 - Two mutants survive with no output effect that a test can show;
   tb/README.rst gives the analysis of each.
 - The reset synchronizer samples `rst_n` on the clock in both directions, so
@@ -180,8 +163,8 @@ signoff/pimc.toml --only lock,design,bench,coverage,mutants`, the bench
 against a replaying stand-in that must fail on corrupted outputs, the
 four-state reset check and its failing copy, the floorplan check on a bad
 input, the flow through global placement with `signoff run --early` and the
-floorplan and slice checks. In a clean clone with an empty HOME it took 14
-minutes on this machine (commit be3d129).
+floorplan and slice checks. In a clean clone with an empty HOME `.ci/run`
+took 26 minutes on this machine (commit `88c51aa`).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, builds the
 hand-off views, runs the whole `signoff run signoff/pimc.toml` (whose
@@ -198,8 +181,9 @@ Other targets:
 | `make cases`          | regenerates tests/cases from the model                   |
 | `make synth`          | ORFS synthesis (TAPS = 2)                                |
 | `make place`          | scan swap, floorplan, power grid, global and detailed placement, with the FIR taps and samples fixed beside the FIR blocks (`FIR_OPERANDS=0` leaves them free) |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the stages after placement, each saving a database |
-| `make eco`            | extraction of the routed block in its own session, then SLVT swaps on the five worst paths into each failing endpoint (no wire moves), in sessions of six rounds, until two rounds in a row gain nothing; then hold repair with a reroute of the changed nets only below 0 ps; `ECO_SIZE=1` adds sizing and buffering with an incremental route (off in the chain) |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `eco-clock`, `final`, `gds` | the stages after placement, each saving a database |
+| `make eco`            | extraction of the routed block in its own session, then SLVT swaps of the cells and the capturing register of the five worst paths into each failing endpoint (no wire moves), in sessions of six rounds, until a round finds nothing to swap or two in a row gain nothing; then hold repair with a reroute of the changed nets only below 0 ps; `ECO_SIZE=1` adds sizing and buffering with an incremental route (off in the chain) |
+| `make eco-clock`      | a useful-skew delay buffer whose register still fails setup after the ECO takes the next slower flavor of the same outline, kept only if setup gains and hold and the clock cap hold |
 | `make handoff`        | GDS, LEF abstract, routed netlist, SDC, SPEF and Liberty for each corner (one corner a session), and the clock latency table |
 | `make release-views`  | copies the abstract, the three Liberty models and the latency table of the last hand-off to views/ |
 | `make readback`       | the hand-off views read back in a top netlist, one corner a session |
