@@ -328,7 +328,10 @@ its recipe, whose hand-off step was done):
       faults, record
 
 Every group of the command passed (build/signoff/full.log), and the run
-renewed runs/signoff.csv. It took 61 minutes on eight threads.
+renewed runs/signoff.csv. It took 61 minutes on eight threads. Its rebuilt
+check ran in its first seconds, while views/ still held R21's views, which
+the tool found equal to R21c's build; ``make release-views`` then copied
+R21c's own views, and a run of rebuilt alone passed on them (section 9).
 
 .. table:: Sign-off figures of R21c (build/signoff/full/report.json)
 
