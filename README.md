@@ -35,8 +35,10 @@ gives a useful-skew delay buffer whose register still fails the next
 slower flavor (commit `88c51aa`, +0.2 ps). Its ECO, final stage, GDS and
 views ran in a second folder with the Makefile's commands and thread
 counts and were copied into the build folder with the stage keys written
-as make writes them; `make release-views`, then the sign-off command and
-the own checks of `make signoff` ran there. runs/r21_clean_chain.rst gives
+as make writes them; the sign-off command and the own checks of `make
+signoff` ran there. The sign-off's rebuilt check compared views/ while it
+still held R21's views, which it found equal to R21c's build; `make
+release-views` then copied R21c's own, and rebuilt alone passed on them. runs/r21_clean_chain.rst gives
 each figure with the tool's lines. The released views under views/ are
 R21c's. Bench figures are from the commit that carries this README.
 
