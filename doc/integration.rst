@@ -12,8 +12,9 @@ pimc integration notes
 ``pimc`` is one flat ASAP7 block of 217.0 x 162.0 um (die) with a core of
 212.7 x 157.7 um, clocked at 889 ps. It holds 120,717 placed instances after
 routing (run R21c) and eight SRAM macros. Signals use M1 to M7, and M8 and M9
-carry only VDD and VSS. The block is signed off in run R21c; release 1.0
-has not been made. Its open items are
+carry only VDD and VSS. The block is signed off in run R21c and released
+as 1.0 from that run's database: the release run of the sign-off command
+ended SIGNOFF PASS (runs/release_1_0.rst). Its open items are
 listed in the status section of the README, and those that concern the chip
 are repeated in section 9. Pin places and port budgets are set by the
 floorplan and the constraints. Every other figure below names the run that
@@ -345,7 +346,8 @@ open item of the block.
   netlist and parasitics.
 * The released views (section 2) are of run R21c. ``make readback`` read
   them back once in a top netlist (runs/r21_clean_chain.rst, section 9).
-  The views have not been checked inside a real chip, and release 1.0 has
-  not been made: the release run has not run on R21c.
+  The views have not been checked inside a real chip. They are the views
+  of release 1.0, whose release run ended SIGNOFF PASS on R21c's database
+  (runs/release_1_0.rst).
 * The SRAM timing and power figures rest on typical-only models and are
   estimates.

@@ -421,15 +421,16 @@ back, and the views were not checked inside a real chip.
 10. Release run
 ===============
 
-``signoff run signoff/pimc.toml --release`` was not run on R21c: the
-session's time went to the second sign-off run of section 8. Release 1.0
-is not made.
+``signoff run signoff/pimc.toml --release`` was not run on R21c in the
+session of this record: its time went to the second sign-off run of
+section 8. It ran later on the same database and ended SIGNOFF PASS,
+30 passed; release 1.0 is recorded in runs/release_1_0.rst.
 
 11. Open
 ========
 
-- Release 1.0: ``signoff run --release`` has not run on R21c (section
-  10).
+- Release 1.0: ``signoff run --release`` did not run in this record's
+  session; it passed later (section 10).
 - The whole chain with commits 4af53cc and 88c51aa has not run in one
   piece from an empty build folder: R21 ran it to the sign-off before
   them, and R21c's ECO, clock stage, final stage, GDS and views ran in a

@@ -1,0 +1,50 @@
+.. ============================================================================
+.. r22_clean_rebuild.rst    Run R22: make signoff from an empty build folder
+.. ============================================================================
+
+================================================
+R22: ``make signoff`` from an empty build folder
+================================================
+
+1. Run
+======
+
+R22 is ``make signoff THREADS=8`` in a clean clone of commit ``e2aeaeb``
+with an empty build folder, started at 15:30:54 UTC: every stage from
+synthesis to GDS, the ECO and the clock stage included, then the hand-off
+views, the sign-off command with ``--record`` and the own checks. Each
+stage runs on its pinned thread count (four up to global route, eight from
+detailed route on), so its result can be compared with the same stage of
+R21 and R21c.
+
+Every stage key of the clean clone (flow/stamp.sh: the checksum of the
+stage's settings and input files) equals the key of the build folder that
+holds R21 up to the routed database and R21c from the ECO on. The inputs
+are therefore the same, and a stage whose product differs would show a
+stage that does not repeat.
+
+2. Stages
+=========
+
+Each product is compared by its checksum (md5) with the product of the
+same stage in R21's build folder.
+
+.. table:: Stages of R22 against R21 and R21c
+
+   ==============  ========  ===================================
+   Stage product   Written   Against R21 / R21c
+   ==============  ========  ===================================
+   1_synth.v       15:39:41  identical
+   2_scan.odb      15:40:04  identical
+   3_floorplan     15:40:21  identical
+   4_pdn.odb       15:42:23  identical
+   5_gpl.odb       16:21:59  identical
+   ==============  ========  ===================================
+
+3. State
+========
+
+The run goes on, and this record is renewed as its stages end. R21's
+stages and the sign-off command took about eight hours in all on this
+machine. Until this ``make signoff`` ends, the rebuild of the whole chain
+from an empty build folder stays open.

@@ -20,13 +20,16 @@ drawn by `make picture` (flow/picture.tcl) from the final database.
 
 ## Status
 
-The block is **signed off** in run R21c: `signoff run signoff/pimc.toml
---record` ended SIGNOFF PASS, every own check of `make signoff` passed,
-and signoff/pending is empty. Release 1.0 has not been made: the release
-run (`signoff run --release`) did not run, and the whole chain with the
-last two flow changes has not yet run in one piece from an empty build
-folder. The layout figures come from run R21c, built with the flow of
-commit `88c51aa` (RTL of commit `391abdc`). Run R21 rebuilt the block from
+The block is **signed off** in run R21c and **released as 1.0**:
+`signoff run signoff/pimc.toml --record` ended SIGNOFF PASS, every own
+check of `make signoff` passed, signoff/pending is empty, and the release
+run `signoff run signoff/pimc.toml --release` on the same database ended
+SIGNOFF PASS pimc, 30 passed (runs/release_1_0.rst). The release run
+judged commit `e2aeaeb`; the commits after it change documents only. The
+whole chain with the last two flow changes has not yet finished in one
+`make signoff` from an empty build folder (run R22, in progress,
+runs/r22_clean_rebuild.rst). The layout figures come from run R21c,
+built with the flow of commit `88c51aa` (RTL of commit `391abdc`). Run R21 rebuilt the block from
 an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
 one endpoint. R21c went on from R21's routed database with two changes,
 each judged on that last path: the ECO swaps each failing path's
@@ -94,7 +97,7 @@ The size of the block is shown beside the plan in the following table
 | ... and the loop-latency test                                    | met                                                          |
 | The four-path workload fills every occupied slot, none dropped   | met: 245.76 Msps on every path, 0 dropped                    |
 | The residuals match the model bit for bit                        | met: 14 of 14 bench runs, and gatesim 22 of 22               |
-| Release bars (`signoff run --release`)                           | not run on R21c (R20: SIGNOFF FAIL on setup at SS alone)     |
+| Release bars (`signoff run --release`)                           | met: SIGNOFF PASS, 30 passed (release 1.0, on R21c)          |
 
 R21c's sign-off passed every check of the command and every own check,
 with setup at SS met by 0.2 ps on the FIR's `scaled_q[320]`. The margin
@@ -115,15 +118,17 @@ the chain, each stage on a pinned thread count; placed setup within
 rtl and equivalence checks, DRC, LVS and routing (R21c); the planned size
 in the specification; the hand-off views of R21c, with the abstract, the
 three timing models and the clock latency table committed under views/
-and read back at the top; the slice, scan, four-state, cell, floorplan
+and read back at the top; release 1.0, whose release run passed on
+R21c's database (runs/release_1_0.rst); the slice, scan, four-state, cell, floorplan
 and loop-latency checks, each with its failing demonstration.
 
 Open:
-- Release 1.0 is not made: `signoff run --release` has not run on R21c,
-  and no `make signoff` from an empty build folder has yet run the whole
+- No `make signoff` from an empty build folder has yet finished the whole
   chain with the ECO's capturing registers and the clock stage in one
   piece (R21 ran it before them; R21c's last stages ran in a second
-  folder, runs/r21_clean_chain.rst, section 1).
+  folder, runs/r21_clean_chain.rst, section 1). Run R22
+  (runs/r22_clean_rebuild.rst) is that rebuild; every stage it has
+  finished so far is bit-identical to R21's and R21c's.
 - Setup at SS holds by 0.2 ps. Global route without gate cloning in its
   first setup repair read -29.6 ps against -65.6 ps after that repair's
   legalization in a trial whose stage end was not read (R21, section 7);
