@@ -287,12 +287,32 @@ its own) beside R21's ECO:
    ==================================  ===========================  ===========================
 
 Without cloning, the setup repair's estimate held once its changes were
-legalized and routed (-29.6 against -27.5 ps), where R21 lost 38 ps. The
-trial was stopped early in its hold repair (5,145 endpoints below the
-hold margin at its start), 1 h 45 min in, to free
-its cores for R21b's ECO, so the stage's end figure was not read. It is
-the next change at global route, to be judged on a run of the whole
-stage.
+legalized and routed (-29.6 against -27.5 ps), where R21 lost 38 ps. That
+trial was stopped early in its hold repair.
+
+A second run of the same copy went to the stage's end (four threads, a
+clean clone with one line changed, build folder of its own, 1 h 55 min,
+beside R22):
+
+.. table:: Global route of R21's tree database, to the stage's end
+
+   ==================================  ===========================  ===========================
+   Point in the stage                  R21 (commit f5144c2)         without gate cloning
+   ==================================  ===========================  ===========================
+   after the first setup repair        -65.6 ps, hold -10.7 ps      -29.6 ps, hold -10.7 ps
+   after the hold repair               5,379 hold buffers; -65.6    5,379 hold buffers; -28.1
+                                       ps, hold +11.0 ps            ps, hold +11.0 ps
+   after the recovery (stage end)      2,953 resized, 131 pin       2,915 resized, 135 pin
+                                       swaps; -27.1 ps, TNS 1.064   swaps; -26.6 ps, TNS 1.055
+                                       ns, hold +11.0 ps            ns, hold +11.0 ps
+   ==================================  ===========================  ===========================
+
+The recovery step of R21 takes back all but 0.5 ps of what the clone
+cost, so at the stage's end the two differ by 0.5 ps of WNS and 9 ps of
+TNS, with the same hold. The worst path at the trial's end runs from
+``scaled_q[9]`` to ``path[1].entry_q[71]`` in the FIR. A gain of 0.5 ps
+at global route does not justify a new chain through detailed route and
+the ECO, so the stage stays as it is, and the trial was not routed.
 
 8. Sign-off of R21c
 ===================
@@ -438,8 +458,11 @@ section 8. It ran later on the same database and ended SIGNOFF PASS,
   clean checkout is the next full run.
 - Setup at SS holds by 0.2 ps; the FIR's product and scaling paths are the
   worst.
-- Global route without gate cloning (section 7) has not run to the
-  stage's end. The comment in flow/grt.tcl on the cause of the loss,
-  corrected by section 3, waits for that change of the stage.
+- Global route without gate cloning (section 7) ended 0.5 ps better
+  than R21 at the stage's end and was not taken. The comment in
+  flow/grt.tcl on the cause of the loss after the first legalization
+  names the hold buffers of R20's chain; section 3 places R21's loss on a
+  clone. It stays as it is until the stage changes for another reason,
+  since any edit of flow/grt.tcl reruns the chain from global route.
 - The spline's product logic stays outside the slice column (S1); it no
   longer fails setup.

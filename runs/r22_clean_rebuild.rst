@@ -39,6 +39,9 @@ same stage in R21's build folder.
    3_floorplan     15:40:21  identical
    4_pdn.odb       15:42:23  identical
    5_gpl.odb       16:21:59  identical
+   6_place.odb     16:53:04  identical
+   7_stitch.odb    16:53:09  identical
+   8_cts.odb       17:08:23  identical
    ==============  ========  ===================================
 
 3. State

@@ -130,9 +130,9 @@ Open:
   (runs/r22_clean_rebuild.rst) is that rebuild; every stage it has
   finished so far is bit-identical to R21's and R21c's.
 - Setup at SS holds by 0.2 ps. Global route without gate cloning in its
-  first setup repair read -29.6 ps against -65.6 ps after that repair's
-  legalization in a trial whose stage end was not read (R21, section 7);
-  it is the next change at global route.
+  first setup repair ended 0.5 ps better than R21 at the stage's end
+  (-26.6 against -27.1 ps, runs/r21_clean_chain.rst, section 7), too
+  little for a new chain, so no change at global route is pending.
 - The spline's product logic stays outside the slice column (review
   finding S1); it no longer fails setup.
 - The scan-enable tree is a chain of 22 buffers, 1,985 ps at SS (R21,
