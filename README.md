@@ -41,9 +41,12 @@ counts and were copied into the build folder with the stage keys written
 as make writes them; the sign-off command and the own checks of `make
 signoff` ran there. The sign-off's rebuilt check compared views/ while it
 still held R21's views, which it found equal to R21c's build; `make
-release-views` then copied R21c's own, and rebuilt alone passed on them. runs/r21_clean_chain.rst gives
-each figure with the tool's lines. The released views under views/ are
-R21c's. Bench figures are from the commit that carries this README.
+release-views` then copied R21c's own, and rebuilt alone passed on them.
+runs/r21_clean_chain.rst gives each figure with the tool's lines. The
+released views under views/ are R21c's. The release run of 1.0 read the
+same figures as R21c's sign-off on the same database (its record, section
+2), so the table names R21c's checks. Bench figures are from the commit
+that carries this README.
 
 | Target (specification)                     | Goal                | Measured                                                              | Run                    |
 |--------------------------------------------|---------------------|-----------------------------------------------------------------------|------------------------|
