@@ -249,7 +249,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: cases cases-check bench bench-selftest xcheck xcheck-fault slices-check slices-check-bad ci \
         signoff check-floorplan-final check-floorplan-final-bad loop-latency handoff readback scan-shift scan-shift-bad \
-        check-clock check-clock-bad check-cells check-cells-bad bump-map
+        check-clock check-clock-bad check-cells check-cells-bad bump-map mutant-weights mutant-weights-bad
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -303,10 +303,22 @@ slices-check-bad:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check bench bench-selftest xcheck xcheck-fault check-floorplan-bad
+ci: cases-check bench bench-selftest xcheck xcheck-fault check-floorplan-bad mutant-weights mutant-weights-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory slices-check SLICES_DB=$(FLOW)/5_gpl.odb
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
+
+# The survivor of the mutant draw in the W0 numerator (bit 8 of its first
+# difference inverted) against pimc_weights over every envelope: the outputs
+# must be equal. The same mutation on bit 14 must change them.
+mutant-weights:
+	scripts/mutant_weights.sh 8 build/mutant-weights
+
+mutant-weights-bad:
+	mkdir -p build
+	! scripts/mutant_weights.sh 14 build/mutant-weights-bad > build/mutant-weights-bad.log 2>&1
+	grep -q '^MUTANT DIFFERS' build/mutant-weights-bad.log
+	@echo "mutant-weights-bad: the comparison found the bit-14 mutant, as it must"
 
 # The testbench against a stand-in that replays the expected outputs: it must
 # pass on the clean replay and fail on a corrupted one

@@ -141,7 +141,9 @@ Open:
 - The scan-enable tree is a chain of 22 buffers, 1,985 ps at SS (R21,
   integration notes, section 8).
 - Two mutants survive with no output effect that a test can show;
-  tb/README.rst gives the analysis of each.
+  tb/README.rst gives the analysis of each. The first is checked equal
+  over all 65,536 envelopes by `make mutant-weights`; the second rests on
+  reasoning alone.
 - The reset synchronizer samples `rst_n` on the clock in both directions, so
   the block resets only with the clock running (review finding R16 of
   doc/design_review.rst).
@@ -172,7 +174,8 @@ It checks the committed cases against the model, runs `signoff run
 signoff/pimc.toml --only lock,design,bench,coverage,mutants`, the bench
 against a replaying stand-in that must fail on corrupted outputs, the
 four-state reset check and its failing copy, the floorplan check on a bad
-input, the flow through global placement with `signoff run --early` and the
+input, the exhaustive check of the first surviving mutant and its failing
+copy, the flow through global placement with `signoff run --early` and the
 floorplan and slice checks. In a clean clone with an empty HOME `.ci/run`
 took 26 minutes on this machine (commit `88c51aa`).
 
@@ -204,6 +207,7 @@ Other targets:
 | `make check-cells`, `make check-cells-bad` | SLVT share and utilization, and against a 20% limit (fails) |
 | `make netlist-bench`, `make netlist-bench-bad` | the bench's eleven tests on the final netlist written by scan-shift, and on a copy with a broken residual flop (fails) |
 | `make xcheck`, `make xcheck-fault` | four-state reset check, and on a broken copy (fails) |
+| `make mutant-weights`, `make mutant-weights-bad` | the W0-numerator survivor of the mutant draw against `pimc_weights` over every envelope (equal), and the same mutation on bit 14 (differs) |
 | `make bench-selftest` | the bench on a replaying stand-in, clean and corrupted   |
 | `make picture`        | the floorplan picture of the final database              |
 
