@@ -177,7 +177,7 @@ four-state reset check and its failing copy, the floorplan check on a bad
 input, the exhaustive check of the first surviving mutant and its failing
 copy, the flow through global placement with `signoff run --early` and the
 floorplan and slice checks. In a clean clone with an empty HOME `.ci/run`
-took 26 minutes on this machine (commit `88c51aa`).
+took 20 minutes on this machine (commit `4d6a559`).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, builds the
 hand-off views, runs the whole `signoff run signoff/pimc.toml` (whose
