@@ -31,9 +31,9 @@ same stage in R21's build folder.
 
 .. table:: Stages of R22 against R21 and R21c
 
-   ==============  ========  ===================================
+   ==============  ========  ==================================================
    Stage product   Written   Against R21 / R21c
-   ==============  ========  ===================================
+   ==============  ========  ==================================================
    1_synth.v       15:39:41  identical
    2_scan.odb      15:40:04  identical
    3_floorplan     15:40:21  identical
@@ -42,7 +42,20 @@ same stage in R21's build folder.
    6_place.odb     16:53:04  identical
    7_stitch.odb    16:53:09  identical
    8_cts.odb       17:08:23  identical
-   ==============  ========  ===================================
+   9_grt.odb       18:50:27  8 bytes longer; cells, nets and guides identical
+   ==============  ========  ==================================================
+
+Global route's database is the first that is not equal in bytes: R22's
+is 8 bytes longer, and the first difference lies 63.8 MB into the file.
+scripts/dump_db.tcl wrote both as text (every instance with its master,
+location, orientation and status; every net with its pins, route guides
+and non-default rule) and the two dumps are identical; a dump of R21's
+tree database differs from its global-route database from line 5 on, so
+the dump sees a changed database. The stage's report
+(build/flow/reports/grt.rpt: -27.1 ps, TNS -1,064.3 ps, hold +11.0 ps
+and the worst paths) and its log, but for the router's run times, equal
+R21's. The 8 bytes lie outside what the dump reads; whether detailed
+route reads them is shown by its product below.
 
 3. State
 ========
