@@ -43,6 +43,7 @@ same stage in R21's build folder.
    7_stitch.odb    16:53:09  identical
    8_cts.odb       17:08:23  identical
    9_grt.odb       18:50:27  8 bytes longer; cells, nets and guides identical
+   10_route.odb    20:28:32  identical
    ==============  ========  ==================================================
 
 Global route's database is the first that is not equal in bytes: R22's
@@ -55,12 +56,25 @@ the dump sees a changed database. The stage's report
 (build/flow/reports/grt.rpt: -27.1 ps, TNS -1,064.3 ps, hold +11.0 ps
 and the worst paths) and its log, but for the router's run times, equal
 R21's. The 8 bytes lie outside what the dump reads; whether detailed
-route reads them is shown by its product below.
+route reads them is shown by its product: the routed database is
+identical in bytes to R21's, and so are the router's violation counts of
+every iteration (32,403 after the first, 0 after the last). The router
+took 1 h 28 min of detailed routing against R21's 1 h 16 min, on the
+same eight threads, with 35.2 GB at its peak.
 
 3. State
 ========
 
-The run goes on, and this record is renewed as its stages end. R21's
-stages and the sign-off command took about eight hours in all on this
-machine. Until this ``make signoff`` ends, the rebuild of the whole chain
-from an empty build folder stays open.
+At 20:50 UTC the run is in the ECO, which reads R21's routed database
+bit for bit, so that stage and the later ones have the inputs that R21c's
+had. Its first four rounds printed the same lines as R21b's (the ECO of
+R21c), from -10.6 ps on 3 endpoints to -8.1 ps on 2. The routed database
+is the last product compared here. The run goes
+on, and this record is renewed as its stages end; the sign-off command
+and the own checks take about 85 minutes after the views. Until this
+``make signoff`` ends, the rebuild of the whole chain from an empty build
+folder stays open, and nothing here is read as a sign-off of R22.
+
+A ``make signoff THREADS=8`` started again in the same clone and build
+folder goes on from the last finished stage, since each stage reruns
+only when its key or its input database is newer than its product.

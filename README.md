@@ -27,8 +27,9 @@ run `signoff run signoff/pimc.toml --release` on the same database ended
 SIGNOFF PASS pimc, 30 passed (runs/release_1_0.rst). The release run
 judged commit `e2aeaeb`; the commits after it change documents only. The
 whole chain with the last two flow changes has not yet finished in one
-`make signoff` from an empty build folder (run R22, in progress,
-runs/r22_clean_rebuild.rst). The layout figures come from run R21c,
+`make signoff` from an empty build folder: run R22
+(runs/r22_clean_rebuild.rst) rebuilt every stage up to the routed
+database bit for bit equal to R21's and goes on from the ECO. The layout figures come from run R21c,
 built with the flow of commit `88c51aa` (RTL of commit `391abdc`). Run R21 rebuilt the block from
 an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
 one endpoint. R21c went on from R21's routed database with two changes,
@@ -130,8 +131,9 @@ Open:
   chain with the ECO's capturing registers and the clock stage in one
   piece (R21 ran it before them; R21c's last stages ran in a second
   folder, runs/r21_clean_chain.rst, section 1). Run R22
-  (runs/r22_clean_rebuild.rst) is that rebuild; every stage it has
-  finished so far is bit-identical to R21's and R21c's.
+  (runs/r22_clean_rebuild.rst) is that rebuild: synthesis to detailed
+  route equal to R21's (global route's database equal in cells, nets and
+  guides, 8 bytes longer), the ECO and later stages not yet recorded.
 - Setup at SS holds by 0.2 ps. Global route without gate cloning in its
   first setup repair ended 0.5 ps better than R21 at the stage's end
   (-26.6 against -27.1 ps, runs/r21_clean_chain.rst, section 7), too
