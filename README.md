@@ -25,13 +25,16 @@ The block is **signed off** in run R21c and **released as 1.0**:
 check of `make signoff` passed, signoff/pending is empty, and the release
 run `signoff run signoff/pimc.toml --release` on the same database ended
 SIGNOFF PASS pimc, 30 passed (runs/release_1_0.rst). The release run
-judged commit `e2aeaeb`; the commits after it change documents only. The
-whole chain with the last two flow changes has not yet finished in one
-`make signoff` from an empty build folder: run R22
+judged commit `e2aeaeb`. The commits after it change documents, add the
+exhaustive check of a surviving mutant (`make mutant-weights`, in `make
+ci`) and a database dump for comparing runs (scripts/dump_db.tcl), and
+leave the RTL, the constraints, every stage's inputs and views/
+unchanged. The whole chain with the last two flow changes has not yet
+finished in one `make signoff` from an empty build folder: run R22
 (runs/r22_clean_rebuild.rst) rebuilt every stage up to the routed
-database bit for bit equal to R21's and goes on from the ECO. The layout figures come from run R21c,
-built with the flow of commit `88c51aa` (RTL of commit `391abdc`). Run R21 rebuilt the block from
-an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
+database bit for bit equal to R21's and goes on from the ECO. The layout
+figures come from run R21c, built with the flow of commit `88c51aa` (RTL
+of commit `391abdc`). Run R21 rebuilt the block from an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
 one endpoint. R21c went on from R21's routed database with two changes,
 each judged on that last path: the ECO swaps each failing path's
 capturing register too (commit `4af53cc`, -1.6 ps), and a stage after it
@@ -123,8 +126,9 @@ rtl and equivalence checks, DRC, LVS and routing (R21c); the planned size
 in the specification; the hand-off views of R21c, with the abstract, the
 three timing models and the clock latency table committed under views/
 and read back at the top; release 1.0, whose release run passed on
-R21c's database (runs/release_1_0.rst); the slice, scan, four-state, cell, floorplan
-and loop-latency checks, each with its failing demonstration.
+R21c's database (runs/release_1_0.rst); the slice, scan, four-state,
+cell, floorplan, loop-latency and mutant-weights checks, each with its
+failing demonstration.
 
 Open:
 - No `make signoff` from an empty build folder has yet finished the whole
