@@ -44,6 +44,11 @@ same stage in R21's build folder.
    8_cts.odb       17:08:23  identical
    9_grt.odb       18:50:27  8 bytes longer; cells, nets and guides identical
    10_route.odb    20:28:32  identical
+   10_eco.odb      21:27:57  identical to R21c's (13 rounds, -1.6 ps)
+   10_eco_clock    21:35:52  identical to R21c's (clk_skew_20 L to R, +0.2 ps)
+   11_final.odb    21:36:32  identical to R21c's
+   11_final.v      21:36:43  identical to R21c's
+   11_final.spef   21:37:57  equal but for its ``*DATE`` line
    ==============  ========  ==================================================
 
 Global route's database is the first that is not equal in bytes: R22's
@@ -65,11 +70,13 @@ same eight threads, with 35.2 GB at its peak.
 3. State
 ========
 
-At 20:50 UTC the run is in the ECO, which reads R21's routed database
-bit for bit, so that stage and the later ones have the inputs that R21c's
-had. Its first four rounds printed the same lines as R21b's (the ECO of
-R21c), from -10.6 ps on 3 endpoints to -8.1 ps on 2. The routed database
-is the last product compared here. The run goes
+The ECO read R21's routed database bit for bit and printed R21b's 16
+lines (13 rounds, -10.6 ps on 3 endpoints to -1.6 ps on 1; no hold
+endpoint below 0, no swap taken back for hold, hold at FF 8.5 ps in
+build/flow/reports/eco.rpt). The clock stage kept the same swap (clk_skew_20 from LVT to RVT,
+setup +0.2 ps, hold at FF 8.5 ps), and the final database and netlist
+equal R21c's in bytes. R22 has so far rebuilt R21c exactly from an empty
+build folder. The run goes
 on, and this record is renewed as its stages end; the sign-off command
 and the own checks take about 85 minutes after the views. Until this
 ``make signoff`` ends, the rebuild of the whole chain from an empty build

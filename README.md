@@ -32,7 +32,9 @@ leave the RTL, the constraints, every stage's inputs and views/
 unchanged. The whole chain with the last two flow changes has not yet
 finished in one `make signoff` from an empty build folder: run R22
 (runs/r22_clean_rebuild.rst) rebuilt every stage up to the routed
-database bit for bit equal to R21's and goes on from the ECO. The layout
+database bit for bit equal to R21's, and its ECO, clock stage, final
+database and netlist bit for bit equal to R21c's; its sign-off had not
+ended when this was written. The layout
 figures come from run R21c, built with the flow of commit `88c51aa` (RTL
 of commit `391abdc`). Run R21 rebuilt the block from an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
 one endpoint. R21c went on from R21's routed database with two changes,
@@ -137,7 +139,8 @@ Open:
   folder, runs/r21_clean_chain.rst, section 1). Run R22
   (runs/r22_clean_rebuild.rst) is that rebuild: synthesis to detailed
   route equal to R21's (global route's database equal in cells, nets and
-  guides, 8 bytes longer), the ECO and later stages not yet recorded.
+  guides, 8 bytes longer), the ECO to the final netlist equal to R21c's;
+  the views, the sign-off command and the own checks not yet recorded.
 - Setup at SS holds by 0.2 ps. Global route without gate cloning in its
   first setup repair ended 0.5 ps better than R21 at the stage's end
   (-26.6 against -27.1 ps, runs/r21_clean_chain.rst, section 7), too
