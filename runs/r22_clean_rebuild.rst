@@ -49,6 +49,9 @@ same stage in R21's build folder.
    11_final.odb    21:36:32  identical to R21c's
    11_final.v      21:36:43  identical to R21c's
    11_final.spef   21:37:57  equal but for its ``*DATE`` line
+   11_final.gds    21:42:47  equal but for the time stamps of its headers
+   handoff views   21:56:53  LEF, three Liberty models, latency table identical
+                             to views/
    ==============  ========  ==================================================
 
 Global route's database is the first that is not equal in bytes: R22's
@@ -67,17 +70,56 @@ every iteration (32,403 after the first, 0 after the last). The router
 took 1 h 28 min of detailed routing against R21's 1 h 16 min, on the
 same eight threads, with 35.2 GB at its peak.
 
-3. State
+The GDS was compared by scripts/gds_compare.py, record by record: all
+21,069,783 records are equal but the BGNLIB record and the 220 BGNSTR
+records, which carry the time of writing. Against R21's GDS (before
+R21c's ECO) the same script reports 5,245,802 differing records, most of
+them boundaries, paths and cell references, and exits 1.
+
+4. Own checks
+=============
+
+The own checks of ``make signoff`` ran on R22's final database from
+21:39 to 22:08 UTC, in the clean clone, by the same make targets and with
+the same databases as the recipe's loop, beside the views and the
+sign-off command, so that their result was known before the recipe's own
+loop reached them (six threads for the checks that take a count, against
+the recipe's eight; these checks read timing and layout only and do not
+depend on it):
+
+.. code-block:: text
+
+   SLICES PASS
+   SCAN PASS 16 chains, 4351 shift cycles, lengths 851 851 851 851 851 851 851 850 850 850 850 850 850 850 850 850
+   scan-shift-bad: the shift simulation failed on the broken chain, as it must
+   NETLIST BENCH PASS 11 of 11 tests on build/scan-shift/pimc_sim.v
+   netlist-bench-bad: the bench failed on the netlist with a broken residual flop, as it must
+   XCHECK PASS after 400 cycles
+   CLOCK PASS
+   check-clock-bad: the clock check failed on the placed database, which has no tree, as it must
+   SLVT cells        27808, 23.0% against at most 28.0%
+   CELLS PASS
+   FLOORPLAN PASS
+   check-floorplan-final-bad: the chain trace failed on the broken chain, as it must
+   BENCH PASS
+   own checks failed:[]
+
+The hand-off's latency table, written by the same clock script, equals
+views/pimc_clock_latency.rpt byte for byte, and the own clock check
+printed the same figures at SS (flops 218.8 to 322.7 ps, skew 103.9 ps).
+
+5. State
 ========
 
 The ECO read R21's routed database bit for bit and printed R21b's 16
 lines (13 rounds, -10.6 ps on 3 endpoints to -1.6 ps on 1; no hold
 endpoint below 0, no swap taken back for hold, hold at FF 8.5 ps in
-build/flow/reports/eco.rpt). The clock stage kept the same swap (clk_skew_20 from LVT to RVT,
-setup +0.2 ps, hold at FF 8.5 ps), and the final database and netlist
-equal R21c's in bytes. R22 has so far rebuilt R21c exactly from an empty
-build folder. The run goes
-on, and this record is renewed as its stages end; the sign-off command
+build/flow/reports/eco.rpt). The clock stage kept the same swap
+(clk_skew_20 from LVT to RVT, setup +0.2 ps, hold at FF 8.5 ps), and the
+final database and netlist equal R21c's in bytes. R22 has so far rebuilt
+R21c exactly from an empty build folder, and every own check passed on
+it. The sign-off command started at 21:56 UTC. The run goes on, and this
+record is renewed as its stages end; the sign-off command
 and the own checks take about 85 minutes after the views. Until this
 ``make signoff`` ends, the rebuild of the whole chain from an empty build
 folder stays open, and nothing here is read as a sign-off of R22.

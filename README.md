@@ -139,8 +139,10 @@ Open:
   folder, runs/r21_clean_chain.rst, section 1). Run R22
   (runs/r22_clean_rebuild.rst) is that rebuild: synthesis to detailed
   route equal to R21's (global route's database equal in cells, nets and
-  guides, 8 bytes longer), the ECO to the final netlist equal to R21c's;
-  the views, the sign-off command and the own checks not yet recorded.
+  guides, 8 bytes longer), the ECO to the final netlist equal to R21c's,
+  the GDS equal but for its time stamps, the views identical to views/,
+  and every own check passed on it; its sign-off command not yet
+  recorded.
 - Setup at SS holds by 0.2 ps. Global route without gate cloning in its
   first setup repair ended 0.5 ps better than R21 at the stage's end
   (-26.6 against -27.1 ps, runs/r21_clean_chain.rst, section 7), too
