@@ -27,14 +27,16 @@ run `signoff run signoff/pimc.toml --release` on the same database ended
 SIGNOFF PASS pimc, 30 passed (runs/release_1_0.rst). The release run
 judged commit `e2aeaeb`. The commits after it change documents, add the
 exhaustive check of a surviving mutant (`make mutant-weights`, in `make
-ci`) and a database dump for comparing runs (scripts/dump_db.tcl), and
+ci`) and a database dump and a GDS comparison for comparing runs
+(scripts/dump_db.tcl, scripts/gds_compare.py), and
 leave the RTL, the constraints, every stage's inputs and views/
 unchanged. The whole chain with the last two flow changes has not yet
 finished in one `make signoff` from an empty build folder: run R22
 (runs/r22_clean_rebuild.rst) rebuilt every stage up to the routed
 database bit for bit equal to R21's, and its ECO, clock stage, final
-database and netlist bit for bit equal to R21c's; its sign-off had not
-ended when this was written. The layout
+database and netlist bit for bit equal to R21c's, its views identical
+to views/ and every own check passed; its sign-off command had not ended
+when this was written. The layout
 figures come from run R21c, built with the flow of commit `88c51aa` (RTL
 of commit `391abdc`). Run R21 rebuilt the block from an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
 one endpoint. R21c went on from R21's routed database with two changes,
