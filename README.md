@@ -30,13 +30,12 @@ exhaustive check of a surviving mutant (`make mutant-weights`, in `make
 ci`) and a database dump and a GDS comparison for comparing runs
 (scripts/dump_db.tcl, scripts/gds_compare.py), and
 leave the RTL, the constraints, every stage's inputs and views/
-unchanged. The whole chain with the last two flow changes has not yet
-finished in one `make signoff` from an empty build folder: run R22
-(runs/r22_clean_rebuild.rst) rebuilt every stage up to the routed
-database bit for bit equal to R21's, and its ECO, clock stage, final
-database and netlist bit for bit equal to R21c's, its views identical
-to views/ and every own check passed; its sign-off command had not ended
-when this was written. The layout
+unchanged. Run R22 (runs/r22_clean_rebuild.rst), `make signoff
+THREADS=8` from an empty build folder at commit `e2aeaeb`, rebuilt every
+stage, the ECO and the clock stage included, bit for bit equal to R21's
+and R21c's (global route's database equal in cells, nets and guides, the
+GDS and SPEF but for their time stamps), and its sign-off command ended
+SIGNOFF PASS, 29 passed; every own check passed on its final database. The layout
 figures come from run R21c, built with the flow of commit `88c51aa` (RTL
 of commit `391abdc`). Run R21 rebuilt the block from an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
 one endpoint. R21c went on from R21's routed database with two changes,
@@ -118,7 +117,8 @@ sign-off again. The first sign-off of R21 (`make signoff`, SIGNOFF OPEN)
 missed setup at SS by 9.5 ps on one endpoint and passed everything else,
 the own checks included.
 
-Closed: the specification, interface, review tables (R1 to R16 and the
+Closed: the rebuild of the whole chain from an empty build folder in one
+`make signoff` (R22, SIGNOFF PASS); the specification, interface, review tables (R1 to R16 and the
 layout findings S1 to V1) and integration notes; the reference model and
 its cases; the full RTL at TAPS = 2, frozen; the testbench, coverage and
 mutants; the constraints of both modes, with the scan enable timed in
@@ -135,16 +135,6 @@ cell, floorplan, loop-latency and mutant-weights checks, each with its
 failing demonstration.
 
 Open:
-- No `make signoff` from an empty build folder has yet finished the whole
-  chain with the ECO's capturing registers and the clock stage in one
-  piece (R21 ran it before them; R21c's last stages ran in a second
-  folder, runs/r21_clean_chain.rst, section 1). Run R22
-  (runs/r22_clean_rebuild.rst) is that rebuild: synthesis to detailed
-  route equal to R21's (global route's database equal in cells, nets and
-  guides, 8 bytes longer), the ECO to the final netlist equal to R21c's,
-  the GDS equal but for its time stamps, the views identical to views/,
-  and every own check passed on it; its sign-off command not yet
-  recorded.
 - Setup at SS holds by 0.2 ps. Global route without gate cloning in its
   first setup repair ended 0.5 ps better than R21 at the stage's end
   (-26.6 against -27.1 ps, runs/r21_clean_chain.rst, section 7), too
