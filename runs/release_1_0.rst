@@ -177,12 +177,11 @@ back, and the views were not checked inside a real chip.
 
 * Setup at SS holds by 0.2 ps. Any change to the layout needs the whole
   sign-off again.
-* The whole chain from an empty build folder with the ECO's capturing
-  registers and the clock stage has not yet finished in one ``make
-  signoff``; R21 rebuilt every stage up to the routed database from an
-  empty folder, and R21c's later stages ran with the Makefile's commands
-  in a second folder (R21c's record, section 1). Run R22 (runs/r22_clean_rebuild.rst)
-  is that rebuild.
+* When the release run ran, the whole chain with the ECO's capturing
+  registers and the clock stage had not yet run in one ``make signoff``
+  from an empty build folder. Run R22 (runs/r22_clean_rebuild.rst) did so
+  afterwards at the same commit, rebuilt R21c bit for bit and ended
+  SIGNOFF PASS with every own check passed.
 * The spline's product logic stays outside the slice column (review
   finding S1), the scan-enable tree is a chain of 22 buffers (1,985 ps at
   SS), two mutants survive with no output effect, and the block resets
