@@ -171,6 +171,6 @@ identical to the committed one (R21c's). The chain with the ECO's
 capturing registers and the clock stage has therefore run in one ``make
 signoff`` from an empty build folder and signed off.
 
-When this record was written, the recipe's own loop of the same checks,
-after the sign-off command, was still running; section 3 holds the
-results of the same targets on the same database.
+The recipe's own loop of the same checks then ran after the sign-off
+command and ended at 23:13 UTC with ``signoff: the command and every own
+check passed``; ``make signoff`` exited 0.
