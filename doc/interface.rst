@@ -25,6 +25,7 @@ the sample's slot (section 4.1 of the specification).
    configuration takes effect                      samples with slot               t+2 or later
    alarm after a dropped sample or refused word    ``stat_alarm[p]`` high          t+2
    alarm after a missing entry                     ``stat_alarm[p]`` high          s+1
+   alarm after a saturated residual (release 1.1)  ``stat_alarm[p]`` high          s+9
    start of reset (``rst_n`` low from t0)          outputs low after the clear     t0+3
    end of reset (``rst_n`` high from t1)           ``stat_ready`` high             t1+66
    ==============================================  ==============================  =====================
@@ -92,6 +93,11 @@ as shown in the following table. Where the order is free, the table says so.
    clear engine and traffic                              cannot meet: inputs are ignored until ``stat_ready`` rises after the
                                                          clear
    alarm cause and ALARM_CLEAR in one cycle              the alarm stays set
+   saturated residual of slot s and ALARM_CLEAR in       release 1.1: they meet for a word in cycle s+7, and the alarm stays
+   cycle t                                               set; a word in s+8 or later clears it from t+2; a word in s+6 or
+                                                         earlier clears it, and the alarm rises again in s+9
+   DISABLE in cycle t, then ALARM_CLEAR, with a          release 1.1: the sample finishes and raises the alarm again, up to
+   saturating sample of the path in the pipeline         t+10, on the disabled path; a clear word in t+9 or later is final
    ``rst_n`` falling in mid-traffic (low from t0)        inputs of t0 and t0+1 are accepted, and outputs run on as usual
                                                          through t0+2; inputs of t0+2 are ignored; from t0+3
                                                          ``res_valid``, ``stat_ready`` and ``stat_alarm`` are low; samples

@@ -564,7 +564,27 @@ or ALARM_CLEAR. A set in the same cycle as a clear wins.
    a reference or receive sample of path p dropped in cycle t   t+2
    receive sample of path p with no entry at slot s             s+1
    refused configuration word of path p in cycle t              t+2
+   saturated residual of path p at slot s (release 1.1)         s+9
    ==========================================================  ===================
+
+Release 1.0 has the first three causes. Release 1.1 adds the saturated
+residual and changes nothing else. A residual saturates when the rounded
+value of its I or its Q part lies outside -32,768 to 32,767 in cycle 7 and is
+clipped to 0x7FFF or 0x8000. Only a sample that uses an entry can saturate,
+so a receive sample that passes through (index below D, a missing entry or a
+disabled path) never raises this cause, even at full scale. The cause is set
+in cycle s+8, together with ``res_valid[p]``, so the alarm rises one cycle
+after the residual.
+
+Because the new cause is set later than the others, two cases need a rule.
+An ALARM_CLEAR word of path p in cycle t clears in cycle t+1, so it meets
+the set of a saturated sample with slot s when t = s+7, and the alarm then
+stays set. A word in s+8 or later clears the alarm from t+2, and a word in
+s+6 or earlier clears it first, after which the alarm rises again in s+9. A
+DISABLE word in cycle t lets the samples with slot before t+2 finish, so
+one of them can still set the alarm in cycle t+9 at the latest, on a path
+that is already disabled. An ALARM_CLEAR word of that path in cycle t+9 or
+later is final: no sample of the earlier enable can raise the alarm after it.
 
 A configuration word is refused for a DELAY out of range or on an enabled path,
 a LOAD that is not accepted, a STAGE word or an ENABLE of the load's path while
