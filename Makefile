@@ -248,7 +248,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 
 .PHONY: cases cases-check bench bench-selftest xcheck xcheck-fault slices-check slices-check-bad ci \
-        signoff check-floorplan-final check-floorplan-final-bad loop-latency handoff readback scan-shift scan-shift-bad \
+        signoff signoff-1.0 check-floorplan-final check-floorplan-final-bad loop-latency handoff readback scan-shift scan-shift-bad \
         check-clock check-clock-bad check-cells check-cells-bad bump-map mutant-weights mutant-weights-bad
 
 cases:
@@ -289,7 +289,8 @@ xcheck-fault:
 SLICES_DB ?= $(FLOW)/6_place.odb
 
 slices-check:
-	DB=$(SLICES_DB) $(OPENROAD) -exit -no_init scripts/check_slices.tcl 2>&1 | tee $(FLOW)/reports/slices_check.rpt
+	mkdir -p $(REPORTS)
+	DB=$(SLICES_DB) $(OPENROAD) -exit -no_init scripts/check_slices.tcl 2>&1 | tee $(REPORTS)/slices_check.rpt
 
 # The same check on a copy with two bits swapped
 slices-check-bad:
@@ -303,10 +304,18 @@ slices-check-bad:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check bench bench-selftest xcheck xcheck-fault check-floorplan-bad mutant-weights mutant-weights-bad
-	$(MAKE) --no-print-directory ci-flow
+# Release 1.1's bench and patched synthesis (eco/eco.mk) run beside release
+# 1.0's checks, and its cone copy runs once both netlists are there
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory eco-ci THREADS=4 > build/eco-ci.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory cases-check bench bench-selftest xcheck xcheck-fault check-floorplan-bad \
+	    mutant-weights mutant-weights-bad ci-flow || { wait $$eco; exit 1; }; \
+	wait $$eco || { tail -40 build/eco-ci.log; echo "ci: release 1.1's bench or synthesis failed"; exit 1; }
+	grep -E '^(PASS|FAIL|SIGNOFF)' build/eco-ci.log
 	$(MAKE) --no-print-directory slices-check SLICES_DB=$(FLOW)/5_gpl.odb
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) --no-print-directory eco-cones-check eco-cones-bad
+	@echo "ci: 13 passed, 0 failed"
 
 # The survivor of the mutant draw in the W0 numerator (bit 8 of its first
 # difference inverted) against pimc_weights over every envelope: the outputs
@@ -335,15 +344,16 @@ bench-selftest:
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the block to GDS, then runs the sign-off command and the
-# project's own checks. Every check runs even when an earlier one fails, and
-# the target fails if any did.
+# signoff-1.0 rebuilds release 1.0 to GDS, then runs its sign-off command
+# and the project's own checks. Every check runs even when an earlier one
+# fails, and the target fails if any did. make signoff (eco/eco.mk) does the
+# same for release 1.1 on top of it.
 FINAL_DB := $(FLOW)/11_final.odb
 OWN_CHECKS := slices-check scan-shift scan-shift-bad netlist-bench netlist-bench-bad xcheck \
               check-clock check-clock-bad check-cells check-floorplan-final check-floorplan-final-bad \
               loop-latency
 
-signoff: $(FLOW)/11_final.gds
+signoff-1.0: $(FLOW)/11_final.gds
 	mkdir -p build/signoff
 	failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
@@ -359,30 +369,40 @@ signoff: $(FLOW)/11_final.gds
 # The bench's eleven tests on the final netlist as scan-shift writes it for
 # simulation, and on a copy with one residual flop's D pin tied low, which
 # must fail
-NETLIST_SIM := build/scan-shift/pimc_sim.v
+SCAN_WORK   ?= build/scan-shift
+NETLIST_SIM ?= $(SCAN_WORK)/pimc_sim.v
+BENCH_TB    ?= tb/pimc_tb.sv
+BENCH_CASES ?= tests/cases
+BENCH_TESTS ?= reset config paths workload errors modes load burst loop depth random
+NETLIST_BENCH := BENCH_TB=$(BENCH_TB) BENCH_TESTS="$(BENCH_TESTS)" \
+                 BENCH_CASES=$(filter-out tests/cases,$(BENCH_CASES)) scripts/netlist_bench.sh
+
 netlist-bench:
-	scripts/netlist_bench.sh $(NETLIST_SIM) build/netlist-bench | tee build/netlist-bench.log
+	$(NETLIST_BENCH) $(NETLIST_SIM) build/netlist-bench | tee build/netlist-bench.log
 	grep -q '^NETLIST BENCH PASS' build/netlist-bench.log
 
 netlist-bench-bad:
-	! scripts/netlist_bench.sh $(NETLIST_SIM) build/netlist-bench-bad \
+	! $(NETLIST_BENCH) $(NETLIST_SIM) build/netlist-bench-bad \
 	    'u_loop.u_residual.res_data[0]$$_DFFE_PP_' > build/netlist-bench-bad.log 2>&1
 	grep -q '^NETLIST BENCH FAIL in:' build/netlist-bench-bad.log
 	@echo "netlist-bench-bad: the bench failed on the netlist with a broken residual flop, as it must"
 
 # Shift through all sixteen chains of the final netlist, and once through a
 # copy with one flop taken out of chain 5, which must fail
-CHECK_DB   ?= $(FINAL_DB)
-SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py --db $(CHECK_DB) \
-              --chains $(FLOW)/reports/chains.tsv --stitch-report $(FLOW)/reports/stitch.rpt
+CHECK_DB    ?= $(FINAL_DB)
+REPORTS     ?= $(FLOW)/reports
+SCAN_CHAINS ?= $(FLOW)/reports/chains.tsv
+SCAN_STITCH ?= $(FLOW)/reports/stitch.rpt
+SCAN_SHIFT  := $(PYTHON) scripts/scan_shift.py --db $(CHECK_DB) \
+               --chains $(SCAN_CHAINS) --stitch-report $(SCAN_STITCH)
 
 scan-shift:
-	$(SCAN_SHIFT) --work build/scan-shift 2>&1 | tee $(FLOW)/reports/scan_shift.rpt
-	grep -q '^SCAN PASS' $(FLOW)/reports/scan_shift.rpt
+	$(SCAN_SHIFT) --work $(SCAN_WORK) 2>&1 | tee $(REPORTS)/scan_shift.rpt
+	grep -q '^SCAN PASS' $(REPORTS)/scan_shift.rpt
 
 scan-shift-bad:
 	mkdir -p build/scratch
-	! $(SCAN_SHIFT) --work build/scan-shift-bad --skip-flop 5:400 > build/scratch/scan_shift_bad.log 2>&1
+	! $(SCAN_SHIFT) --work $(SCAN_WORK)-bad --skip-flop 5:400 > build/scratch/scan_shift_bad.log 2>&1
 	grep -q '^SCAN FAIL 1 of 16 chains, first mismatch on chain 5' build/scratch/scan_shift_bad.log
 	@echo "scan-shift-bad: the shift simulation failed on the broken chain, as it must"
 
@@ -392,8 +412,8 @@ CHECK_SPEF ?= $(FLOW)/11_final.spef
 PLACED     ?= $(FLOW)/6_place.odb
 
 check-clock:
-	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(STAGE) scripts/check_clock.tcl \
-	    2>&1 | tee $(FLOW)/logs/check_clock.log
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(REPORTS)/clock_latency.rpt \
+	    $(STAGE) scripts/check_clock.tcl 2>&1 | tee $(REPORTS)/check_clock.log
 
 # The placed database has no tree, so the check must fail on it
 check-clock-bad:
@@ -407,7 +427,7 @@ check-clock-bad:
 # SLVT share and utilization
 check-cells:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -exit -no_init scripts/check_cells.tcl \
-	    2>&1 | tee $(FLOW)/logs/check_cells.log
+	    2>&1 | tee $(REPORTS)/check_cells.log
 
 # A 20% SLVT limit, below the design's share, so the check must fail
 check-cells-bad:
@@ -419,8 +439,8 @@ check-cells-bad:
 
 check-floorplan-final:
 	FLOORPLAN_DB=$(CHECK_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	    scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/reports/check_floorplan_final.rpt
-	grep -q '^FLOORPLAN PASS' $(FLOW)/reports/check_floorplan_final.rpt
+	    scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_final.rpt
+	grep -q '^FLOORPLAN PASS' $(REPORTS)/check_floorplan_final.rpt
 
 # The same check on a copy whose first scan flop has lost its scan input
 check-floorplan-final-bad:
@@ -436,9 +456,10 @@ check-floorplan-final-bad:
 loop-latency:
 	mkdir -p build/loop-latency
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module pimc_tb \
-	    --Mdir build/loop-latency -o bench tb/pimc_tb.sv $(RTL_FILES) tb/macros/*.sv \
+	    --Mdir build/loop-latency -o bench $(BENCH_TB) $(RTL_FILES) tb/macros/*.sv \
 	    tb/xcheck/icg_cell.v > build/loop-latency/build.log
-	build/loop-latency/bench +test=loop +period_ns=0.889 > build/loop-latency/loop.log
+	build/loop-latency/bench +test=loop $(if $(filter tests/cases,$(BENCH_CASES)),,+cases=$(BENCH_CASES)) \
+	    +period_ns=0.889 > build/loop-latency/loop.log
 	grep -E '^BENCH (PASS|FAIL)' build/loop-latency/loop.log
 	grep -q '^BENCH PASS' build/loop-latency/loop.log
 	! grep -q '^BENCH FAIL' build/loop-latency/loop.log
@@ -449,36 +470,93 @@ loop-latency:
 
 # GDS, LEF abstract, routed netlist, constraints, and SPEF and Liberty for
 # each corner, each corner in a session of its own. The views are written
-# again only when the final layout or a script that writes them is newer
-# than the last complete hand-off, so make signoff after make handoff does
-# not write them twice.
-HANDOFF_DONE := $(FLOW)/handoff/done
+# again only when the layout or a script that writes them is newer than the
+# last complete hand-off, so make signoff after make handoff does not write
+# them twice. A later release hands off its own database into its own
+# folder through the four HANDOFF variables.
+HANDOFF_DB   ?= $(FLOW)/11_final.odb
+HANDOFF_SPEF ?= $(FLOW)/11_final.spef
+HANDOFF_GDS  ?= $(FLOW)/11_final.gds
+HANDOFF_DIR  ?= $(FLOW)/handoff
+HANDOFF_LOGS := $(dir $(HANDOFF_DIR))logs
+HANDOFF_WORK := $(dir $(HANDOFF_DIR))handoff_sdc
+HANDOFF_ENV  := HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_GDS=$(HANDOFF_GDS) \
+                HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_DONE := $(HANDOFF_DIR)/done
+CHECK_SDC    := tclsh scripts/check_sdc.tcl
+
+.PHONY: handoff-sdc-bad release-views
+
 handoff: $(HANDOFF_DONE)
 
-$(HANDOFF_DONE): $(FLOW)/11_final.gds flow/handoff.tcl flow/setup.tcl flow/pimc_flow.sdc \
-                 constraints/pimc_func.sdc constraints/pimc_shift.sdc scripts/check_clock.tcl
-	rm -f $@
+# The constraints are written by scripts/handoff_sdc.tcl in plain SDC, one
+# block set for the netlist and a budget set for the timing views, and the
+# check refuses any of them that would read another file
+$(HANDOFF_DONE): $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff.tcl flow/setup.tcl flow/corners.tcl \
+                 flow/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc \
+                 scripts/check_clock.tcl scripts/handoff_sdc.tcl scripts/check_sdc.tcl
+	rm -f $@ $(HANDOFF_DIR)/*.sdc
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	for corner in SS TT FF; do \
-	    CORNER=$$corner $(STAGE) flow/handoff.tcl 2>&1 | tee $(FLOW)/logs/handoff_$$corner.log || exit 1; \
+	    CORNER=$$corner $(HANDOFF_ENV) $(STAGE) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/handoff_$$corner.log || exit 1; \
 	done
-	cp $(FLOW)/11_final.gds $(FLOW)/handoff/pimc.gds
-	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FLOW)/11_final.spef CHECK_REPORT=$(FLOW)/handoff/pimc_clock_latency.rpt \
-	    $(STAGE) scripts/check_clock.tcl 2>&1 | tee $(FLOW)/logs/handoff_clock.log
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/pimc.gds
+	CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(HANDOFF_SPEF) CHECK_REPORT=$(HANDOFF_DIR)/pimc_clock_latency.rpt \
+	    $(STAGE) scripts/check_clock.tcl 2>&1 | tee $(HANDOFF_LOGS)/handoff_clock.log
+	for mode in func shift; do \
+	    MODE=$$mode $(HANDOFF_ENV) $(STAGE) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/handoff_sdc_$$mode.log || exit 1; \
+	done
+	$(CHECK_SDC) $(HANDOFF_DIR)/*.sdc 2>&1 | tee $(HANDOFF_LOGS)/handoff_check_sdc.log
 	touch $@
 
-# The released views of views/ from the last hand-off; each names its generator
-release-views:
-	mkdir -p views
-	cp $(FLOW)/handoff/pimc.lef $(FLOW)/handoff/pimc_SS.lib $(FLOW)/handoff/pimc_TT.lib \
-	    $(FLOW)/handoff/pimc_FF.lib $(FLOW)/handoff/pimc_clock_latency.rpt views/
+# A copy of the delivered block constraints that sources the sign-off
+# helper again and takes its reference pin from it. The check must fail on
+# it, after passing the file that it was made from.
+HANDOFF_BAD := $(dir $(HANDOFF_DIR))handoff-sdc-bad
 
-# The hand-off views read back in a top netlist, each corner in a session of
-# its own
+handoff-sdc-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	$(CHECK_SDC) $(HANDOFF_DIR)/pimc_func.sdc
+	sed -e '/^create_clock /a source /opt/signoff/sdc.tcl\nset outside [at_mean_arrival clk]' \
+	    -e '0,/-clock clk -reference_pin \[get_pins {[^}]*}\]/s//{*}$$outside/' \
+	    $(HANDOFF_DIR)/pimc_func.sdc > $(HANDOFF_BAD)/pimc_func.sdc
+	! $(CHECK_SDC) $(HANDOFF_BAD)/pimc_func.sdc > $(HANDOFF_BAD)/check_sdc.log 2>&1
+	cat $(HANDOFF_BAD)/check_sdc.log
+	grep -q 'names a path (/opt/signoff/sdc.tcl)' $(HANDOFF_BAD)/check_sdc.log
+	grep -q 'source is not a command of plain SDC' $(HANDOFF_BAD)/check_sdc.log
+	grep -q 'at_mean_arrival is not a command of plain SDC' $(HANDOFF_BAD)/check_sdc.log
+	grep -q 'can.t read "outside"' $(HANDOFF_BAD)/check_sdc.log
+	grep -q '^SDC FAIL' $(HANDOFF_BAD)/check_sdc.log
+	@echo "handoff-sdc-bad: the constraint check failed on the copy that sources the sign-off helper, as it must"
+
+# The released views of VIEWS_DIR from the last hand-off; each names its
+# generator
+VIEWS_DIR ?= views/1.0
+
+release-views:
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_DIR)/pimc.lef $(HANDOFF_DIR)/pimc_SS.lib $(HANDOFF_DIR)/pimc_TT.lib \
+	    $(HANDOFF_DIR)/pimc_FF.lib $(HANDOFF_DIR)/pimc_clock_latency.rpt $(VIEWS_DIR)/
+
+# The hand-off read back at each corner in a session of its own: the
+# abstract and timing view in a top netlist with the budget constraints,
+# and the routed netlist with its parasitics and the block constraints of
+# each mode
+READBACK_DIR := $(dir $(HANDOFF_DIR))readback
+READBACK_SETS := timing:func netlist:func netlist:shift
+
 readback:
-	mkdir -p $(FLOW)/logs
+	mkdir -p $(HANDOFF_LOGS) $(READBACK_DIR)
 	for corner in SS TT FF; do \
-	    CORNER=$$corner $(STAGE) scripts/readback.tcl 2>&1 | tee $(FLOW)/logs/readback_$$corner.log || exit 1; \
+	    for set in $(READBACK_SETS); do \
+	        views=$${set%:*}; mode=$${set#*:}; \
+	        VIEWS=$$views MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	            OUT=$(READBACK_DIR) $(STAGE) scripts/readback.tcl \
+	            2>&1 | tee $(HANDOFF_LOGS)/readback_$${views}_$${mode}_$$corner.log || exit 1; \
+	    done; \
 	done
+	grep -h -E '_slack' $(READBACK_DIR)/readback_*_*_*.tsv | column -t
 
 # The [power] source lists of signoff/pimc.toml, from the power grid
 bump-map: $(FLOW)/4_pdn.odb
@@ -490,3 +568,9 @@ picture: $(FLOW)/11_final.odb
 	DB=$(FLOW)/11_final.odb PNG=$(FLOW)/reports/layout.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl
 	convert $(FLOW)/reports/layout.png -resize 640x -colors 64 PNG8:runs/layout.png
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk

@@ -26,25 +26,27 @@ made it.
 ``make handoff`` writes the views below into build/flow/handoff, each timing
 view in an OpenROAD session of its own corner, and the clock latency table
 of section 5. The abstract, the three timing views and the latency table
-are released views: ``make release-views`` copies them to views/, each
-names its generator in its first lines, and the sign-off's rebuilt check
-holds the committed copies equal to the ones that ``make signoff`` builds
-(run R21c, 5 of 5). The layout, netlist, constraints and parasitics stay
-build products. The released views are of run R21c (section 9).
+are released views: ``make release-views`` copies them to views/1.0
+(VIEWS_DIR), each names its generator in its first lines, and the
+sign-off's rebuilt check holds the committed copies equal to the ones that
+``make signoff`` builds (run R21c, 5 of 5). The layout, netlist,
+constraints and parasitics stay build products. The released views are of
+run R21c (section 9).
 
 .. table:: Hand-off views
 
-   ==========================  ==============================================
+   ==========================  ===========================================================================
    View                        File
-   ==========================  ==============================================
+   ==========================  ===========================================================================
    layout                      pimc.gds
    abstract                    pimc.lef
    routed netlist              pimc.v
-   constraints                 pimc_func.sdc, pimc_shift.sdc
+   block constraints           pimc_func.sdc, pimc_shift.sdc
+   budget constraints          pimc_func_budget_SS.sdc, pimc_func_budget_TT.sdc, pimc_func_budget_FF.sdc
    parasitics                  pimc_SS.spef, pimc_TT.spef, pimc_FF.spef
    timing views                pimc_SS.lib, pimc_TT.lib, pimc_FF.lib
    clock latency table         pimc_clock_latency.rpt
-   ==========================  ==============================================
+   ==========================  ===========================================================================
 
 The timing views are written with the clock port driven ideally, so that
 the clock port's driving cell is not counted into every arc. The SRAM
@@ -63,10 +65,100 @@ clock the arcs are used as written. Each output has one clock-to-output
 delay in the view, used for setup and hold alike, so a top-level hold
 check at the outputs does not replace the block's own.
 
-``make readback`` reads the abstract and each corner's timing view back
-into a top netlist that holds the block once, with the clock and the port
-budgets of section 4, and writes the worst port slacks of each port group
-and the clock tree paths of each corner to build/flow/readback.
+``make readback`` reads the hand-off back at each corner in two ways. The
+abstract and the timing view go into a top netlist that holds the block
+once, with the budget constraints of the corner and nothing else. The
+routed netlist is timed with its parasitics and the block constraints of
+each mode. Both write the worst slack of each port group, and the timing
+view also its clock tree paths, to build/flow/readback.
+
+2.1 Constraints
+---------------
+
+The hand-off holds two sets of constraints in plain SDC, written by
+``make handoff`` (scripts/handoff_sdc.tcl) from the constraints of each
+mode and the final database. No file of either set reads another file or
+calls a procedure of a tool or of the flow, and the hand-off fails when
+one does (scripts/check_sdc.tcl). The two sets are compared in the
+following table.
+
+.. table:: Hand-off constraint sets
+
+   ======  =============================  ==========================  ==========  =======================================
+   Set     Files                          Read with                   Derates     Port budgets count from
+   ======  =============================  ==========================  ==========  =======================================
+   block   pimc_func.sdc, pimc_shift.sdc  pimc.v, pimc_CORNER.spef    5% and 10%  the clock at one register's clock pin
+   budget  pimc_func_budget_CORNER.sdc    pimc_CORNER.lib             none        the mean clock arrival of the corner
+   ======  =============================  ==========================  ==========  =======================================
+
+The block set holds every constraint of its mode as the sign-off reads it,
+with the clock propagated through the block's tree. Its budgets name the
+register by ``-reference_pin``, and the register is the one that lies
+nearest the mean clock arrival at all three corners
+(``u_loop.x_q[1][35]$_DFF_P_/CLK`` in release 1.0). Read back with the
+netlist, the set gives the timer exactly the constraints that the project's
+own files give it.
+
+The budget set serves the timing views, whose arcs already hold the
+insertion delay and the derates, so it sets neither. It covers functional
+mode, the mode in which the views are written, and scan shift is timed with
+the block set. Each corner has a file of its own, because each budget is
+moved by the mean clock arrival at the registers as the sign-off measures
+it. The mean is added to every input budget and taken off every output
+budget, the minimum budgets included. Note that the mean of the latency
+table in section 5 (256.5 ps at SS) is the latest arrival with the late
+derate, and is not this reference. The figures of release 1.0 are listed
+in the following table.
+
+.. table:: Budget constraints of release 1.0 (ps)
+
+   ======  ============  ============  ============  ============  ==========
+   Corner  Mean arrival  ``ref_`` max  ``rx_`` max   Output max    Input min
+   ======  ============  ============  ============  ============  ==========
+   SS      237.0         592.0         637.0         208.0         237.0
+   TT      189.5         544.5         589.5         255.5         189.5
+   FF      166.0         521.0         566.0         279.0         166.0
+   ======  ============  ============  ============  ============  ==========
+
+The output minimum is the negative of the mean, and ``scan_in`` takes the
+``rx_`` figure. The clock of the budget set is propagated. No network stands
+in front of the block's pin, so the clock arrives there at its edge and the
+timer uses the view's arcs as written. With an ideal clock, OpenSTA would
+take the view's clock tree path off every arc as described above, and the
+budgets would then be counted from the earliest or latest sink instead of
+from the mean.
+
+``make readback`` on the hand-off of run R21c gave the worst port slacks
+of functional mode in the following table, beside the sign-off's of the
+same run.
+
+.. table:: Read-back of release 1.0, worst port slack in functional mode (ps)
+
+   ======  ===========  ==========  ============  ===========  ==============  =============
+   Corner  Block setup  Block hold  Budget setup  Budget hold  Sign-off setup  Sign-off hold
+   ======  ===========  ==========  ============  ===========  ==============  =============
+   SS      7.9          48.0        61.1          80.3         6.0             45.2
+   TT      131.0        33.0        170.7         59.1         130.3           32.6
+   FF      195.9        14.5        228.8         37.5         195.0           14.6
+   ======  ===========  ==========  ============  ===========  ==============  =============
+
+The block set agrees with the sign-off within 3 ps at every port group.
+The difference is the reference register, which the sign-off picks at each
+corner alone and the hand-off once for all three. Over all paths the block
+set gives the sign-off's worst slacks (0.2 ps setup and 27.1 ps hold at
+SS, 8.5 ps hold at FF), and in scan shift it gives 466.7 ps setup at SS.
+
+The budget set with the timing view reads 21 to 53 ps more setup slack
+and 22 to 38 ps more hold slack at the inputs, and 10 to 38 ps more hold
+slack at the outputs. Output setup agrees within 4 ps. About 20 ps at SS
+is the reference, which adds slack at the inputs and takes it off at the
+outputs. The sign-off takes the late or the early arrival at the reference
+register (about 256 ps and 219 ps at SS), whereas the budget set counts
+from the mean without a derate. The rest comes from the view, whose arcs
+are more optimistic than the flat timing and whose single clock-to-output
+delay serves setup and hold alike. The interface must therefore be signed
+against the block set, and the budget set serves planning with the timing
+views.
 
 3. Pins
 =======
@@ -297,7 +389,7 @@ stitched by location after placement, so their lengths follow the number
 of scan flip-flops in each run. In runs R17 to R21c they held 13,607
 flip-flops, as listed in the following table (scan-shift of R21c).
 
-.. table:: Scan chains (runs R17 to R21c)
+.. table:: Scan chains of release 1.0 (runs R17 to R21c)
 
    =======  ======================================  ========================================  ======  ==============
    Chains   Inputs                                  Outputs                                   Length  At the output
@@ -306,9 +398,22 @@ flip-flops, as listed in the following table (scan-shift of R21c).
    7 to 15  ``scan_in[7]`` to ``scan_in[15]``       ``scan_out[7]`` to ``scan_out[15]``       850     true
    =======  ======================================  ========================================  ======  ==============
 
+Release 1.1 inserts its four new flip-flops into chains 7 to 10, one each
+(build/eco/reports/stitch.rpt), so those chains grow to 851 and invert, as
+the following table shows. The test program of 1.0 does not fit 1.1.
+
+.. table:: Scan chains of release 1.1
+
+   ========  ======================================  ========================================  ======  ==============
+   Chains    Inputs                                  Outputs                                   Length  At the output
+   ========  ======================================  ========================================  ======  ==============
+   0 to 10   ``scan_in[0]`` to ``scan_in[10]``       ``scan_out[0]`` to ``scan_out[10]``       851     inverted
+   11 to 15  ``scan_in[11]`` to ``scan_in[15]``      ``scan_out[11]`` to ``scan_out[15]``      850     true
+   ========  ======================================  ========================================  ======  ==============
+
 The scan flip-flops have an inverted output only, so every stage inverts
 and a chain of odd length inverts its data. A full load takes 851 shift
-cycles. The stitching stage writes the chain order to
+cycles in both releases, over 13,607 flip-flops in 1.0 and 13,611 in 1.1. The stitching stage writes the chain order to
 build/flow/reports/chains.tsv. The two flip-flops of the reset synchronizer
 are on no chain.
 

@@ -7,14 +7,19 @@
 # writes it for simulation, every cell as its RVT twin) with the kit's cell
 # models, and runs every test of the bench at 889 ps. BROKEN_FLOP names one
 # flip-flop whose D pin is tied low in a copy, to show that the check fails.
-# Prints NETLIST BENCH PASS only when every test ends with BENCH PASS.
+# BENCH_TB, BENCH_TESTS and BENCH_CASES take another bench, its tests and
+# the folder of its cases (release 1.1's patched copy). Prints NETLIST BENCH
+# PASS only when every test ends with BENCH PASS.
 
 set -uo pipefail
 
 netlist=$1
 work=$2
 broken=${3:-}
-tests="reset config paths workload errors modes load burst loop depth random"
+bench=${BENCH_TB:-tb/pimc_tb.sv}
+tests=${BENCH_TESTS:-reset config paths workload errors modes load burst loop depth random}
+cases_arg=""
+[ -z "${BENCH_CASES:-}" ] || cases_arg="+cases=$BENCH_CASES"
 
 fail() {
     echo "NETLIST BENCH FAIL $*"
@@ -48,13 +53,13 @@ fi
 
 verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    --top-module pimc_tb --Mdir "$work/obj" -o bench tb/pimc_tb.sv "$simulated" tb/macros/*.sv \
+    --top-module pimc_tb --Mdir "$work/obj" -o bench "$bench" "$simulated" tb/macros/*.sv \
     $models "$cells/empty.v" "$cells/dff.v" tb/scan/scan_cells.v > "$work/build.log" 2>&1 \
     || fail "Verilator build failed, see $work/build.log"
 
 failed=""
 for test in $tests; do
-    timeout 900 "$work/obj/bench" +test=$test +period_ns=0.889 > "$work/$test.log" 2>&1
+    timeout 900 "$work/obj/bench" +test=$test $cases_arg +period_ns=0.889 > "$work/$test.log" 2>&1
     if grep -q '^BENCH PASS' "$work/$test.log"; then
         echo "netlist bench: $test passed, $(grep -m1 'mismatches' "$work/$test.log")"
     else
@@ -63,4 +68,5 @@ for test in $tests; do
     fi
 done
 [ -z "$failed" ] || fail "in:$failed"
-echo "NETLIST BENCH PASS 11 of 11 tests on $netlist"
+count=$(echo $tests | wc -w)
+echo "NETLIST BENCH PASS $count of $count tests on $netlist"
