@@ -213,3 +213,61 @@ the run that covers it.
    V1    The README's routed picture showed only wires.            low       The picture shows the floorplan: macros, slice column     runs/layout.png
                                                                              and pin groups.
    ====  ========================================================  ========  ========================================================  ==================================
+
+3. Release 1.1 findings
+=======================
+
+Release 1.1 adds the saturated-residual alarm to release 1.0 as a functional
+ECO. The change was reviewed as a change of the architecture, against the
+requirements, the plan of the release and the released documents. Rows F1 to
+F3 come from the review of release 1.0's hand-off and layout, rows F4 to F8
+from the review of the plan of 1.1, row C1 is the change itself, and rows C2
+and C3 come from the review of the change against the released documents. Each
+row gives the failing case, its severity, the fix and the test or run that
+covers it.
+
+.. table:: Release 1.1 findings
+
+   ====  ========================================================  ========  ========================================================  ==================================
+   Id    Failing case                                              Severity  Fix or reason for none                                    Covered by
+   ====  ========================================================  ========  ========================================================  ==================================
+   C1    A residual clipped to 0x7FFF or 0x8000 raised no alarm,   medium    The compare reads the difference registers in cycle 7     bench run ``saturate`` of the
+         so the radio's software could not tell a diverged                   apart from the rounding and sets a flag of the lane in    patched copy, bit-exact with the
+         spline or a full-scale receive sample from a good                   s+8; the alarm register ORs it into its causes, so it     patched model; the sign-off of
+         residual.                                                           rises in s+9. Samples without an entry never set it.      release 1.1
+   C2    The ECO puts its four flops on chains 7 to 10, which      medium    The integration notes give the chains of 1.1 (0 to 10     scan-shift of release 1.1
+         grow to 851 and invert, while the documents still gave              at 851, inverted, 11 to 15 at 850, true, 13,611 flops),   (``make signoff``)
+         1.0's chains, so a test program built from them fails.              and the specification says that shift mode changes.
+   C3    The rule that a configuration word acts on slots t+2      low       ALARM_CLEAR is stated apart: it clears what was set       bench run ``saturate``
+         and later did not hold for ALARM_CLEAR, whose clear in              before t+1, so a saturated residual with slot t-7 or
+         t+1 misses the saturation set of slots t-7 to t+1.                  later survives it (specification sections 4.6 and 7.3).
+   F1    The hand-off's constraints sourced the sign-off           medium    The hand-off writes two self-contained sets: a block SDC  ``make handoff`` (SDC check),
+         command's helper file by its install path and called                per mode for the netlist with SPEF, its budgets on the    ``make handoff-sdc-bad``,
+         ``at_mean_arrival``, so the chip's tools could not read             reference register's clock pin, and a budget SDC per      ``make readback``
+         them with the views alone.                                          corner for the Liberty views, counted from the mean
+                                                                             arrival at the port registers (237.0, 189.5 and
+                                                                             166.0 ps). A check fails on an SDC that reads another
+                                                                             file or calls a procedure that is not SDC.
+   F2    ``scan_en`` reaches its flops through 22 buffers,         low       Open. Rebuilding the tree would move cells of 1.0, so it  README, integration notes
+         1,985 ps at SS, where a balanced tree would allow an                waits for the next implementation of the block.
+         at-speed capture.
+   F3    Setup at SS holds by 0.2 ps, and the worst endpoint       medium    The compare loads only the outputs of the difference      ECO record of release 1.1
+         (``scaled_q[320]`` of the FIR) feeds the residual stage             registers, whose paths have 73 ps of slack, and the
+         that the change taps.                                               alarm cones lie in the configuration unit. The slack of
+                                                                             the FIR scaling and residual paths is read before and
+                                                                             after.
+   F4    Destroying the changed nets' wires and calling the        high      The changed nets are routed in a session where every      ECO record of release 1.1
+         incremental router took up the whole block (R18: 514,072            other net is held as a special net with its own shapes,   (nets rerouted, slack before and
+         wires in track assignment, 41.8 GB).                                and their wiring is spliced back.                         after), [frozen] check
+   F5    The clean rebuild of 1.1 needs about 7 h 44 min, more     medium    The chain is budgeted by stage, and make signoff resumes  ECO record of release 1.1
+         than a session.                                                     from its last complete stage by the stage keys.
+   F6    One resolved SDC for both kinds of view counts the        medium    Two sets, as in F1: the budget SDC has an ideal start     ``make readback``
+         latency and the 5% derate twice with the Liberty views.             and no derates.
+   F7    The new cause rises later than the others, so a clear     medium    The specification defines both cases at the ports: a      bench run ``saturate`` (clears at
+         could meet its set in an undefined cycle, and a DISABLE             clear word in s+7 meets the set and the alarm stays set,  s+6, s+7 and s+8, DISABLE then
+         followed by ALARM_CLEAR could see the alarm rise again              and a clear 9 or more cycles after a DISABLE word is      ALARM_CLEAR, and a clear at
+         on a disabled path.                                                 final.                                                    t+9)
+   F8    Views of 1.1 written over 1.0's in views/ fail 1.0's      medium    Each release has its views in a folder of its own         rebuilt check of both
+         rebuilt check, and both releases wrote one hand-off                 (views/1.0, views/1.1) and its own hand-off folder.       configurations
+         folder.
+   ====  ========================================================  ========  ========================================================  ==================================

@@ -276,7 +276,10 @@ cycles, against a budget of 18.
 
 A configuration word on the bus in cycle t is decoded in cycle t+1 and takes
 effect in cycle t+2. A sample whose slot is t+2 or later uses the new value.
-This holds for enable, disable, delay, apply and alarm clear alike. A word that
+This holds for enable, disable, delay and apply alike. ALARM_CLEAR clears in
+cycle t+1 every cause set before that cycle, and a cause set in t+1 wins
+(section 7.3). In release 1.1 the saturated residual of a sample with slot
+t-7 or later is set in t+1 or later, so it survives the clear. A word that
 is accepted only on a disabled path (DELAY, LOAD) is judged by the state of the
 path in cycle t+1, so it may follow a disabling word in the next cycle. The
 enabling cycle of a path is t+2 for an enable word in cycle t. Enabling clears
@@ -568,7 +571,8 @@ or ALARM_CLEAR. A set in the same cycle as a clear wins.
    ==========================================================  ===================
 
 Release 1.0 has the first three causes. Release 1.1 adds the saturated
-residual and changes nothing else. A residual saturates when the rounded
+residual and changes nothing else in functional mode. In shift mode its
+chains 7 to 10 are one flip-flop longer (section 13). A residual saturates when the rounded
 value of its I or its Q part lies outside -32,768 to 32,767 in cycle 7 and is
 clipped to 0x7FFF or 0x8000. Only a sample that uses an entry can saturate,
 so a receive sample that passes through (index below D, a missing entry or a
@@ -880,7 +884,8 @@ outline (flow/eco_clock.tcl), under the same cap and only if hold at FF
 keeps 4 ps; in run R21c one buffer, with one register, took RVT.
 
 The scan flip-flops are stitched after placement into sixteen chains of 850
-or 851 flip-flops (13,607 in all, run R16). The core is cut into sixteen vertical strips of equal flop
+or 851 flip-flops (13,607 in all, run R16; release 1.1 adds four to chains
+7 to 10). The core is cut into sixteen vertical strips of equal flop
 count. Each chain runs north through the western half of its strip and back
 south through the eastern half, so that it starts and ends near its
 ``scan_in`` and ``scan_out`` pins on the south edge. The scan flip-flops have
