@@ -196,15 +196,20 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW)/11_final.gds: $(FLOW)/11_final.odb
+# $(call merge_gds,FOLDER,STAGE): FOLDER/STAGE.def to FOLDER/STAGE.gds
+define merge_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW)/klayout.lyt \
-	    --lef-files $(GDS_LEFS) --reference-dir $(FLOW)
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	    --lef-files $(GDS_LEFS) --reference-dir $(1)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pimc \
-	    -rd in_def=$(FLOW)/11_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
-	    -rd out_file=$(FLOW)/11_merge.gds -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/11_gds.log
-	mv $(FLOW)/11_merge.gds $@
+	    -rd in_def=$(1)/$(2).def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$(1)/$(2)_merge.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/$(2)_gds.log
+	mv $(1)/$(2)_merge.gds $(1)/$(2).gds
+endef
+
+$(FLOW)/11_final.gds: $(FLOW)/11_final.odb
+	$(call merge_gds,$(FLOW),11_final)
 
 $(FLOW)/2_scan.odb $(FLOW)/3_floorplan.odb $(FLOW)/4_pdn.odb $(FLOW)/5_gpl.odb $(FLOW)/6_place.odb \
 $(FLOW)/7_stitch.odb $(FLOW)/8_cts.odb $(FLOW)/9_grt.odb $(FLOW)/10_route.odb $(FLOW)/10_eco.odb $(FLOW)/10_eco_clock.odb \

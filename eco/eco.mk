@@ -102,17 +102,22 @@ $(ECO)/12_stitch.odb: $(ECO)/stitch.key $(ECO)/12_place.odb
 # Route of the changed nets, every other net held
 # ----------------------------------------------------------------------------
 
-$(ECO)/route.key: $(ECO)/stitch.key FORCE
-	@$(STAMP) $@ "" $(ECO)/stitch.key eco/access.tcl $(wildcard eco/route_*.tcl eco/hold_*.py) flow/setup.tcl
+# The router's pin access runs on the whole block first, in a session of its
+# own (eco/access.tcl), and the route session takes the stored points
+$(ECO)/access.key: $(ECO)/stitch.key FORCE
+	@$(STAMP) $@ "" $(ECO)/stitch.key eco/access.tcl flow/setup.tcl
+
+$(ECO)/12_access.odb: $(ECO)/access.key $(ECO)/12_stitch.odb
+	ECO_IN=$(ECO)/12_stitch.odb ECO_OUT=$@ $(STAGE_LATE) eco/access.tcl 2>&1 | tee $(ECO)/logs/12_access.log
+
+$(ECO)/route.key: $(ECO)/access.key FORCE
+	@$(STAMP) $@ "" $(ECO)/access.key $(wildcard eco/route_*.tcl eco/hold_*.py) eco/route_extra.txt flow/setup.tcl
 
 eco-route: $(ECO)/12_route.odb
 
-# The router's pin access runs on the whole block first, in a session of its
-# own (eco/access.tcl), and the route session takes the stored points
-$(ECO)/12_route.odb: $(ECO)/route.key $(ECO)/12_stitch.odb
-	ECO_IN=$(ECO)/12_stitch.odb ECO_OUT=$(ECO)/12_access.odb $(STAGE_LATE) eco/access.tcl \
-	    2>&1 | tee $(ECO)/logs/12_access.log
-	sort -u $(ECO)/reports/cones_nets.txt $(ECO)/reports/stitch_nets.txt > $(ECO)/reports/route_nets.txt
+$(ECO)/12_route.odb: $(ECO)/route.key $(ECO)/12_access.odb
+	grep -v '^#' eco/route_extra.txt | sort -u - $(ECO)/reports/cones_nets.txt $(ECO)/reports/stitch_nets.txt \
+	    > $(ECO)/reports/route_nets.txt
 	DB=$(ECO)/12_access.odb NETS=$(ECO)/reports/route_nets.txt NEAR_CELLS=$(ECO)/reports/cones_cells.txt \
 	    OUT=$@ WORK=$(ECO)/route \
 	    $(STAGE_LATE) eco/route_nets.tcl 2>&1 | tee $(ECO)/logs/12_route.log
@@ -156,14 +161,7 @@ $(ECO)/13_final.odb: $(ECO)/final.key $(ECO)/12_eco.odb
 	$(STAGE_LATE) eco/final.tcl 2>&1 | tee $(ECO)/logs/13_final.log
 
 $(ECO)/13_final.gds: $(ECO)/13_final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(ECO)/klayout.lyt \
-	    --lef-files $(GDS_LEFS) --reference-dir $(ECO)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pimc \
-	    -rd in_def=$(ECO)/13_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
-	    -rd out_file=$(ECO)/13_merge.gds -rd tech_file=$(ECO)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO)/logs/13_gds.log
-	mv $(ECO)/13_merge.gds $@
+	$(call merge_gds,$(ECO),13_final)
 
 # ----------------------------------------------------------------------------
 # Full sign-off of release 1.1

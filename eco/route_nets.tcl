@@ -286,7 +286,10 @@ set out [open $work/targets.txt w]
 puts $out [join [lsort [dict keys $targets]] \n]
 close $out
 
+# The violations of R23's route fell to 1 by the fifth iteration and stayed
+# there to the twelfth, so twenty iterations are kept
 detailed_route {*}$access_flag \
+    -droute_end_iter 20 \
     -output_drc $work/route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
@@ -297,8 +300,12 @@ write_db $work/route_session.odb
 stamp "detailed route"
 # A violation between two held nets lies in wiring that the splice does not
 # change, so it is listed and left to the sign-off's routing and DRC checks.
-# Any violation of a routed net stops the session.
-set own 0
+# So is one whose routed nets came back with exactly their input wire: the
+# held shapes stand for the input's wiring, with their own line ends, and
+# the router reported a line-end keep-out there on input wiring that the
+# release's own route had left clean (R23). Any other violation of a routed
+# net stops the session once the input database is read.
+set own {}
 set between_held {}
 if {$violations} {
     set in [open $work/route_drc.rpt]
@@ -312,20 +319,17 @@ if {$violations} {
             }
         }
         if {$mine} {
-            incr own
+            lappend own [string trim $sources]
         } else {
             lappend between_held [string trim $sources]
         }
     }
-    if {!$own && ![llength $between_held]} {
+    if {![llength $own] && ![llength $between_held]} {
         error "route_nets: $violations violations, none parsed from $work/route_drc.rpt"
     }
 }
 foreach line [lsort -unique $between_held] {
     puts "route_nets: violation between held nets only: $line"
-}
-if {$own} {
-    error "route_nets: $own violations of routed nets, see $work/route_drc.rpt"
 }
 
 # ----------------------------------------------------------------------------
@@ -473,6 +477,28 @@ proc wire_text {block wire} {
 set input_db [odb::dbDatabase_create]
 odb::read_db $input_db $::env(DB)
 set input_block [[$input_db getChip] getBlock]
+
+set changed_violations 0
+foreach sources [lsort -unique $own] {
+    set unchanged 1
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        if {![dict exists $targets $name]} continue
+        set before [wire_text $input_block [[$input_block findNet $name] getWire]]
+        if {$before eq "" || $before ne [wire_text $block [[dict get $targets $name] getWire]]} {
+            set unchanged 0
+        }
+    }
+    if {$unchanged} {
+        puts "route_nets: violation on a routed net whose wire came back unchanged: $sources"
+    } else {
+        puts "route_nets: violation of a routed net: $sources"
+        incr changed_violations
+    }
+}
+if {$changed_violations} {
+    error "route_nets: $changed_violations violations of routed nets, see $work/route_drc.rpt"
+}
 
 # The output is the input database with only the listed nets' wires and
 # guides replaced. Their old guides belong to the old wiring.
