@@ -251,15 +251,16 @@ covers it.
    F2    ``scan_en`` reaches its flops through 22 buffers,         low       Open. Rebuilding the tree would move cells of 1.0, so it  README, integration notes
          1,985 ps at SS, where a balanced tree would allow an                waits for the next implementation of the block.
          at-speed capture.
-   F3    Setup at SS holds by 0.2 ps, and the worst endpoint       medium    The compare loads only the outputs of the difference      ECO record of release 1.1
-         (``scaled_q[320]`` of the FIR) feeds the residual stage             registers, whose paths have 73 ps of slack, and the
-         that the change taps.                                               alarm cones lie in the configuration unit. The slack of
-                                                                             the FIR scaling and residual paths is read before and
-                                                                             after.
-   F4    Destroying the changed nets' wires and calling the        high      The changed nets are routed in a session where every      ECO record of release 1.1
+   F3    Setup at SS holds by 0.2 ps, and the worst endpoint       medium    The compare loads only the outputs of the difference      run R23 (runs/r23_eco_1_1.rst)
+         (``scaled_q[320]`` of the FIR) feeds the residual stage             registers, whose paths to the output registers went
+         that the change taps.                                               from +83.1 to +64.2 ps, and the alarm cones lie in the
+                                                                             configuration unit. ``scaled_q[320]`` fell to -0.8 ps
+                                                                             and the ECO's swaps took it to +3.9 ps; setup at SS
+                                                                             ends at +0.1 ps in the prepare engine (R23).
+   F4    Destroying the changed nets' wires and calling the        high      The changed nets are routed in a session where every      run R23 (runs/r23_eco_1_1.rst)
          incremental router took up the whole block (R18: 514,072            other net is held as a special net with its own shapes,   (nets rerouted, slack before and
          wires in track assignment, 41.8 GB).                                and their wiring is spliced back.                         after), [frozen] check
-   F5    The clean rebuild of 1.1 needs about 7 h 44 min, more     medium    The chain is budgeted by stage, and make signoff resumes  ECO record of release 1.1
+   F5    The clean rebuild of 1.1 needs about 7 h 44 min, more     medium    The chain is budgeted by stage, and make signoff resumes  run R23 (runs/r23_eco_1_1.rst)
          than a session.                                                     from its last complete stage by the stage keys.
    F6    One resolved SDC for both kinds of view counts the        medium    Two sets, as in F1: the budget SDC has an ideal start     ``make readback``
          latency and the 5% derate twice with the Liberty views.             and no derates.

@@ -20,6 +20,34 @@ are repeated in section 9. Pin places and port budgets are set by the
 floorplan and the constraints. Every other figure below names the run that
 made it.
 
+1.1 Release 1.1
+---------------
+
+Release 1.1 adds one alarm cause: a residual that saturates raises its
+path's ``stat_alarm`` bit one cycle after its ``res_valid`` (specification,
+section 7.3). It was made as an ECO on release 1.0's final database, so
+the following stays exactly as the chip's floorplan took it from 1.0:
+the ports, pin shapes and pin order, the outline, the macros, every
+placed cell of 1.0 but the 40 cells of the old alarm cones, and the clock
+tree, which gains four sinks on existing leaf buffers. The abstract of 1.1
+is identical to 1.0's, which the sign-off's rebuilt check holds. What
+changes for the chip is listed below.
+
+.. table:: Changes of release 1.1 at the chip
+
+   ==========================  ==================================================================
+   Item                        Change
+   ==========================  ==================================================================
+   ``stat_alarm``              a fourth cause, the saturated residual, in s+9
+   scan chains                 chains 7 to 10 are one flop longer and invert (section 8)
+   timing views                new Liberty models and clock latency table in views/1.1
+   routed netlist, GDS, SPEF   rebuilt by ``make eco-handoff`` into build/eco/handoff
+   ==========================  ==================================================================
+
+The project's own workload saturates in eight samples of the model, so
+software should expect the new cause in normal traffic wherever a spline
+has not converged.
+
 2. Hand-off views
 =================
 
@@ -296,7 +324,11 @@ section 13); none of them arrives later than the latest register on a
 plain leaf buffer. One of those buffers, whose register still failed setup
 after the ECO, has the slower RVT flavor (flow/eco_clock.tcl). The table is written by
 ``make check-clock`` to build/flow/reports/clock_latency.rpt, and by
-``make handoff`` to the released views/pimc_clock_latency.rpt.
+``make handoff`` to the hand-off folder, from which views/1.0 and
+views/1.1 hold the released tables. Release 1.1's four new flip-flops
+hang on existing leaf buffers, and its table reads 218.8 to 322.8 ps at
+SS over 13,613 flip-flops, with the mean 0.2 ps later than 1.0's (run
+R23).
 
 The top-level tree should balance against the mean. Every sink arrives
 within the 350 ps limit at SS. The port registers lie at most 25.9 ps from

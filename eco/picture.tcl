@@ -29,10 +29,13 @@ foreach name [split [string trim [read $handle]] \n] {
 close $handle
 
 # Registers next to the new cells: the difference, lane and entry registers
-# that feed the saturation compare, and the alarm registers
+# that feed the saturation compare, and the alarm registers. The scan pins'
+# nets reach whole branches of the chains and the scan enable, so they are
+# left out.
 set neighbours {}
 foreach name $new_cells {
     foreach iterm [[$block findInst $name] getITerms] {
+        if {[[$iterm getMTerm] getName] in {SE SI}} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
         foreach other [$net getITerms] {

@@ -15,3 +15,19 @@ pimc,setup_slack_ns,0.000181
 pimc,synth_cells,105417
 pimc,timed_endpoints,69855
 pimc,wire_length_um,613763
+pimc_eco,bench_dropped_samples,0
+pimc_eco,bench_residual_latency_cycles,12
+pimc_eco,bench_workload_msps,245.76
+pimc_eco,cell_area_um2,16145.4
+pimc_eco,core_area_um2,33539.5
+pimc_eco,die_area_um2,35158.2
+pimc_eco,excepted_endpoints,4
+pimc_eco,exceptions,7
+pimc_eco,hold_slack_ns,0.008482
+pimc_eco,max_delays_ns,0.5
+pimc_eco,period_ns,0.889
+pimc_eco,power_mw,121.27
+pimc_eco,setup_slack_ns,0.000133
+pimc_eco,synth_cells,105459
+pimc_eco,timed_endpoints,69875
+pimc_eco,wire_length_um,616415

@@ -17,77 +17,80 @@ delay-line SRAMs along the north edge, the four banks in the centre with
 the sliced registers in the column between them, receive pins west,
 residual pins east, and clock, reset, scan and status pins south. It is
 drawn by `make picture` (flow/picture.tcl) from the final database.
+Release 1.1 keeps this floorplan and adds 152 cells beside the residual
+stage and in the configuration unit (runs/eco_1_1_layout.png, `make
+eco-pictures`).
 
 ## Status
 
-The block is **signed off** in run R21c and **released as 1.0**:
-`signoff run signoff/pimc.toml --record` ended SIGNOFF PASS, every own
-check of `make signoff` passed, signoff/pending is empty, and the release
-run `signoff run signoff/pimc.toml --release` on the same database ended
-SIGNOFF PASS pimc, 30 passed (runs/release_1_0.rst). The release run
-judged commit `e2aeaeb`. The commits after it change documents, add the
-exhaustive check of a surviving mutant (`make mutant-weights`, in `make
-ci`) and a database dump and a GDS comparison for comparing runs
-(scripts/dump_db.tcl, scripts/gds_compare.py), and
-leave the RTL, the constraints, every stage's inputs and views/
-unchanged. Run R22 (runs/r22_clean_rebuild.rst), `make signoff
-THREADS=8` from an empty build folder at commit `e2aeaeb`, rebuilt every
-stage, the ECO and the clock stage included, bit for bit equal to R21's
-and R21c's (global route's database equal in cells, nets and guides, the
-GDS and SPEF but for their time stamps), and its sign-off command ended
-SIGNOFF PASS, 29 passed; every own check passed on its final database. The layout
-figures come from run R21c, built with the flow of commit `88c51aa` (RTL
-of commit `391abdc`). Run R21 rebuilt the block from an empty build folder (commit `f5144c2`) and signed off OPEN at -9.5 ps on
-one endpoint. R21c went on from R21's routed database with two changes,
-each judged on that last path: the ECO swaps each failing path's
-capturing register too (commit `4af53cc`, -1.6 ps), and a stage after it
-gives a useful-skew delay buffer whose register still fails the next
-slower flavor (commit `88c51aa`, +0.2 ps). Its ECO, final stage, GDS and
-views ran in a second folder with the Makefile's commands and thread
-counts and were copied into the build folder with the stage keys written
-as make writes them; the sign-off command and the own checks of `make
-signoff` ran there. The sign-off's rebuilt check compared views/ while it
-still held R21's views, which it found equal to R21c's build; `make
-release-views` then copied R21c's own, and rebuilt alone passed on them.
-runs/r21_clean_chain.rst gives each figure with the tool's lines. The
-released views under views/ are R21c's. The release run of 1.0 read the
-same figures as R21c's sign-off on the same database (its record, section
-2), so the table names R21c's checks. Bench figures are from the commit
-that carries this README.
+Release 1.1 adds one alarm cause to release 1.0: a residual that
+saturates raises its path's `stat_alarm` bit one cycle after its
+`res_valid` (doc/specification.rst, section 7.3). It is an ECO on release
+1.0's final database (run R23, runs/r23_eco_1_1.rst): the RTL, model and
+bench changes are patches in eco/ that make applies to a copy of the
+frozen tree, and eco/eco.mk copies the changed registers' cones into 1.0's
+database, places the new cells in free sites with every other cell
+locked, puts the new flops on the chains and the clock tree, and routes
+the changed nets with every other net held. Its sign-off configuration is
+signoff/pimc_eco.toml, with the locked limits, a [frozen] table against
+1.0's final database and the ECO's own targets.
 
-| Target (specification)                     | Goal                | Measured                                                              | Run                    |
-|--------------------------------------------|---------------------|-----------------------------------------------------------------------|------------------------|
-| Workload residual rate, lowest path        | >= 245.5 Msps       | 245.76 Msps                                                           | bench workload         |
-| Dropped samples in the workload            | 0                   | 0                                                                     | bench workload         |
-| Receive-to-residual latency                | <= 18 cycles        | 12 cycles                                                             | bench workload         |
-| Residuals bit-exact to the model           | all                 | all, 14 of 14 runs                                                    | bench                  |
-| Line and branch coverage                   | >= 90%              | 100% and 100%                                                         | bench coverage         |
-| Mutants caught, all / control              | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20                                                   | bench mutants          |
-| Synthesized cells                          | <= 150,000          | 105,425                                                               | R21                    |
-| Placed setup WNS at SS, ideal clocks       | >= -44 ps           | -13.2 ps, TNS -0.07 ns (met)                                          | R21 place              |
-| Setup slack at SS, extracted, func         | >= 0                | +0.2 ps, 0 of 27,893 endpoints (met)                                  | R21c slack             |
-| Setup slack at TT and FF, func             | >= 0                | +130.3 ps and +195.0 ps                                               | R21c slack             |
-| Setup slack in shift mode                  | >= 0                | +466.7 ps at SS, `scan_en` timed                                      | R21c slack             |
-| Hold slack at FF, func and shift           | >= 0                | +8.5 ps                                                               | R21c slack             |
-| Slew, capacitance, fanout                  | within limits       | met, worst slew 0.316 ns of 0.32                                      | R21c electrical        |
-| Clock insertion delay at SS, every sink    | <= 350 ps           | 218.8 to 322.7 ps (met)                                               | R21c check-clock       |
-| Clock-pin slew at TT                       | <= 60 ps            | 55.5 ps (met)                                                         | R21c clocks            |
-| Port registers from the mean clock arrival | <= 44.45 ps         | 25.9 / 21.9 / 22.6 ps at SS / TT / FF (met)                           | R21c clocks            |
-| Workload power at SS                       | --                  | 121.2 mW                                                              | R21c power             |
-| Static IR drop per rail at SS              | <= 3%               | VDD 2.28%, VSS 2.33%                                                  | R21c ir                |
-| Die area                                   | <= 35,200 um2       | 35,158.2 um2                                                          | R21c goals             |
-| SLVT share                                 | <= 28% of cells     | 23.0%                                                                 | R21c check-cells       |
-| Utilization, start and final               | 52% at start        | 54.7% at floorplan, 55.8% placed                                      | R17                    |
-| Sliced flops within 1.5 um of their slot   | all, in bit order   | all, after the ECO                                                    | R21c slices            |
-| Detailed-route violations                  | 0                   | 0                                                                     | R21                    |
-| DRC, LVS and routing of the ECO's GDS      | clean               | clean                                                                 | R21c drc, lvs, routing |
-| Equivalence to the synthesized netlist     | pass                | pass, 13,609 of 13,609 registers                                      | R21c equiv             |
-| RTL match of the final netlist             | pass                | pass, 11,902 of 13,943 next states proved, the rest by 64 random runs | R21c rtl               |
-| Bench on the final netlist (own check)     | 11 of 11 tests      | 11 of 11, bit-exact to the model                                      | R21c netlist-bench     |
-| Gate-level bench, synthesized and final    | pass                | 22 of 22                                                              | R21c gatesim           |
-| Committed views equal to the built ones    | all                 | 5 of 5                                                                | R21c rebuilt           |
-| Scan shift through all 16 chains           | pass                | pass, 850 or 851 flops a chain                                        | R21c scan-shift        |
-| No control output unknown after reset      | none                | none (Icarus)                                                         | make xcheck            |
+Run R23 ran the ECO's stages on release 1.0's final database, and
+`signoff run signoff/pimc_eco.toml -j 8 --record`, the sign-off command
+of `make signoff`, ended SIGNOFF PASS pimc_eco, 30 passed (not applicable: antenna, levels, faults, record) on the ECO's database, with the
+[frozen] check and the ECO's targets met: 152 cells added (at most 200), 40 removed, 6 resized, none moved, 540 nets rerouted (at most 1,200). Every own check
+of `make signoff` passed on that database (`make eco-checks`: slices, scan
+shift through all sixteen chains and its broken copy, the twelve patched
+bench runs on the final netlist and its broken copy, four-state reset of
+the patched RTL, insertion delay at SS, TT and FF, SLVT share, floorplan
+and pin sides, loop latency). The hand-off of 1.1 is in build/eco/handoff,
+with an abstract identical to 1.0's, and its timing models and latency
+table are committed under views/1.1. Release 1.1's release run has not
+been made yet (see Open). The figures of 1.1 come from R23 with the
+flow, patches and configuration of commit `9824013`, which this README's
+commit carries unchanged but for the picture script (eco/picture.tcl); the
+views of views/1.1 and the `pimc_eco` rows of runs/signoff.csv are R23's.
+Release 1.1 is therefore not signed off yet: a clean `make signoff`, which
+the requirements ask for, and its release run are still open.
+
+Release 1.0 is R21c's database, signed off and released
+(runs/release_1_0.rst, SIGNOFF PASS pimc, 30 passed, on commit `e2aeaeb`)
+and rebuilt bit for bit from an empty build folder by run R22
+(runs/r22_clean_rebuild.rst). `make signoff-1.0` keeps its sign-off
+runnable, and its views are under views/1.0. The table gives release
+1.1's figures from the ECO's sign-off and release 1.0's beside them.
+
+| Target (specification)                     | Goal                | Release 1.1 (R23)   | Release 1.0 (R21c)                                    |
+|--------------------------------------------|---------------------|---------------------|-------------------------------------------------------|
+| Workload residual rate, lowest path        | >= 245.5 Msps       | 245.76 Msps                | 245.76 Msps                                           |
+| Dropped samples in the workload            | 0                   | 0              | 0                                                     |
+| Receive-to-residual latency                | <= 18 cycles        | 12 cycles               | 12 cycles                                             |
+| Residuals and alarms bit-exact to the model | all                | all, 15 of 15 (12 runs)             | all, 14 of 14 runs                                    |
+| Line and branch coverage                   | >= 90%              | 100% and 100%               | 100% and 100%                                         |
+| Mutants caught, all / control              | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20               | 29 of 30 / 19 of 20                                   |
+| Setup slack at SS, extracted, func         | >= 0                | +0.1 ps (met)             | +0.2 ps                                               |
+| Setup slack at TT and FF, func             | >= 0                | +130.1 and +192.3 ps           | +130.3 ps and +195.0 ps                               |
+| Setup slack in shift mode                  | >= 0                | +466.7 ps at SS             | +466.7 ps at SS                                       |
+| Hold slack at FF, func and shift           | >= 0                | +8.5 ps              | +8.5 ps                                               |
+| Slew, capacitance, fanout                  | within limits       | met, worst slew 0.317 ns              | met                                                   |
+| Clock insertion delay at SS, every sink    | <= 350 ps           | 218.8 to 322.8 ps               | 218.8 to 322.7 ps                                     |
+| Port registers from the mean clock arrival | <= 44.45 ps         | 26.0 / 22.0 / 22.6 ps              | 25.9 / 21.9 / 22.6 ps at SS / TT / FF                 |
+| Workload power at SS                       | --                  | 121.3 mW             | 121.2 mW                                              |
+| Static IR drop per rail at SS              | <= 3%               | VDD 2.28%, VSS 2.33%                | VDD 2.28%, VSS 2.33%                                  |
+| Die area                                   | <= 35,200 um2       | 35,158.2 um2 (same)               | 35,158.2 um2                                          |
+| SLVT share                                 | <= 28% of cells     | 23.1%              | 23.0%                                                 |
+| Sliced flops within 1.5 um of their slot   | all, in bit order   | all            | all                                                   |
+| DRC, LVS and routing of the GDS            | clean               | clean               | clean                                                 |
+| Equivalence to the synthesized netlist     | pass                | pass, 13,613 registers             | pass, 13,609 registers                                |
+| Bench on the final netlist (own check)     | all tests           | 12 of 12          | 11 of 11                                              |
+| Gate-level bench, synthesized and final    | pass                | 24 of 24           | 22 of 22                                              |
+| Committed views equal to the built ones    | all                 | 6 of 6           | 5 of 5                                                |
+| Scan shift through all 16 chains           | pass                | pass, 851 or 850 a chain              | pass                                                  |
+| No control output unknown after reset      | none                | none (Icarus)            | none (Icarus)                                         |
+| ECO: cells added                           | <= 200              | 152             | --                                                    |
+| ECO: start cells moved, not resized        | 0                   | 0 (6 resized)             | --                                                    |
+| ECO: nets rerouted                         | <= 1,200            | 540          | --                                                    |
+| ECO: [frozen] ports, pins, order, outline, placement, clock tree | unchanged but the listed exceptions | pass, 7 of 7 | -- |
 
 The size of the block is shown beside the plan in the following table
 (specification, section 10.2).
@@ -100,49 +103,58 @@ The size of the block is shown beside the plan in the following table
 
 ### Exit criteria
 
-| Criterion (requirements)                                         | State (run R21c)                                             |
-|------------------------------------------------------------------|--------------------------------------------------------------|
-| The full sign-off run passes                                     | met: SIGNOFF PASS, 29 passed                                 |
-| ... together with the slice-placement check                      | met: SLICES PASS after the ECO                               |
-| ... and the loop-latency test                                    | met                                                          |
-| The four-path workload fills every occupied slot, none dropped   | met: 245.76 Msps on every path, 0 dropped                    |
-| The residuals match the model bit for bit                        | met: 14 of 14 bench runs, and gatesim 22 of 22               |
-| Release bars (`signoff run --release`)                           | met: SIGNOFF PASS, 30 passed (release 1.0, on R21c)          |
+| Criterion (requirements)                                         | Release 1.1 (R23)        | Release 1.0 (R21c)                        |
+|------------------------------------------------------------------|--------------------------|-------------------------------------------|
+| The full sign-off run passes                                     | met: SIGNOFF PASS, 30 passed             | met: SIGNOFF PASS, 29 passed              |
+| ... together with the slice-placement check                      | met              | met                                       |
+| ... and the loop-latency test                                    | met                | met                                       |
+| The four-path workload fills every occupied slot, none dropped   | met: 245.76 Msps, 0 dropped                  | met: 245.76 Msps on every path, 0 dropped |
+| The residuals match the model bit for bit                        | met: 15 of 15, gatesim 24 of 24                 | met: 14 of 14 bench runs, gatesim 22 of 22 |
+| Release bars (`signoff run --release`)                           | not run yet              | met: SIGNOFF PASS, 30 passed              |
 
-R21c's sign-off passed every check of the command and every own check,
-with setup at SS met by 0.2 ps on the FIR's `scaled_q[320]`. The margin
-is thin: the FIR's product and scaling paths sit within a few
-picoseconds of 0 at SS, so any change to the layout needs the whole
-sign-off again. The first sign-off of R21 (`make signoff`, SIGNOFF OPEN)
-missed setup at SS by 9.5 ps on one endpoint and passed everything else,
-the own checks included.
-
-Closed: the rebuild of the whole chain from an empty build folder in one
-`make signoff` (R22, SIGNOFF PASS); the specification, interface, review tables (R1 to R16 and the
-layout findings S1 to V1) and integration notes; the reference model and
-its cases; the full RTL at TAPS = 2, frozen; the testbench, coverage and
-mutants; the constraints of both modes, with the scan enable timed in
-shift; the flow from synthesis to GDS with the ECO and the clock stage in
-the chain, each stage on a pinned thread count; placed setup within
--44 ps; setup at SS, TT and FF and in shift, hold at FF, slew, the clocks
-(insertion, clock-pin slew and port skew), the static drop within 3%, the
-rtl and equivalence checks, DRC, LVS and routing (R21c); the planned size
-in the specification; the hand-off views of R21c, with the abstract, the
-three timing models and the clock latency table committed under views/
-and read back at the top; release 1.0, whose release run passed on
-R21c's database (runs/release_1_0.rst); the slice, scan, four-state,
-cell, floorplan, loop-latency and mutant-weights checks, each with its
-failing demonstration.
+Closed for release 1.1: the specification of the new cause with its
+meeting rules at the ports (sections 4.6 and 7.3, interface tables), the
+review rows C1 to C3 and F1 to F8 (doc/design_review.rst, section 3), the
+RTL, model and bench patches in eco/ with the bench run `saturate`
+(twelve runs), coverage and mutants on the patched copy, the ECO's stages
+from the patched synthesis to the GDS, each saving a database, its
+sign-off configuration with the [frozen] table and the ECO's targets,
+the hand-off of both releases into folders of their own with
+self-contained constraints in two sets (review finding F1), the views of
+1.1 under views/1.1 with an abstract identical to 1.0's, and `make ci`
+with the patched bench, the patched synthesis and the cone copy (13
+passed, 20 minutes in a clean clone with an empty HOME at commit
+`9824013`). Closed for release 1.0, as before: its sign-off and release
+(R21c), its rebuild from an empty build folder (R22), and every own check
+with its failing demonstration.
 
 Open:
-- Setup at SS holds by 0.2 ps. Global route without gate cloning in its
-  first setup repair ended 0.5 ps better than R21 at the stage's end
-  (-26.6 against -27.1 ps, runs/r21_clean_chain.rst, section 7), too
-  little for a new chain, so no change at global route is pending.
+- Release 1.1's release run. `signoff run signoff/pimc_eco.toml
+  --release` compares its figures with the record that the ECO's sign-off
+  wrote into runs/signoff.csv, so it must follow that run, and the two
+  take about two hours together; it is the next step.
+- A clean `make signoff` of release 1.1 from an empty build folder has not
+  run. R23 ran the ECO's stages with the Makefile's commands on the build
+  folder that holds release 1.0's database, which R22 had rebuilt bit for
+  bit. The clean run takes about 8 h 40 min on this machine and resumes by
+  its stage keys in a second session.
+- Setup at SS holds by 0.1 ps (the prepare engine's `square_q[31]`) in release 1.1 and 0.2 ps in 1.0.
+- The first place of a new cell is the mean of every pin of the nets that
+  it taps, which put four buffers of the saturation compare 55 to 65 um
+  from the compare (R23 record, section 5).
+- The budget SDC of the hand-off propagates the clock instead of
+  treating it as ideal, because OpenSTA takes the views' clock tree path
+  off every arc for an ideal clock; no budget SDC is written for scan
+  shift (integration notes, section 2.1).
+- The patched cases hold a path's alarm high once it saturates, so in
+  seven of the existing runs a later 1.0 cause on that path is no longer
+  seen at the port; the run `saturate` checks those causes on clean paths
+  (R23 record, section 7).
 - The spline's product logic stays outside the slice column (review
   finding S1); it no longer fails setup.
-- The scan-enable tree is a chain of 22 buffers, 1,985 ps at SS (R21,
-  integration notes, section 8).
+- The scan-enable tree is a chain of 22 buffers, 1,985 ps at SS (review
+  finding F2, integration notes, section 8), left for the next
+  implementation because rebuilding it would move 1.0's cells.
 - Two mutants survive with no output effect that a test can show;
   tb/README.rst gives the analysis of each. The first is checked equal
   over all 65,536 envelopes by `make mutant-weights`; the second rests on
@@ -179,16 +191,24 @@ against a replaying stand-in that must fail on corrupted outputs, the
 four-state reset check and its failing copy, the floorplan check on a bad
 input, the exhaustive check of the first surviving mutant and its failing
 copy, the flow through global placement with `signoff run --early` and the
-floorplan and slice checks. In a clean clone with an empty HOME `.ci/run`
-took 20 minutes on this machine (commit `4d6a559`).
+floorplan and slice checks. Beside these it builds release 1.1's patched
+copy (`make eco-tree`), runs `signoff run signoff/pimc_eco.toml --only
+lock,design,bench,coverage,mutants` on it and synthesizes the patched RTL,
+and then copies the ECO's cones between the two synthesized netlists
+within the 200-cell target (`make eco-cones-check`, with a failing copy).
 
-`make signoff` rebuilds the block from a clean checkout to GDS, builds the
-hand-off views, runs the whole `signoff run signoff/pimc.toml` (whose
-rebuilt check compares the committed views/ with the built ones), and then the project's own checks
-(slice placement, scan shift and its broken-chain copy, the bench on the
-final netlist and on a broken copy, four-state reset,
-insertion delay and skew, SLVT share and utilization, floorplan and pin
-sides, loop latency). It takes several hours and runs outside CI.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, with the
+patched synthesis running beside it, then runs release 1.1's ECO stages on
+1.0's final database to their own GDS, builds the hand-off views of both
+releases, runs `signoff run signoff/pimc_eco.toml` beside the project's own
+checks on the ECO's final database (slice placement, scan shift and its
+broken-chain copy, the patched bench on the final netlist and on a broken
+copy, four-state reset of the patched RTL, insertion delay and skew, SLVT
+share and utilization, floorplan and pin sides, loop latency). Every stage
+has a key of its inputs' checksums, so a run that stops resumes at the
+first stage whose key changed or whose product is missing. `make
+signoff-1.0` runs release 1.0's own sign-off (signoff/pimc.toml) and own
+checks. Both take hours and run outside CI.
 
 Other targets:
 
@@ -200,15 +220,20 @@ Other targets:
 | `make stitch`, `cts`, `grt`, `route`, `eco`, `eco-clock`, `final`, `gds` | the stages after placement, each saving a database |
 | `make eco`            | extraction of the routed block in its own session, then SLVT swaps of the cells and the capturing register of the five worst paths into each failing endpoint (no wire moves), in sessions of six rounds, until a round finds nothing to swap or two in a row gain nothing; then hold repair with a reroute of the changed nets only below 0 ps; `ECO_SIZE=1` adds sizing and buffering with an incremental route (off in the chain) |
 | `make eco-clock`      | a useful-skew delay buffer whose register still fails setup after the ECO takes the next slower flavor of the same outline, kept only if setup gains and hold and the clock cap hold |
-| `make handoff`        | GDS, LEF abstract, routed netlist, SDC, SPEF and Liberty for each corner (one corner a session), and the clock latency table |
-| `make release-views`  | copies the abstract, the three Liberty models and the latency table of the last hand-off to views/ |
-| `make readback`       | the hand-off views read back in a top netlist, one corner a session |
+| `make handoff`        | GDS, LEF abstract, routed netlist, SPEF and Liberty for each corner (one corner a session), the clock latency table, and the two constraint sets (block SDC per mode, budget SDC per corner), checked to read no other file; `HANDOFF_DB`, `HANDOFF_SPEF`, `HANDOFF_GDS` and `HANDOFF_DIR` take another release |
+| `make handoff-sdc-bad` | the constraint check on a copy that sources the sign-off helper (fails) |
+| `make release-views`  | copies the abstract, the three Liberty models and the latency table of a hand-off to `VIEWS_DIR` (views/1.0 or views/1.1) |
+| `make readback`       | the Liberty views with the budget SDC, and the routed netlist with its SPEF and the block SDC, one corner a session |
+| `make eco-tree`, `eco-synth` | release 1.1's patched copy under build/eco/tree, and its synthesis with release 1.0's settings |
+| `make eco-cones`, `eco-place`, `eco-stitch`, `eco-route`, `eco-timing`, `eco-final`, `eco-gds` | release 1.1's ECO stages on 1.0's final database, each saving a database under build/eco |
+| `make eco-handoff`, `eco-checks`, `eco-paths`, `eco-pictures` | release 1.1's hand-off, its own checks, the slack beside the change in both releases, and the pictures of the new cells |
+| `make signoff-1.0`    | release 1.0's sign-off and own checks |
 | `make slices-check`   | slice placement check on a placed database              |
 | `make slices-check-bad` | the same check on a copy with two bits swapped (fails) |
 | `make scan-shift`, `make scan-shift-bad` | shift through all sixteen chains, and through a broken copy (fails) |
 | `make check-clock`, `make check-clock-bad` | insertion delay and skew at SS, TT and FF, and on a database without a tree (fails) |
 | `make check-cells`, `make check-cells-bad` | SLVT share and utilization, and against a 20% limit (fails) |
-| `make netlist-bench`, `make netlist-bench-bad` | the bench's eleven tests on the final netlist written by scan-shift, and on a copy with a broken residual flop (fails) |
+| `make netlist-bench`, `make netlist-bench-bad` | the bench's tests (eleven, or twelve with release 1.1's bench) on the final netlist written by scan-shift, and on a copy with a broken residual flop (fails) |
 | `make xcheck`, `make xcheck-fault` | four-state reset check, and on a broken copy (fails) |
 | `make mutant-weights`, `make mutant-weights-bad` | the W0-numerator survivor of the mutant draw against `pimc_weights` over every envelope (equal), and the same mutation on bit 14 (differs) |
 | `make bench-selftest` | the bench on a replaying stand-in, clean and corrupted   |
