@@ -60,57 +60,57 @@ and rebuilt bit for bit from an empty build folder by run R22
 runnable, and its views are under views/1.0. The table gives release
 1.1's figures from the ECO's sign-off and release 1.0's beside them.
 
-| Target (specification)                     | Goal                | Release 1.1 (R23)   | Release 1.0 (R21c)                                    |
-|--------------------------------------------|---------------------|---------------------|-------------------------------------------------------|
-| Workload residual rate, lowest path        | >= 245.5 Msps       | 245.76 Msps                | 245.76 Msps                                           |
-| Dropped samples in the workload            | 0                   | 0              | 0                                                     |
-| Receive-to-residual latency                | <= 18 cycles        | 12 cycles               | 12 cycles                                             |
-| Residuals and alarms bit-exact to the model | all                | all, 15 of 15 (12 runs)             | all, 14 of 14 runs                                    |
-| Line and branch coverage                   | >= 90%              | 100% and 100%               | 100% and 100%                                         |
-| Mutants caught, all / control              | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20               | 29 of 30 / 19 of 20                                   |
-| Setup slack at SS, extracted, func         | >= 0                | +0.1 ps (met)             | +0.2 ps                                               |
-| Setup slack at TT and FF, func             | >= 0                | +130.1 and +192.3 ps           | +130.3 ps and +195.0 ps                               |
-| Setup slack in shift mode                  | >= 0                | +466.7 ps at SS             | +466.7 ps at SS                                       |
-| Hold slack at FF, func and shift           | >= 0                | +8.5 ps              | +8.5 ps                                               |
-| Slew, capacitance, fanout                  | within limits       | met, worst slew 0.317 ns              | met                                                   |
-| Clock insertion delay at SS, every sink    | <= 350 ps           | 218.8 to 322.8 ps               | 218.8 to 322.7 ps                                     |
-| Port registers from the mean clock arrival | <= 44.45 ps         | 26.0 / 22.0 / 22.6 ps              | 25.9 / 21.9 / 22.6 ps at SS / TT / FF                 |
-| Workload power at SS                       | --                  | 121.3 mW             | 121.2 mW                                              |
-| Static IR drop per rail at SS              | <= 3%               | VDD 2.28%, VSS 2.33%                | VDD 2.28%, VSS 2.33%                                  |
-| Die area                                   | <= 35,200 um2       | 35,158.2 um2 (same)               | 35,158.2 um2                                          |
-| SLVT share                                 | <= 28% of cells     | 23.1%              | 23.0%                                                 |
-| Sliced flops within 1.5 um of their slot   | all, in bit order   | all            | all                                                   |
-| DRC, LVS and routing of the GDS            | clean               | clean               | clean                                                 |
-| Equivalence to the synthesized netlist     | pass                | pass, 13,613 registers             | pass, 13,609 registers                                |
-| Bench on the final netlist (own check)     | all tests           | 12 of 12          | 11 of 11                                              |
-| Gate-level bench, synthesized and final    | pass                | 24 of 24           | 22 of 22                                              |
-| Committed views equal to the built ones    | all                 | 6 of 6           | 5 of 5                                                |
-| Scan shift through all 16 chains           | pass                | pass, 851 or 850 a chain              | pass                                                  |
-| No control output unknown after reset      | none                | none (Icarus)            | none (Icarus)                                         |
-| ECO: cells added                           | <= 200              | 152             | --                                                    |
-| ECO: start cells moved, not resized        | 0                   | 0 (6 resized)             | --                                                    |
-| ECO: nets rerouted                         | <= 1,200            | 540          | --                                                    |
-| ECO: [frozen] ports, pins, order, outline, placement, clock tree | unchanged but the listed exceptions | pass, 7 of 7 | -- |
+| Target (specification)                      | Goal                | Release 1.1 (R23)        | Release 1.0 (R21c)                    |
+|---------------------------------------------|---------------------|--------------------------|---------------------------------------|
+| Workload residual rate, lowest path         | >= 245.5 Msps       | 245.76 Msps              | 245.76 Msps                           |
+| Dropped samples in the workload             | 0                   | 0                        | 0                                     |
+| Receive-to-residual latency                 | <= 18 cycles        | 12 cycles                | 12 cycles                             |
+| Residuals and alarms bit-exact to the model | all                 | all, 15 of 15 (12 runs)  | all, 14 of 14 runs                    |
+| Line and branch coverage                    | >= 90%              | 100% and 100%            | 100% and 100%                         |
+| Mutants caught, all / control               | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20      | 29 of 30 / 19 of 20                   |
+| Setup slack at SS, extracted, func          | >= 0                | +0.1 ps (met)            | +0.2 ps                               |
+| Setup slack at TT and FF, func              | >= 0                | +130.1 and +192.3 ps     | +130.3 ps and +195.0 ps               |
+| Setup slack in shift mode                   | >= 0                | +466.7 ps at SS          | +466.7 ps at SS                       |
+| Hold slack at FF, func and shift            | >= 0                | +8.5 ps                  | +8.5 ps                               |
+| Slew, capacitance, fanout                   | within limits       | met, worst slew 0.317 ns | met                                   |
+| Clock insertion delay at SS, every sink     | <= 350 ps           | 218.8 to 322.8 ps        | 218.8 to 322.7 ps                     |
+| Port registers from the mean clock arrival  | <= 44.45 ps         | 26.0 / 22.0 / 22.6 ps    | 25.9 / 21.9 / 22.6 ps at SS / TT / FF |
+| Workload power at SS                        | --                  | 121.3 mW                 | 121.2 mW                              |
+| Static IR drop per rail at SS               | <= 3%               | VDD 2.28%, VSS 2.33%     | VDD 2.28%, VSS 2.33%                  |
+| Die area                                    | <= 35,200 um2       | 35,158.2 um2 (same)      | 35,158.2 um2                          |
+| SLVT share                                  | <= 28% of cells     | 23.1%                    | 23.0%                                 |
+| Sliced flops within 1.5 um of their slot    | all, in bit order   | all                      | all                                   |
+| DRC, LVS and routing of the GDS             | clean               | clean                    | clean                                 |
+| Equivalence to the synthesized netlist      | pass                | pass, 13,613 registers   | pass, 13,609 registers                |
+| Bench on the final netlist (own check)      | all tests           | 12 of 12                 | 11 of 11                              |
+| Gate-level bench, synthesized and final     | pass                | 24 of 24                 | 22 of 22                              |
+| Committed views equal to the built ones     | all                 | 6 of 6                   | 5 of 5                                |
+| Scan shift through all 16 chains            | pass                | pass, 851 or 850 a chain | pass                                  |
+| No control output unknown after reset       | none                | none (Icarus)            | none (Icarus)                         |
+| ECO: cells added                            | <= 200              | 152                      | --                                    |
+| ECO: start cells moved, not resized         | 0                   | 0 (6 resized)            | --                                    |
+| ECO: nets rerouted                          | <= 1,200            | 540                      | --                                    |
+| ECO: [frozen] kept items                    | unchanged           | pass, 7 of 7             | --                                    |
 
 The size of the block is shown beside the plan in the following table
 (specification, section 10.2).
 
-| Cells                     | Plan estimate | Corrected plan | Measured             |
-|---------------------------|---------------|----------------|----------------------|
-| Synthesized               | --            | 105,417        | 105,425 (R17)        |
-| Placed, before the tree   | about 50,000  | about 108,000  | 108,008 (R17)        |
-| Routed                    | --            | about 120,000  | 120,717 (R21c)       |
+| Cells                   | Plan estimate | Corrected plan | Measured                      |
+|-------------------------|---------------|----------------|-------------------------------|
+| Synthesized             | --            | 105,417        | 105,425 (R17)                 |
+| Placed, before the tree | about 50,000  | about 108,000  | 108,008 (R17)                 |
+| Routed                  | --            | about 120,000  | 120,717 (R21c), 120,829 (R23) |
 
 ### Exit criteria
 
-| Criterion (requirements)                                         | Release 1.1 (R23)        | Release 1.0 (R21c)                        |
-|------------------------------------------------------------------|--------------------------|-------------------------------------------|
-| The full sign-off run passes                                     | met: SIGNOFF PASS, 30 passed             | met: SIGNOFF PASS, 29 passed              |
-| ... together with the slice-placement check                      | met              | met                                       |
-| ... and the loop-latency test                                    | met                | met                                       |
-| The four-path workload fills every occupied slot, none dropped   | met: 245.76 Msps, 0 dropped                  | met: 245.76 Msps on every path, 0 dropped |
-| The residuals match the model bit for bit                        | met: 15 of 15, gatesim 24 of 24                 | met: 14 of 14 bench runs, gatesim 22 of 22 |
-| Release bars (`signoff run --release`)                           | not run yet              | met: SIGNOFF PASS, 30 passed              |
+| Criterion (requirements)                                       | Release 1.1 (R23)               | Release 1.0 (R21c)                         |
+|----------------------------------------------------------------|---------------------------------|--------------------------------------------|
+| The full sign-off run passes                                   | met: SIGNOFF PASS, 30 passed    | met: SIGNOFF PASS, 29 passed               |
+| ... together with the slice-placement check                    | met                             | met                                        |
+| ... and the loop-latency test                                  | met                             | met                                        |
+| The four-path workload fills every occupied slot, none dropped | met: 245.76 Msps, 0 dropped     | met: 245.76 Msps on every path, 0 dropped  |
+| The residuals match the model bit for bit                      | met: 15 of 15, gatesim 24 of 24 | met: 14 of 14 bench runs, gatesim 22 of 22 |
+| Release bars (`signoff run --release`)                         | not run yet                     | met: SIGNOFF PASS, 30 passed               |
 
 Closed for release 1.1: the specification of the new cause with its
 meeting rules at the ports (sections 4.6 and 7.3, interface tables), the
@@ -212,32 +212,32 @@ checks. Both take hours and run outside CI.
 
 Other targets:
 
-| Target                | Does                                                     |
-|-----------------------|----------------------------------------------------------|
-| `make cases`          | regenerates tests/cases from the model                   |
-| `make synth`          | ORFS synthesis (TAPS = 2)                                |
-| `make place`          | scan swap, floorplan, power grid, global and detailed placement, with the FIR taps and samples fixed beside the FIR blocks (`FIR_OPERANDS=0` leaves them free) |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `eco-clock`, `final`, `gds` | the stages after placement, each saving a database |
-| `make eco`            | extraction of the routed block in its own session, then SLVT swaps of the cells and the capturing register of the five worst paths into each failing endpoint (no wire moves), in sessions of six rounds, until a round finds nothing to swap or two in a row gain nothing; then hold repair with a reroute of the changed nets only below 0 ps; `ECO_SIZE=1` adds sizing and buffering with an incremental route (off in the chain) |
-| `make eco-clock`      | a useful-skew delay buffer whose register still fails setup after the ECO takes the next slower flavor of the same outline, kept only if setup gains and hold and the clock cap hold |
-| `make handoff`        | GDS, LEF abstract, routed netlist, SPEF and Liberty for each corner (one corner a session), the clock latency table, and the two constraint sets (block SDC per mode, budget SDC per corner), checked to read no other file; `HANDOFF_DB`, `HANDOFF_SPEF`, `HANDOFF_GDS` and `HANDOFF_DIR` take another release |
-| `make handoff-sdc-bad` | the constraint check on a copy that sources the sign-off helper (fails) |
-| `make release-views`  | copies the abstract, the three Liberty models and the latency table of a hand-off to `VIEWS_DIR` (views/1.0 or views/1.1) |
-| `make readback`       | the Liberty views with the budget SDC, and the routed netlist with its SPEF and the block SDC, one corner a session |
-| `make eco-tree`, `eco-synth` | release 1.1's patched copy under build/eco/tree, and its synthesis with release 1.0's settings |
-| `make eco-cones`, `eco-place`, `eco-stitch`, `eco-route`, `eco-timing`, `eco-final`, `eco-gds` | release 1.1's ECO stages on 1.0's final database, each saving a database under build/eco |
-| `make eco-handoff`, `eco-checks`, `eco-paths`, `eco-pictures` | release 1.1's hand-off, its own checks, the slack beside the change in both releases, and the pictures of the new cells |
-| `make signoff-1.0`    | release 1.0's sign-off and own checks |
-| `make slices-check`   | slice placement check on a placed database              |
-| `make slices-check-bad` | the same check on a copy with two bits swapped (fails) |
-| `make scan-shift`, `make scan-shift-bad` | shift through all sixteen chains, and through a broken copy (fails) |
-| `make check-clock`, `make check-clock-bad` | insertion delay and skew at SS, TT and FF, and on a database without a tree (fails) |
-| `make check-cells`, `make check-cells-bad` | SLVT share and utilization, and against a 20% limit (fails) |
-| `make netlist-bench`, `make netlist-bench-bad` | the bench's tests (eleven, or twelve with release 1.1's bench) on the final netlist written by scan-shift, and on a copy with a broken residual flop (fails) |
-| `make xcheck`, `make xcheck-fault` | four-state reset check, and on a broken copy (fails) |
-| `make mutant-weights`, `make mutant-weights-bad` | the W0-numerator survivor of the mutant draw against `pimc_weights` over every envelope (equal), and the same mutation on bit 14 (differs) |
-| `make bench-selftest` | the bench on a replaying stand-in, clean and corrupted   |
-| `make picture`        | the floorplan picture of the final database              |
+| Target                                                                                         | Does                                                                                                                                                                                                                                                                                                                                                                                                                                 |
+|------------------------------------------------------------------------------------------------|--------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------|
+| `make cases`                                                                                   | regenerates tests/cases from the model                                                                                                                                                                                                                                                                                                                                                                                               |
+| `make synth`                                                                                   | ORFS synthesis (TAPS = 2)                                                                                                                                                                                                                                                                                                                                                                                                            |
+| `make place`                                                                                   | scan swap, floorplan, power grid, global and detailed placement, with the FIR taps and samples fixed beside the FIR blocks (`FIR_OPERANDS=0` leaves them free)                                                                                                                                                                                                                                                                       |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `eco-clock`, `final`, `gds`                       | the stages after placement, each saving a database                                                                                                                                                                                                                                                                                                                                                                                   |
+| `make eco`                                                                                     | extraction of the routed block in its own session, then SLVT swaps of the cells and the capturing register of the five worst paths into each failing endpoint (no wire moves), in sessions of six rounds, until a round finds nothing to swap or two in a row gain nothing; then hold repair with a reroute of the changed nets only below 0 ps; `ECO_SIZE=1` adds sizing and buffering with an incremental route (off in the chain) |
+| `make eco-clock`                                                                               | a useful-skew delay buffer whose register still fails setup after the ECO takes the next slower flavor of the same outline, kept only if setup gains and hold and the clock cap hold                                                                                                                                                                                                                                                 |
+| `make handoff`                                                                                 | GDS, LEF abstract, routed netlist, SPEF and Liberty for each corner (one corner a session), the clock latency table, and the two constraint sets (block SDC per mode, budget SDC per corner), checked to read no other file; `HANDOFF_DB`, `HANDOFF_SPEF`, `HANDOFF_GDS` and `HANDOFF_DIR` take another release                                                                                                                      |
+| `make handoff-sdc-bad`                                                                         | the constraint check on a copy that sources the sign-off helper (fails)                                                                                                                                                                                                                                                                                                                                                              |
+| `make release-views`                                                                           | copies the abstract, the three Liberty models and the latency table of a hand-off to `VIEWS_DIR` (views/1.0 or views/1.1)                                                                                                                                                                                                                                                                                                            |
+| `make readback`                                                                                | the Liberty views with the budget SDC, and the routed netlist with its SPEF and the block SDC, one corner a session                                                                                                                                                                                                                                                                                                                  |
+| `make eco-tree`, `eco-synth`                                                                   | release 1.1's patched copy under build/eco/tree, and its synthesis with release 1.0's settings                                                                                                                                                                                                                                                                                                                                       |
+| `make eco-cones`, `eco-place`, `eco-stitch`, `eco-route`, `eco-timing`, `eco-final`, `eco-gds` | release 1.1's ECO stages on 1.0's final database, each saving a database under build/eco                                                                                                                                                                                                                                                                                                                                             |
+| `make eco-handoff`, `eco-checks`, `eco-paths`, `eco-pictures`                                  | release 1.1's hand-off, its own checks, the slack beside the change in both releases, and the pictures of the new cells                                                                                                                                                                                                                                                                                                              |
+| `make signoff-1.0`                                                                             | release 1.0's sign-off and own checks                                                                                                                                                                                                                                                                                                                                                                                                |
+| `make slices-check`                                                                            | slice placement check on a placed database                                                                                                                                                                                                                                                                                                                                                                                           |
+| `make slices-check-bad`                                                                        | the same check on a copy with two bits swapped (fails)                                                                                                                                                                                                                                                                                                                                                                               |
+| `make scan-shift`, `make scan-shift-bad`                                                       | shift through all sixteen chains, and through a broken copy (fails)                                                                                                                                                                                                                                                                                                                                                                  |
+| `make check-clock`, `make check-clock-bad`                                                     | insertion delay and skew at SS, TT and FF, and on a database without a tree (fails)                                                                                                                                                                                                                                                                                                                                                  |
+| `make check-cells`, `make check-cells-bad`                                                     | SLVT share and utilization, and against a 20% limit (fails)                                                                                                                                                                                                                                                                                                                                                                          |
+| `make netlist-bench`, `make netlist-bench-bad`                                                 | the bench's tests (eleven, or twelve with release 1.1's bench) on the final netlist written by scan-shift, and on a copy with a broken residual flop (fails)                                                                                                                                                                                                                                                                         |
+| `make xcheck`, `make xcheck-fault`                                                             | four-state reset check, and on a broken copy (fails)                                                                                                                                                                                                                                                                                                                                                                                 |
+| `make mutant-weights`, `make mutant-weights-bad`                                               | the W0-numerator survivor of the mutant draw against `pimc_weights` over every envelope (equal), and the same mutation on bit 14 (differs)                                                                                                                                                                                                                                                                                           |
+| `make bench-selftest`                                                                          | the bench on a replaying stand-in, clean and corrupted                                                                                                                                                                                                                                                                                                                                                                               |
+| `make picture`                                                                                 | the floorplan picture of the final database                                                                                                                                                                                                                                                                                                                                                                                          |
 
 Documents: doc/specification.rst (the plan of the block), doc/interface.rst,
 doc/design_review.rst, doc/integration.rst, tb/README.rst and runs/.
