@@ -23,7 +23,9 @@ made it.
 1.1 Release 1.1
 ---------------
 
-Release 1.1 adds one alarm cause: a residual that saturates raises its
+Release 1.1 is R23's database, released by a release run of the
+sign-off command that ended SIGNOFF PASS (runs/release_1_1.rst). It adds
+one alarm cause: a residual that saturates raises its
 path's ``stat_alarm`` bit one cycle after its ``res_valid`` (specification,
 section 7.3). It was made as an ECO on release 1.0's final database, so
 the following stays exactly as the chip's floorplan took it from 1.0:

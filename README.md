@@ -45,13 +45,16 @@ bench runs on the final netlist and its broken copy, four-state reset of
 the patched RTL, insertion delay at SS, TT and FF, SLVT share, floorplan
 and pin sides, loop latency). The hand-off of 1.1 is in build/eco/handoff,
 with an abstract identical to 1.0's, and its timing models and latency
-table are committed under views/1.1. Release 1.1's release run has not
-been made yet (see Open). The figures of 1.1 come from R23 with the
+table are committed under views/1.1. The release run on the same
+database, `signoff run signoff/pimc_eco.toml --release`, then ended
+SIGNOFF PASS pimc_eco, 31 passed, with the record check 18 of 18
+(runs/release_1_1.rst): release 1.1 is released from R23's database.
+The figures of 1.1 come from R23 with the
 flow, patches and configuration of commit `9824013`, which this README's
 commit carries unchanged but for the picture script (eco/picture.tcl); the
 views of views/1.1 and the `pimc_eco` rows of runs/signoff.csv are R23's.
-Release 1.1 is therefore not signed off yet: a clean `make signoff`, which
-the requirements ask for, and its release run are still open.
+A clean `make signoff` of release 1.1, which the requirements ask for
+before a design counts as signed off, has not run yet (see Open).
 
 Release 1.0 is R21c's database, signed off and released
 (runs/release_1_0.rst, SIGNOFF PASS pimc, 30 passed, on commit `e2aeaeb`)
@@ -110,9 +113,9 @@ The size of the block is shown beside the plan in the following table
 | ... and the loop-latency test                                  | met                             | met                                        |
 | The four-path workload fills every occupied slot, none dropped | met: 245.76 Msps, 0 dropped     | met: 245.76 Msps on every path, 0 dropped  |
 | The residuals match the model bit for bit                      | met: 15 of 15, gatesim 24 of 24 | met: 14 of 14 bench runs, gatesim 22 of 22 |
-| Release bars (`signoff run --release`)                         | not run yet                     | met: SIGNOFF PASS, 30 passed               |
+| Release bars (`signoff run --release`)                         | met: SIGNOFF PASS, 31 passed    | met: SIGNOFF PASS, 30 passed               |
 
-Closed for release 1.1: the specification of the new cause with its
+Closed for release 1.1: its release run (runs/release_1_1.rst); the specification of the new cause with its
 meeting rules at the ports (sections 4.6 and 7.3, interface tables), the
 review rows C1 to C3 and F1 to F8 (doc/design_review.rst, section 3), the
 RTL, model and bench patches in eco/ with the bench run `saturate`
@@ -129,12 +132,9 @@ passed, 20 minutes in a clean clone with an empty HOME at commit
 with its failing demonstration.
 
 Open:
-- Release 1.1's release run. `signoff run signoff/pimc_eco.toml
-  --release` compares its figures with the record that the ECO's sign-off
-  wrote into runs/signoff.csv, so it must follow that run, and the two
-  take about two hours together; it is the next step.
 - A clean `make signoff` of release 1.1 from an empty build folder has not
-  run. R23 ran the ECO's stages with the Makefile's commands on the build
+  run, so 1.1 is released but not signed off by the rule of the
+  requirements. R23 ran the ECO's stages with the Makefile's commands on the build
   folder that holds release 1.0's database, which R22 had rebuilt bit for
   bit. The clean run takes about 8 h 40 min on this machine and resumes by
   its stage keys in a second session.
