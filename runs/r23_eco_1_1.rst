@@ -391,9 +391,8 @@ the mean 0.2 ps later, from the three rerouted leaf nets.
 10. Not done or not checked
 ===========================
 
-- The release run on the ECO's configuration (``signoff run
-  signoff/pimc_eco.toml --release``) was not made. It compares its figures
-  with the record that this run wrote, so it must follow it.
+- The release run on the ECO's configuration followed this run, from
+  07:51 to 08:43 UTC, and passed (runs/release_1_1.rst).
 - R23 is not a clean ``make signoff``: the ECO stages ran one by one with
   the Makefile's commands, on the build folder that holds release 1.0's
   database, and several stages ran more than once while they were written
