@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-26 03:33:39.528249828 +0000
-+++ b/model/gen_cases.py	2026-12-26 03:53:07.131929603 +0000
+--- a/model/gen_cases.py	2026-12-26 09:56:03.812105654 +0000
++++ b/model/gen_cases.py	2026-12-26 10:31:40.910475956 +0000
 @@ -286,6 +286,33 @@
      return seen
  
@@ -89,16 +89,317 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          require(stats["before_reference"] > 0, "modes: no receive sample before the first reference")
          check_toggles(run, toggles)
          check_sweeps(case, run, trace, sweeps)
-@@ -1086,7 +1121,7 @@
-         stats = run.stats
+@@ -1039,11 +1074,256 @@
+ # load
+ # ----------------------------------------------------------------------------
+ 
++HOLD_DELAYS = [6, 7, 8, 9]
++HOLD_SEGMENTS = [10, 13, 16, 19]
++HOLD_ROUNDS = 3
++HOLD_ROUND_CYCLES = 150
++HOLD_KINDS = ("stage", "load", "enable")
++
++# The refused word stands at least 8 cycles after the DISABLE word, beyond
++# the latest write of a load without the 12-cycle hold (t + 5), and at least
++# 6 cycles before w, which leaves room for its clear and keeps a LOAD or
++# ENABLE word off w - 1
++HOLD_PROBE_AFTER_DISABLE = 8
++HOLD_PROBE_BEFORE_WRITE = 6
++
++
++def segment_scene(rng, count, segment, delay, gain=(0.22, 0.06), memory=0.25, noise=120.0):
++    """Scene whose reference stays in one segment, so that every update of
++    the path lands on points segment to segment + 3."""
++    scene = Scene(rng, count, delay, overdrive=0, spikes=0)
++    scene.ref = [constant_envelope(rng, 1, segment_amplitude(segment, rng.randrange(8, 120)))[0]
++                 for _ in range(count)]
++    for n in range(count):
++        value = complex(rng.gauss(0, noise), rng.gauss(0, noise))
++        if n >= delay:
++            value += Scene.distortion(scene.ref[n - delay], gain)
++        if n > delay:
++            value += memory * Scene.distortion(scene.ref[n - delay - 1], gain)
++        scene.rx[n] = (clip16(value.real), clip16(value.imag))
++    return scene
++
++
++def random_point(rng, low, high):
++    return tuple(rng.choice((-1, 1)) * rng.randrange(low, high) for _ in range(2))
++
++
++def first_free(case, cycles):
++    return next((cycle for cycle in cycles if not case.busy(cycle)), None)
++
++
++def hold_round(case, cycle, path, kind, phase):
++    """One disable, load and pair of probe words on one path.
++
++    The DISABLE word is placed so that the first slot of the path after
++    the disabling cycle comes phase cycles after it, which sets the write
++    cycle w of the load 17 + phase cycles after the DISABLE word.
++    """
++    rng = case.rng
++    point = HOLD_SEGMENTS[path] + 1
++    staged = (random_point(rng, 600, 1800), random_point(rng, 200, 900), rng.randrange(20, 200))
++    staged_direct = case.word(cycle, path, model.REG_STAGE_DIRECT, point_value(staged[0]))
++    cycle = case.words(staged_direct + 1, path, [(model.REG_STAGE_CONJ, point_value(staged[1])),
++                                                 (model.REG_STAGE_ENERGY, staged[2])])
++
++    # DISABLE, LOAD in the next cycle, refused word, clear and the word in w
++    disable = cycle + 4
++    while True:
++        settled = case.next_slot(disable + 2, path)
++        write = case.next_slot(max(disable + 3, settled + model.LOAD_AFTER_DISABLE_SLOT), (path + 3) & 3)
++        refused = first_free(case, range(write - HOLD_PROBE_BEFORE_WRITE,
++                                         disable + HOLD_PROBE_AFTER_DISABLE - 1, -1))
++        clear = None if refused is None else first_free(case, range(refused + 2, write))
++        if (settled - disable - 2 == phase and clear is not None
++                and not any(case.busy(c) for c in (disable, disable + 1, write))):
++            break
++        disable += 1
++    require(write == settled + 15 and write - disable <= 20,
++            "load: write cycle %d off the spacing table" % write)
++    case.word(disable, path, model.REG_ENABLE, 0, exact=True)
++    case.word(disable + 1, path, model.REG_LOAD, point, exact=True)
++    case.word(clear, path, model.REG_ALARM_CLEAR, 0, exact=True)
++    entry = {"path": path, "kind": kind, "disable": disable, "settled": settled, "write": write,
++             "refused": refused, "clear": clear, "second_write": None}
++
++    if kind == "stage":
++        # The refused word carries another conjugate point, and the word in
++        # w a new direct point, which a second load writes to the next point
++        wrong = random_point(rng, 200, 900)
++        fresh = random_point(rng, 600, 1800)
++        case.word(refused, path, model.REG_STAGE_CONJ, point_value(wrong), exact=True)
++        case.word(write, path, model.REG_STAGE_DIRECT, point_value(fresh), exact=True)
++        second = case.word(write + 2, path, model.REG_LOAD, point + 1)
++        entry["second_write"] = case.next_slot(
++            max(second + 2, settled + model.LOAD_AFTER_DISABLE_SLOT), (path + 3) & 3)
++        entry["stage_words"] = (refused, write)
++        enable_word = case.word(entry["second_write"] + 1, path, model.REG_ENABLE, 1)
++    elif kind == "load":
++        case.word(refused, path, model.REG_LOAD, point + 1, exact=True)
++        case.word(write, path, model.REG_LOAD, point + 1, exact=True)
++        entry["second_write"] = case.next_slot(write + 2, (path + 3) & 3)
++        enable_word = case.word(entry["second_write"] + 1, path, model.REG_ENABLE, 1)
++    else:
++        case.word(refused, path, model.REG_ENABLE, 1, exact=True)
++        enable_word = case.word(write, path, model.REG_ENABLE, 1, exact=True)
++    entry["enabled"] = enable_word + 2
++    entry["staged_direct"] = staged_direct
++    return entry
++
++
++def hold_rounds(case, cycle):
++    """Rounds of hold_round over adapting line-rate traffic on every path,
++    each path in turn. Returns the rounds and the end of the traffic."""
++    rng = case.rng
++    for path in range(4):
++        cycle = case.setup(cycle, path, HOLD_DELAYS[path], 2, 1, DIRECT_TAPS, CONJ_TAPS)
++    for path in range(4):
++        cycle = case.enable(cycle, path)
++    start = cycle + 2
++
++    # Line-rate traffic on every path through all rounds
++    first = start + 160
++    stop = first + HOLD_ROUND_CYCLES * 4 * HOLD_ROUNDS + 160
++    count = (stop - start) * RATE_DENOMINATOR // RATE_NUMERATOR
++    for path in range(4):
++        scene = segment_scene(rng, count, HOLD_SEGMENTS[path], HOLD_DELAYS[path])
++        drive_line(case, path, scene, start, count, path, path + 2)
++
++    # Rounds one after another
++    rounds = []
++    for number in range(HOLD_ROUNDS):
++        for path in range(4):
++            kind = HOLD_KINDS[(path + number) % 3]
++            phase = (3 * path + number) % 4
++            rounds.append(hold_round(case, first + HOLD_ROUND_CYCLES * len(rounds), path, kind, phase))
++    for entry in rounds:
++        later = [other["disable"] for other in rounds
++                 if other["path"] == entry["path"] and other["disable"] > entry["disable"]]
++        entry["until"] = min(later) if later else stop
++    return rounds, stop
++
++
++def reworded(rows, cycles, value):
++    """Rows with the value field of the words in cycles replaced."""
++    changed = dict(rows)
++    for cycle in cycles:
++        row = rows[cycle]
++        changed[cycle] = row[:3] + ((row[3] & ~0xFFFFFF) | value,) + row[4:]
++    return changed
++
++
++def path_residuals(trace, path, first, last):
++    return [(cycle, residual) for cycle, residuals, _, _ in trace[first:last]
++            for residual in residuals if residual[0] == path]
++
++
++def check_hold_rounds(case, run, trace, rounds, begin, counts):
++    """Checks of the hold rounds, which start after the reset in cycle
++    begin. counts holds the model counters from begin on."""
++    rows = case.rows_for_model()
++    for key in ("missing_entry", "dropped_ref", "dropped_rx", "saturated"):
++        require(counts[key] == 0, "load: unexpected %s in the hold rounds" % key)
++    kinds = [entry["kind"] for entry in rounds]
++    loads = len(rounds) + kinds.count("stage") + kinds.count("load")
++    require(counts["loads"] == loads and counts["loads_written"] == loads,
++            "load: %d loads taken and %d written in the hold rounds, not %d"
++            % (counts["loads"], counts["loads_written"], loads))
++    require(counts["refused"] == len(rounds) and counts["stage_refused"] == kinds.count("stage"),
++            "load: expected one refused word a hold round")
++    require({entry["write"] - entry["disable"] for entry in rounds} == {17, 18, 19, 20},
++            "load: the write cycles do not cover 17 to 20 cycles after the DISABLE word")
++    for path in range(4):
++        require({entry["kind"] for entry in rounds if entry["path"] == path} == set(HOLD_KINDS),
++                "load: path %d lacks a kind of probe word" % path)
++
++    # Alarm of the refused word, its clear, and none from the word in w
++    rises = {(cycle, path) for cycle, path in alarm_rises(trace) if cycle >= begin}
++    require(rises == {(entry["refused"] + 2, entry["path"]) for entry in rounds},
++            "load: alarm rises other than those of the refused words")
++    for entry in rounds:
++        path = entry["path"]
++        alarm = [(trace[cycle][2] >> path) & 1
++                 for cycle in range(entry["refused"] + 1, entry["write"] + 20)]
++        high = entry["clear"] - entry["refused"]
++        require(alarm == [0] + [1] * high + [0] * (len(alarm) - high - 1),
++                "load: alarm of path %d around the refused word in %d" % (path, entry["refused"]))
++
++    # Writes in flight at each disable that land after the write slot of
++    # a load without the hold, and the path enabled again
++    pairs = {(event[1], event[2]) for event in run.events if event[0] == "pair"}
++    enables = {(event[1], event[2]) for event in run.events if event[0] == "enable"}
++    for entry in rounds:
++        path = entry["path"]
++        in_flight = range(entry["disable"] - 8, entry["disable"] + 2)
++        require(any((slot, path) in pairs for slot in in_flight),
++                "load: no write of path %d in flight at the disable in %d" % (path, entry["disable"]))
++        require((entry["enabled"], path) in enables,
++                "load: path %d not enabled in %d" % (path, entry["enabled"]))
++        if entry["kind"] == "enable":
++            require(entry["enabled"] == entry["write"] + 2,
++                    "load: ENABLE in the write cycle %d not taken" % entry["write"])
++        cancelled = [slot for slot, other in pairs
++                     if other == path and entry["enabled"] <= slot < entry["until"]]
++        require(len(cancelled) >= 40, "load: too few samples after the enable in %d" % entry["enabled"])
++
++    # The loaded points show in the residuals after each enable, the word
++    # taken in w of a STAGE round as well, and its refused word not
++    def rerun(changed):
++        return model.run(changed, case.end, taps=TAPS)[1]
++
++    stage_rounds = [entry for entry in rounds if entry["kind"] == "stage"]
++    other_staged = rerun(reworded(rows, [entry["staged_direct"] for entry in rounds], 0))
++    other_fresh = rerun(reworded(rows, [entry["stage_words"][1] for entry in stage_rounds], 0))
++    other_wrong = rerun(reworded(rows, [entry["stage_words"][0] for entry in stage_rounds], 0))
++    for entry in rounds:
++        window = (entry["path"], entry["enabled"], entry["until"])
++        require(path_residuals(other_staged, *window) != path_residuals(trace, *window),
++                "load: residuals after the enable in %d do not show the load" % entry["enabled"])
++        if entry["kind"] == "stage":
++            require(path_residuals(other_fresh, *window) != path_residuals(trace, *window),
++                    "load: residuals do not show the STAGE word in %d" % entry["write"])
++    require(model.expected_lines(other_wrong) == model.expected_lines(trace),
++            "load: a refused STAGE word changes the outputs")
++
++    # Without the hold every probe inside it is taken, and without the
++    # refusal of STAGE words the load writes the refused conjugate point
++    def later_residuals(other):
++        return [(cycle, residual) for cycle, residual in residual_values(other) if cycle >= begin]
++
++    _, early = model.run(rows, case.end, taps=TAPS, load_hold=False)
++    for entry in rounds:
++        require(not (early[entry["refused"] + 2][2] >> entry["path"]) & 1,
++                "load: the word in %d is refused without the hold" % entry["refused"])
++    require(later_residuals(early) != later_residuals(trace),
++            "load: residuals do not show the load hold")
++    _, taken = model.run(rows, case.end, taps=TAPS, stage_refusal=False)
++    for entry in stage_rounds:
++        require(not (taken[entry["refused"] + 2][2] >> entry["path"]) & 1,
++                "load: the STAGE word in %d is refused without the refusal" % entry["refused"])
++    require(later_residuals(taken) != later_residuals(trace),
++            "load: residuals do not show the refused STAGE words")
++
++
+ def case_load():
++    """Loads of path 3 at the smallest spacing and of path 1 beside the
++    workload, then, after a second reset, the load hold on every path.
++
++    Each hold round disables a path that carries adapting traffic and loads
++    one point in the next cycle. A STAGE, LOAD or ENABLE word of the path
++    then stands inside the 12-cycle hold, where it must be refused, and the
++    same kind of word stands in the write cycle w of the load, where it must
++    be taken. Every reference sample of a path lies in one segment, so the
++    writes still in flight at the disable land on the words that the load
++    writes, and the samples after the path is enabled again read the loaded
++    points.
++    """
+     case = Case("load", "full control-point load of path 1 beside the path 0 workload, "
+-                "loads of path 3 at the smallest spacing", 7)
++                "loads of path 3 at the smallest spacing, then after a reset a load right "
++                "after a disable on every path, with STAGE, LOAD and ENABLE words refused "
++                "inside the hold and taken in the write cycle", 7)
+     rng = case.rng
+     cycle = case.reset(0, 3)
++    ready = case.ready
+     delays = [8, 8, 11, 9]
+     gains = (0.22, 0.06)
+     for path in (0, 2, 3):
+@@ -1082,15 +1362,27 @@
+     drive_line(case, 1, scene, begin, count - 200, 0, 3)
+     case.finish(0)
+ 
++    # Hold rounds from a second reset, which restarts the banks and the
++    # slot counter
++    split = case.end
++    rounds, stop = hold_rounds(case, case.reset(split))
++    case.finish(stop)
++
+     def check(run, trace):
+-        stats = run.stats
++        # Counters and alarms of the first part come from a run of its own
++        # rows, because the hold rounds refuse words on purpose
++        rows = case.rows_for_model()
++        first, first_trace = model.run({cycle: row for cycle, row in rows.items() if cycle < split},
++                                       split - 1, taps=TAPS)
++        require(first_trace == trace[:split], "load: the first part runs differently alone")
++        stats = first.stats
          require(stats["loads"] == 2 * model.POINTS and stats["loads_written"] == 2 * model.POINTS,
                  "load: not every point loaded")
 -        require(alarms_seen(trace) == 0, "load: unexpected alarm")
-+        saturation_alarms_only(run, trace, "load")
++        saturation_alarms_only(first, first_trace, "load")
  
          # Every word that follows a load of the stream stands in its write
-         # cycle, and each of them is refused one cycle earlier
-@@ -1154,7 +1189,8 @@
+-        # cycle, and each of them is refused one cycle earlier
+-        rows = case.rows_for_model()
++        # cycle, and each of them is refused one cycle earlier. Slots count
++        # from the first reset here.
+         stream = {cycle: row for cycle, row in rows.items() if cycle <= stream_end}
+         words = [(cycle, (rows[cycle][3] >> 24) & 0x3F) for cycle in range(stream_start, stream_end + 1)
+                  if cycle in rows and rows[cycle][2]]
+@@ -1098,7 +1390,7 @@
+         for (cycle, address), (following, _) in zip(words, words[1:]):
+             if address != model.REG_LOAD:
+                 continue
+-            require(following == case.next_slot(cycle + 2, 2),
++            require(following == cycle + 2 + ((2 - (cycle + 2 - ready)) & 3),
+                     "load: the word after the load in %d is not in its write cycle" % cycle)
+             early = dict(stream)
+             early[following - 1] = early.pop(following)
+@@ -1107,6 +1399,10 @@
+                     "load: the word after the load in %d is taken one cycle early" % cycle)
+             moved += 1
+         require(moved == model.POINTS, "load: stream has fewer loads than points")
++
++        counts = run.stats.copy()
++        counts.subtract(first.stats)
++        check_hold_rounds(case, run, trace, rounds, split, counts)
+     return case, check
+ 
+ 
+@@ -1154,7 +1450,8 @@
  
      def check(run, trace):
          stats = run.stats
@@ -108,7 +409,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          for tap in (1, 5, 9):
              for bank in range(4):
                  require(stats["merge_%d_bank%d" % (tap, bank)] > 0,
-@@ -1235,7 +1271,7 @@
+@@ -1235,7 +1532,7 @@
  
      def check(run, trace):
          stats = run.stats
@@ -117,7 +418,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          require(stats["cancelled"] == sum(count - delay for delay in delays),
                  "depth: not every paired sample cancelled")
      return case, check
-@@ -1338,8 +1374,423 @@
+@@ -1338,8 +1635,423 @@
      return case, check
  
  
@@ -543,8 +844,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  # ----------------------------------------------------------------------------
 diff -ruN a/model/pimc_model.py b/model/pimc_model.py
---- a/model/pimc_model.py	2026-12-26 03:33:39.528361067 +0000
-+++ b/model/pimc_model.py	2026-12-26 03:38:07.753282792 +0000
+--- a/model/pimc_model.py	2026-12-26 09:56:03.812213245 +0000
++++ b/model/pimc_model.py	2026-12-26 09:56:03.821235180 +0000
 @@ -16,6 +16,7 @@
  ENGINE_LATENCY = 16
  QUEUE_DEPTH = 6
@@ -606,8 +907,8 @@ diff -ruN a/model/pimc_model.py b/model/pimc_model.py
          self.stats["cancelled"] += 1
  
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-26 03:33:39.528438482 +0000
-+++ b/model/test_model.py	2026-12-26 03:52:58.127835261 +0000
+--- a/model/test_model.py	2026-12-26 09:56:03.812255024 +0000
++++ b/model/test_model.py	2026-12-26 09:56:03.821561682 +0000
 @@ -130,6 +130,91 @@
          self.assertEqual(values[6:], [(0, -4064, 0)] * 2)
  
