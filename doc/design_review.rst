@@ -221,8 +221,9 @@ Release 1.1 adds the saturated-residual alarm to release 1.0 as a functional
 ECO. The change was reviewed as a change of the architecture, against the
 requirements, the plan of the release and the released documents. Rows F1 to
 F3 come from the review of release 1.0's hand-off and layout, rows F4 to F8
-from the review of the plan of 1.1, row C1 is the change itself, and rows C2
-and C3 come from the review of the change against the released documents. Each
+from the review of the plan of 1.1, row C1 is the change itself, rows C2
+and C3 come from the review of the change against the released documents, and
+row C4 comes from the analysis of a surviving mutant. Each
 row gives the failing case, its severity, the fix and the test or run that
 covers it.
 
@@ -241,6 +242,11 @@ covers it.
    C3    The rule that a configuration word acts on slots t+2      low       ALARM_CLEAR is stated apart: it clears what was set       bench run ``saturate``
          and later did not hold for ALARM_CLEAR, whose clear in              before t+1, so a saturated residual with slot t-7 or
          t+1 misses the saturation set of slots t-7 to t+1.                  later survives it (specification sections 4.6 and 7.3).
+   C4    The control mutant ``history_clear[0]`` stuck at 0        medium    Release 1.1's run ``load`` gains hold rounds after a      bench run ``load`` of the patched
+         survived both benches, and the bench notes called it                second reset: each path is disabled in mid-traffic and    copy, mutants 20 of 20 control
+         equivalent. The net also restarts path 0's load hold                loaded in the next cycle, a STAGE, LOAD or ENABLE word    (R26); the bench of release 1.0
+         after a DISABLE, and no case of 1.0 loads path 0 after              in the hold must be refused and the same word in the      stays as released and keeps the
+         disabling it, so an early load write went unseen.                   write cycle taken (specification section 6).              survivor (tb/README.rst)
    F1    The hand-off's constraints sourced the sign-off           medium    The hand-off writes two self-contained sets: a block SDC  ``make handoff`` (SDC check),
          command's helper file by its install path and called                per mode for the netlist with SPEF, its budgets on the    ``make handoff-sdc-bad``,
          ``at_mean_arrival``, so the chip's tools could not read             reference register's clock pin, and a budget SDC per      ``make readback``
@@ -260,8 +266,8 @@ covers it.
    F4    Destroying the changed nets' wires and calling the        high      The changed nets are routed in a session where every      run R23 (runs/r23_eco_1_1.rst)
          incremental router took up the whole block (R18: 514,072            other net is held as a special net with its own shapes,   (nets rerouted, slack before and
          wires in track assignment, 41.8 GB).                                and their wiring is spliced back.                         after), [frozen] check
-   F5    The clean rebuild of 1.1 needs about 7 h 44 min, more     medium    The chain is budgeted by stage, and make signoff resumes  run R23 (runs/r23_eco_1_1.rst)
-         than a session.                                                     from its last complete stage by the stage keys.
+   F5    The clean rebuild of 1.1 needs about 7 h 44 min, more     medium    The chain is budgeted by stage, and make signoff resumes  runs R24 and R25, their records
+         than a session.                                                     from its last complete stage by the stage keys.           in runs/
    F6    One resolved SDC for both kinds of view counts the        medium    Two sets, as in F1: the budget SDC has an ideal start     ``make readback``
          latency and the 5% derate twice with the Liberty views.             and no derates.
    F7    The new cause rises later than the others, so a clear     medium    The specification defines both cases at the ports: a      bench run ``saturate`` (clears at

@@ -19,7 +19,10 @@ make signoff from an empty build folder, rebuilt R21c bit for bit and
 signed off PASS (runs/r22_clean_rebuild.rst). R23 is release 1.1's ECO on
 R21c's final database, routed only on its changed nets, so it has no
 overflow figure (runs/r23_eco_1_1.rst), and row 1.1 is the release run on
-its database (runs/release_1_1.rst). The DRC column is the router's count;
+its database (runs/release_1_1.rst). R24 is the make signoff of both
+releases from an empty build folder, which spans two sessions, R25 the same
+recipe resumed after release 1.0 on R22's build, and R26 the sign-off's
+source groups with the hold rounds of release 1.1's bench. The DRC column is the router's count;
 the GDS of a sign-off run also went through the kit's deck, which failed
 R15's (section 5 of its record) and passed R16's. Columns that the
 run did not reach are marked with a dash. Areas include the eight macros, and
@@ -58,4 +61,7 @@ a count in parentheses is of cells where no area was recorded.
    R22     e2aeaeb     GDS, make signoff    +0.2       0            +8.5    0         0      16,134 w/o macros
    R23     9824013     ECO 1.1, signoff     +0.1       0            +8.5    --        0      16,145 w/o macros
    1.1     d023f57     release run of R23   +0.1       0            +8.5    --        0      16,145 w/o macros
+   R24     d2721fe     global route so far  --         --           --      --        --     identical to R22
+   R25     d2721fe     ECO, make signoff    +0.1       0            +8.5    --        0      16,145 w/o macros
+   R26     03d2ee0     bench and mutants    --         --           --      --        --     20 of 20 control mutants
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================

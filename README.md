@@ -53,8 +53,21 @@ The figures of 1.1 come from R23 with the
 flow, patches and configuration of commit `9824013`, which this README's
 commit carries unchanged but for the picture script (eco/picture.tcl); the
 views of views/1.1 and the `pimc_eco` rows of runs/signoff.csv are R23's.
-A clean `make signoff` of release 1.1, which the requirements ask for
-before a design counts as signed off, has not run yet (see Open).
+`make signoff` of this repository has run in two halves. Run R25
+(runs/r25_resumed_signoff.rst) resumed it after release 1.0's GDS in a
+clean clone whose build folder holds R22's build from empty, and rebuilt
+every ECO product equal to R23's, both releases' views equal to the
+committed ones, and ended SIGNOFF PASS pimc_eco, 30 passed, with every own
+check passing, in 2 h 19 min. Run R24 (runs/r24_clean_signoff.rst) runs
+the whole chain from an empty build folder. It had rebuilt release 1.0's
+stages up to global route, each equal to R22's, when this session ended,
+and it resumes from there by its stage keys (see Open).
+
+After the release run, release 1.1's bench gained hold rounds in its run
+`load`, which catch the control mutant that survived both benches (run
+R26, runs/r26_load_hold.rst): the mutant check gives 29 of 30 and 20 of
+20 on the patched copy, and the gate-level bench and the own netlist bench
+pass with it on R23's netlists.
 
 Release 1.0 is R21c's database, signed off and released
 (runs/release_1_0.rst, SIGNOFF PASS pimc, 30 passed, on commit `e2aeaeb`)
@@ -70,7 +83,7 @@ runnable, and its views are under views/1.0. The table gives release
 | Receive-to-residual latency                 | <= 18 cycles        | 12 cycles                | 12 cycles                             |
 | Residuals and alarms bit-exact to the model | all                 | all, 15 of 15 (12 runs)  | all, 14 of 14 runs                    |
 | Line and branch coverage                    | >= 90%              | 100% and 100%            | 100% and 100%                         |
-| Mutants caught, all / control               | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20      | 29 of 30 / 19 of 20                   |
+| Mutants caught, all / control               | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20, R26 | 29 of 30 / 19 of 20                   |
 | Setup slack at SS, extracted, func          | >= 0                | +0.1 ps (met)            | +0.2 ps                               |
 | Setup slack at TT and FF, func              | >= 0                | +130.1 and +192.3 ps     | +130.3 ps and +195.0 ps               |
 | Setup slack in shift mode                   | >= 0                | +466.7 ps at SS          | +466.7 ps at SS                       |
@@ -132,12 +145,12 @@ passed, 20 minutes in a clean clone with an empty HOME at commit
 with its failing demonstration.
 
 Open:
-- A clean `make signoff` of release 1.1 from an empty build folder has not
-  run, so 1.1 is released but not signed off by the rule of the
-  requirements. R23 ran the ECO's stages with the Makefile's commands on the build
-  folder that holds release 1.0's database, which R22 had rebuilt bit for
-  bit. The clean run takes about 8 h 40 min on this machine and resumes by
-  its stage keys in a second session.
+- The clean `make signoff` of release 1.1 from one empty build folder
+  (R24) has not finished, so 1.1 is released but not yet signed off by the
+  rule of the requirements. It takes about 8 h 31 min on this machine, more
+  than a session. Its second half has run on R22's build (R25, SIGNOFF
+  PASS), and R24 resumes from its last complete stage in the next session.
+  The full sign-off with the bench of R26 is part of that run.
 - Setup at SS holds by 0.1 ps (the prepare engine's `square_q[31]`) in release 1.1 and 0.2 ps in 1.0.
 - The first place of a new cell is the mean of every pin of the nets that
   it taps, which put four buffers of the saturation compare 55 to 65 um
@@ -155,10 +168,11 @@ Open:
 - The scan-enable tree is a chain of 22 buffers, 1,985 ps at SS (review
   finding F2, integration notes, section 8), left for the next
   implementation because rebuilding it would move 1.0's cells.
-- Two mutants survive with no output effect that a test can show;
-  tb/README.rst gives the analysis of each. The first is checked equal
-  over all 65,536 envelopes by `make mutant-weights`; the second rests on
-  reasoning alone.
+- One mutant survives on release 1.1's bench, the W0 numerator bit, which
+  `make mutant-weights` shows equal over all 65,536 envelopes. Release
+  1.0's bench, frozen as released, also leaves `history_clear[0]` stuck at
+  0, which is not equivalent: it removes path 0's load hold, and no case
+  of 1.0 loads path 0 after disabling it (tb/README.rst, section 7; R26).
 - The reset synchronizer samples `rst_n` on the clock in both directions, so
   the block resets only with the clock running (review finding R16 of
   doc/design_review.rst).
