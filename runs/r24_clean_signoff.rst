@@ -51,6 +51,8 @@ following table, with R22's time for the same stage.
    8_cts.odb       10:30:23  10.7 min    15.2 min    identical
    9_grt.odb       12:15:18  1 h 45 min  1 h 42 min  72 bytes shorter; cells, nets and
                                                      guides identical
+   10_route.odb    13:46:07  1 h 31 min  1 h 38 min  identical
+   10_route.spef   13:48:05  2.0 min     2.8 min     equal but for ``*DATE``
    ==============  ========  ==========  ==========  ==================================
 
 As in R22, global route's database is the first that is not equal in
@@ -58,15 +60,16 @@ bytes: R24's is 72 bytes shorter than R22's (which was 8 bytes longer
 than R21's), and the first difference lies at byte 63,749,166 in both
 comparisons. scripts/dump_db.tcl wrote both databases as text (125,763
 instances and 121,516 nets, with masters, locations, orientations, pins,
-route guides and non-default rules), and the two dumps are identical. In
-R22 the routed database that followed such a global-route database was
-identical in bytes to R21's.
+route guides and non-default rules), and the two dumps are identical. The
+routed database that follows it is identical in bytes to R22's, and the
+router's violation counts after each iteration equal R22's (20,974, 4,141,
+3,195, 100, 4 and 0).
 
 3. Where it stands
 ==================
 
-Detailed route of release 1.0 started at 12:15 UTC on eight threads (R22
-took 1 h 38 min for it). The stages after it have not run yet.
+The timing ECO of release 1.0 (flow/eco.tcl) started at 13:48 UTC on the
+extracted routed block. The stages after it have not run yet.
 
 4. Not yet run
 ==============

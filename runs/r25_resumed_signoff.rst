@@ -70,8 +70,8 @@ and every constraint file of both hand-offs (pimc_func.sdc, pimc_shift.sdc
 and the three budget files) is identical to the one of R22's and R23's
 hand-offs.
 
-A second question was tried on R23's database beside the run: whether the
-driving cell of the data inputs enters the timing views. A copy of
+Beside the run, one timing view was written again on R23's database to
+see whether the driving cell of the data inputs enters it. A copy of
 flow/handoff.tcl with ``set_drive 0 [all_inputs]`` in place of the clock
 port's alone was run for FF (HANDOFF_DB=build/eco/13_final.odb) into a
 scratch folder. Its pimc_FF.lib is identical to views/1.1/pimc_FF.lib, so

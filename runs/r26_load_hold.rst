@@ -35,9 +35,10 @@ cleared, and the same kind of word in the write cycle w (17 to 20 cycles
 after the DISABLE word) must be taken. The path is then enabled again, and
 the residuals must show the loaded points. The generator's check fails the
 case on the model variants without the load hold (``load_hold=False``: 24
-loads taken instead of 20) and without the STAGE refusal. The first part of
-the run, up to the second reset, is the run of release 1.0 unchanged, with
-its checks limited to its own cycles.
+loads taken instead of 20) and without the STAGE refusal. Up to the second
+reset, the run drives the stimulus lines of release 1.0's run unchanged (a
+diff of the two .stim files finds no other line than the title and the
+cycle count), and its checks there read only those cycles.
 
 Release 1.0's bench is frozen as released and keeps the survivor; its notes
 (tb/README.rst, section 7) now give the correct analysis.

@@ -60,8 +60,8 @@ every ECO product equal to R23's, both releases' views equal to the
 committed ones, and ended SIGNOFF PASS pimc_eco, 30 passed, with every own
 check passing, in 2 h 19 min. Run R24 (runs/r24_clean_signoff.rst) runs
 the whole chain from an empty build folder. It had rebuilt release 1.0's
-stages up to global route, each equal to R22's, when this session ended,
-and it resumes from there by its stage keys (see Open).
+stages up to detailed route, each equal to R22's, when it was stopped, and
+it resumes from there by its stage keys (see Open).
 
 After the release run, release 1.1's bench gained hold rounds in its run
 `load`, which catch the control mutant that survived both benches (run
