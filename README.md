@@ -51,8 +51,11 @@ SIGNOFF PASS pimc_eco, 31 passed, with the record check 18 of 18
 (runs/release_1_1.rst): release 1.1 is released from R23's database.
 The figures of 1.1 come from R23 with the
 flow, patches and configuration of commit `9824013`, which this README's
-commit carries unchanged but for the picture script (eco/picture.tcl); the
-views of views/1.1 and the `pimc_eco` rows of runs/signoff.csv are R23's.
+commit carries unchanged but for the picture script (eco/picture.tcl) and
+the hold rounds that commit `03d2ee0` added to the model and bench patches
+(run R26 below); the views of views/1.1 and the `pimc_eco` rows of
+runs/signoff.csv are R23's, and R25 wrote them again unchanged.
+
 `make signoff` of this repository has run in two halves. Run R25
 (runs/r25_resumed_signoff.rst) resumed it after release 1.0's GDS in a
 clean clone whose build folder holds R22's build from empty, and rebuilt
