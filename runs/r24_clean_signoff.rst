@@ -53,6 +53,13 @@ following table, with R22's time for the same stage.
                                                      guides identical
    10_route.odb    13:46:07  1 h 31 min  1 h 38 min  identical
    10_route.spef   13:48:05  2.0 min     2.8 min     equal but for ``*DATE``
+   10_eco.odb      14:38:13  50.1 min    56.6 min    identical
+   10_eco_clock    14:45:06  6.9 min     7.9 min     identical
+   11_final.odb    14:45:47  0.7 min     0.7 min     identical, .v and .def too
+   11_final.spef   14:47:40  1.9 min     1.4 min     equal but for ``*DATE``
+   11_final.gds    14:52:49  5.2 min     4.8 min     ``GDS EQUAL: 21069783 records, differing
+                                                     only in time stamps: BGNLIB 1, BGNSTR 220``
+   eco 12_cones    14:53:21  0.5 min     --          identical to R23's, cones_list.tcl too
    ==============  ========  ==========  ==========  ==================================
 
 As in R22, global route's database is the first that is not equal in
@@ -68,12 +75,23 @@ router's violation counts after each iteration equal R22's (20,974, 4,141,
 3. Where it stands
 ==================
 
-The timing ECO of release 1.0 (flow/eco.tcl) started at 13:48 UTC on the
-extracted routed block. The stages after it have not run yet.
+The recipe printed ``signoff: release 1.0 built 2026-12-26 14:52:53``,
+5 h 46 min 40 s after its start (R22: 6 h 12 min), with every product of
+release 1.0 equal to R22's. It then began release 1.1's stages: the cone
+copy wrote 12_cones.odb, identical to R23's, and the run was stopped at
+14:53:42 UTC during eco-place, whose database had not been written. No
+stage product is left incomplete, so the next session resumes at
+eco-place with ``make signoff`` in a clean clone whose build folder is
+R24's. The stage keys then skip release 1.0 and the cone copy.
+
+Because release 1.1's bench changed after commit ``d2721fe`` (run R26),
+the resumed run will read a newer commit. Its tree stage is then rebuilt,
+and the stages that read the RTL keep their keys, since the RTL patch is
+unchanged.
 
 4. Not yet run
 ==============
 
-The ECO stages of R24, its hand-offs, the sign-off command and the own
-checks have not run. R25 ran the same recipe from R22's release 1.0 and
-passed, with every ECO product equal to R23's.
+The ECO stages of R24 from eco-place on, its hand-offs, the sign-off
+command and the own checks have not run. R25 ran the same recipe from
+R22's release 1.0 and passed, with every ECO product equal to R23's.

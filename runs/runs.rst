@@ -61,7 +61,7 @@ a count in parentheses is of cells where no area was recorded.
    R22     e2aeaeb     GDS, make signoff    +0.2       0            +8.5    0         0      16,134 w/o macros
    R23     9824013     ECO 1.1, signoff     +0.1       0            +8.5    --        0      16,145 w/o macros
    1.1     d023f57     release run of R23   +0.1       0            +8.5    --        0      16,145 w/o macros
-   R24     d2721fe     detail route so far  --         --           --      0         0      identical to R22
+   R24     d2721fe     1.0 GDS, ECO cones   +0.2       0            +8.5    0         0      identical to R22
    R25     d2721fe     ECO, make signoff    +0.1       0            +8.5    --        0      16,145 w/o macros
    R26     03d2ee0     bench and mutants    --         --           --      --        --     20 of 20 control mutants
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================

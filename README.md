@@ -62,9 +62,10 @@ clean clone whose build folder holds R22's build from empty, and rebuilt
 every ECO product equal to R23's, both releases' views equal to the
 committed ones, and ended SIGNOFF PASS pimc_eco, 30 passed, with every own
 check passing, in 2 h 19 min. Run R24 (runs/r24_clean_signoff.rst) runs
-the whole chain from an empty build folder. It had rebuilt release 1.0's
-stages up to detailed route, each equal to R22's, when it was stopped, and
-it resumes from there by its stage keys (see Open).
+the whole chain from an empty build folder. It rebuilt every stage of
+release 1.0 equal to R22's in 5 h 47 min and the ECO's cone copy equal to
+R23's, and was stopped in the ECO's placement. It resumes there by its
+stage keys (see Open).
 
 After the release run, release 1.1's bench gained hold rounds in its run
 `load`, which catch the control mutant that survived both benches (run
@@ -152,7 +153,8 @@ Open:
   (R24) has not finished, so 1.1 is released but not yet signed off by the
   rule of the requirements. It takes about 8 h 31 min on this machine, more
   than a session. Its second half has run on R22's build (R25, SIGNOFF
-  PASS), and R24 resumes from its last complete stage in the next session.
+  PASS), and R24 has rebuilt release 1.0 and resumes at the ECO's
+  placement.
   The full sign-off with the bench of R26 is part of that run.
 - Setup at SS holds by 0.1 ps (the prepare engine's `square_q[31]`) in release 1.1 and 0.2 ps in 1.0.
 - The first place of a new cell is the mean of every pin of the nets that
