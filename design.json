@@ -10,8 +10,12 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=reset", "+test=config", "+test=paths", "+test=workload", "+test=errors", "+test=modes",
-                 "+test=load", "+test=burst", "+test=loop", "+test=depth", "+test=random"]
+    "plusargs": ["+test=reset", "+test=config",
+                 "+test=paths", "+test=workload",
+                 "+test=errors", "+test=modes",
+                 "+test=load", "+test=burst",
+                 "+test=loop", "+test=depth",
+                 "+test=random", "+test=saturate"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pimc_model.py",

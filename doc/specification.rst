@@ -424,14 +424,20 @@ The gradient uses the rounded residual e, 16-bit I and Q:
    =========================================  ======
    Quantity                                   Width
    =========================================  ======
-   g_dI = (eI * xI + eQ * xQ) >> 17           16
-   g_dQ = (eQ * xI - eI * xQ) >> 17           16
-   g_cI = (eI * xI - eQ * xQ) >> 17           16
-   g_cQ = (eI * xQ + eQ * xI) >> 17           16
+   g_dI = tz(eI * xI + eQ * xQ, 17)           16
+   g_dQ = tz(eQ * xI - eI * xQ, 17)           16
+   g_cI = tz(eI * xI - eQ * xQ, 17)           16
+   g_cQ = tz(eI * xQ + eQ * xI, 17)           16
    R = floor(4096 / (E + 16))                 9
    S_b = W_i * R                              16
-   Delta = (g * S_b) >> (14 + k)              18
+   Delta = tz(g * S_b, 14 + k)                18
    =========================================  ======
+
+Here tz(v, n) is v / 2^n truncated toward zero, v >> n for v >= 0 and
+-((-v) >> n) otherwise. Every quotient that is added into stored state
+truncates toward zero, so an update has zero mean when the residual is not
+correlated with the reference. A floor would move every point by half an LSB
+toward -2048 on each update and let the points drift at small steps.
 
 E is the energy byte of point j's word as read in cycle 1, and k is the path's
 step exponent (step 2^-k). The reciprocal is defined for every E, zero
@@ -443,7 +449,7 @@ the word that the bank holds at that time, the merged word, updated as follows.
 
 * Each of the four point components becomes sat12(component + Delta), with
   sat12 clamping to -2048 to 2047.
-* The energy byte of bank j mod 4 becomes E' = E_m + ((pw - E_m) >> 3), where
+* The energy byte of bank j mod 4 becomes E' = E_m + tz(pw - E_m, 3), where
   E_m is the merged energy byte. The energy bytes of the other three banks are
   written back unchanged.
 * Bits [63:56] are written zero.

@@ -16,6 +16,7 @@ PATHS = 4
 ENGINE_LATENCY = 16
 QUEUE_DEPTH = 6
 WRITE_AFTER_SLOT = 15
+SATURATION_ALARM_AFTER_SLOT = 9
 LOAD_AFTER_DISABLE_SLOT = 12
 DELAY_WORDS = 256
 BANK_WORDS = 64
@@ -70,6 +71,11 @@ def round_half_away(value):
     if value >= 0:
         return (value + 2) >> 2
     return -((-value + 2) >> 2)
+
+
+def shift_toward_zero(value, shift):
+    """value / 2^shift truncated toward zero (specification 5.6)"""
+    return value >> shift if value >= 0 else -((-value) >> shift)
 
 
 def envelope(xi, xq):
@@ -137,8 +143,8 @@ def fir_term(tap, output):
 
 
 def gradients(ei, eq, xi, xq):
-    direct = ((ei * xi + eq * xq) >> 17, (eq * xi - ei * xq) >> 17)
-    conj = ((ei * xi - eq * xq) >> 17, (ei * xq + eq * xi) >> 17)
+    direct = (shift_toward_zero(ei * xi + eq * xq, 17), shift_toward_zero(eq * xi - ei * xq, 17))
+    conj = (shift_toward_zero(ei * xi - eq * xq, 17), shift_toward_zero(ei * xq + eq * xi, 17))
     return direct, conj
 
 
@@ -211,8 +217,10 @@ class Pimc:
     the loop one slot early or late, no merge, no load hold, a receive
     index counted from the enabling cycle ("enable") or from the slot of
     reference index 0 ("slot"), STAGE words taken while a load is pending,
-    APPLY swapping the shadow and working sets, and rst_n clearing the
-    block at once instead of through the synchronizer.
+    APPLY swapping the shadow and working sets, rst_n clearing the block
+    at once instead of through the synchronizer, and the alarm of a
+    saturated residual high from another cycle than s + 9, or never
+    (None, as in release 1.0).
 
     The outputs of a cycle are None until the internal reset has acted
     once. Cycle -1, before the first edge, counts as a cycle with rst_n low.
@@ -220,7 +228,7 @@ class Pimc:
 
     def __init__(self, taps=3, write_delay=WRITE_AFTER_SLOT, merge=True, load_hold=True,
                  receive_index="accept", stage_refusal=True, apply_copies=True,
-                 reset_synchronized=True):
+                 reset_synchronized=True, saturation_alarm=SATURATION_ALARM_AFTER_SLOT):
         if not 2 <= taps <= 4:
             raise ModelError("TAPS must lie in 2 to 4")
         self.taps = taps
@@ -233,6 +241,7 @@ class Pimc:
         self.stage_refusal = stage_refusal
         self.apply_copies = apply_copies
         self.reset_synchronized = reset_synchronized
+        self.saturation_alarm = saturation_alarm
         self.cycle = 0
         self.delay_line = [[0] * DELAY_WORDS for _ in range(PATHS)]
         self.stats = Counter()
@@ -626,10 +635,18 @@ class Pimc:
                 predict_q += term[1]
 
         # Residual
-        ei = saturate(round_half_away(4 * ri - predict_i), 16)
-        eq = saturate(round_half_away(4 * rq - predict_q), 16)
-        if ei != round_half_away(4 * ri - predict_i) or eq != round_half_away(4 * rq - predict_q):
+        difference = (4 * ri - predict_i, 4 * rq - predict_q)
+        rounded = [round_half_away(value) for value in difference]
+        ei = saturate(rounded[0], 16)
+        eq = saturate(rounded[1], 16)
+        self.events.append(("residual", cycle, path, difference))
+
+        # Saturation alarm, set in cycle 8 of the sample
+        if (ei, eq) != tuple(rounded):
             self.stats["saturated"] += 1
+            self.events.append(("saturate", cycle, path))
+            if self.saturation_alarm is not None:
+                self._set_alarm(cycle + self.saturation_alarm, path)
         self.stats["segment_%d" % segment] += 1
         self.stats["cancelled"] += 1
 
@@ -641,7 +658,7 @@ class Pimc:
             updates = []
             for bank in range(4):
                 factor = weight_of_bank[bank] * scale
-                deltas = [(gradient[branch][part] * factor) >> shift
+                deltas = [shift_toward_zero(gradient[branch][part] * factor, shift)
                           for branch in (DIRECT, CONJ) for part in (0, 1)]
                 updates.append((bank, addresses[bank], deltas, words[bank]))
             write = cycle + self.write_delay
@@ -660,7 +677,7 @@ class Pimc:
                 direct = (saturate(direct[0] + deltas[0], 12), saturate(direct[1] + deltas[1], 12))
                 conj = (saturate(conj[0] + deltas[2], 12), saturate(conj[1] + deltas[3], 12))
                 if bank == energy_bank:
-                    energy = energy + ((power - energy) >> 3)
+                    energy = energy + shift_toward_zero(power - energy, 3)
                 self.banks[bank][address] = pack_word(direct, conj, energy)
                 self.last_bank_write[bank][address] = cycle
             self.stats["updates"] += 1

@@ -130,6 +130,91 @@ class Block(unittest.TestCase):
         self.assertEqual(values[6:], [(0, -4064, 0)] * 2)
 
 
+class Saturation(unittest.TestCase):
+    """Path 0 predicts 4064 in I for x = 8192 + 0j, as in test_cancel_one_sample.
+    Receive samples 0 to 5 pass through at full scale. Sample 6 (-28704)
+    gives e = -32768 exactly, and sample 7 (-28705) gives -32769, which
+    saturates."""
+
+    def run_case(self, clear=None, refused=False, rst_low=None, **options):
+        bench = Bench(**options)
+        cycle = READY
+        bench.config(cycle, 0, model.REG_STAGE_DIRECT, 1024 << 12)
+        for point in range(8, 12):
+            cycle += 8
+            bench.config(cycle, 0, model.REG_LOAD, point)
+        cycle += 8
+        bench.config(cycle, 0, model.REG_ENABLE, 1)
+        start = cycle + 4
+        receives = [(-32768, -32768)] * 6 + [(-28704, 0), (-28705, 0)]
+        inputs = {}
+        for k, value in enumerate(receives):
+            inputs[start + 4 * k] = dict(ref_valid=1, ref_data=model.join_sample(8192, 0), rx_valid=1,
+                                         rx_data=model.join_sample(*value))
+        slot = bench.model.next_slot(start + 4 * 7 + 1, 0)
+        if refused:
+            inputs[start + 4 * 7 + 1] = dict(ref_valid=1, ref_tag=1, ref_data=word(0, 0x3F, 0))
+        if clear is not None:
+            inputs[slot + clear] = dict(ref_valid=1, ref_tag=1, ref_data=word(0, model.REG_ALARM_CLEAR, 0))
+        for cycle in sorted(inputs):
+            bench.run_to(cycle, **inputs[cycle])
+        if rst_low is not None:
+            for cycle in range(slot + rst_low, slot + rst_low + 3):
+                bench.run_to(cycle, rst_n=0)
+        bench.run_to(slot + 30)
+        return bench, slot
+
+    def alarm(self, bench, cycle):
+        return bench.outputs[cycle][1]
+
+    def check_set(self, bench, slot):
+        self.assertIn((slot + 8, (0, -32768, 0)), bench.residuals())
+        self.assertIn((slot + 4, (0, -32768, 0)), bench.residuals())
+        for cycle in range(READY, slot + 9):
+            self.assertEqual(self.alarm(bench, cycle), 0, cycle)
+        self.assertEqual(self.alarm(bench, slot + 9), 1)
+
+    def test_alarm_from_s_plus_9(self):
+        bench, slot = self.run_case()
+        self.check_set(bench, slot)
+        self.assertEqual(self.alarm(bench, slot + 30), 1)
+        self.assertEqual(bench.model.stats["saturated"], 1)
+
+    def test_check_rejects_other_set_cycles(self):
+        for variant in (None, model.SATURATION_ALARM_AFTER_SLOT - 1,
+                        model.SATURATION_ALARM_AFTER_SLOT + 1):
+            with self.assertRaises(AssertionError):
+                self.check_set(*self.run_case(saturation_alarm=variant))
+
+    def test_clear_in_set_cycle(self):
+        # Word in s + 7, decoded in s + 8 with the set, which wins
+        bench, slot = self.run_case(clear=7)
+        self.check_set(bench, slot)
+        self.assertEqual(self.alarm(bench, slot + 10), 1)
+
+    def test_clear_after_set(self):
+        bench, slot = self.run_case(clear=8)
+        self.check_set(bench, slot)
+        self.assertEqual(self.alarm(bench, slot + 10), 0)
+
+    def test_clear_before_set(self):
+        bench, slot = self.run_case(clear=6, refused=True)
+        self.assertEqual(self.alarm(bench, slot + 7), 1)
+        self.assertEqual(self.alarm(bench, slot + 8), 0)
+        self.assertEqual(self.alarm(bench, slot + 9), 1)
+
+    def test_reset_clears_pending_set(self):
+        # rst_n low from s + 7: the set shows in t0 + 2, the last cycle
+        # before the clear. From s + 6 the set falls in the cleared cycle.
+        bench, slot = self.run_case(rst_low=7)
+        self.assertEqual(self.alarm(bench, slot + 9), 1)
+        self.assertEqual(self.alarm(bench, slot + 10), 0)
+        bench, slot = self.run_case(rst_low=6)
+        self.assertEqual(self.alarm(bench, slot + 8), 0)
+        for cycle in range(slot + 9, slot + 31):
+            self.assertEqual(self.alarm(bench, cycle), 0, cycle)
+
+
 class Reset(unittest.TestCase):
 
     def traffic_with_reset(self, **options):

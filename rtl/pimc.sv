@@ -92,6 +92,7 @@ module pimc #(
   logic [5:0]              load_address;
   logic [63:0]             load_data;
   logic                    s0_miss;
+  logic [3:0]              res_saturated;
 
   pimc_config #(
     .TAPS (TAPS)
@@ -105,6 +106,7 @@ module pimc #(
     .ref_drop      (ref_drop),
     .rx_drop       (rx_drop),
     .miss          (s0_miss),
+    .saturated     (res_saturated),
     .enable        (enable),
     .enable_next   (enable_next),
     .restart       (restart),
@@ -264,7 +266,8 @@ module pimc #(
     .ext_address   (ext_address),
     .ext_data      (ext_data),
     .res_valid     (res_valid),
-    .res_data      (res_data)
+    .res_data      (res_data),
+    .res_saturated (res_saturated)
   );
 
 endmodule

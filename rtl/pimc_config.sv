@@ -14,6 +14,7 @@ module pimc_config #(
   input  logic [3:0]             ref_drop,
   input  logic [3:0]             rx_drop,
   input  logic                   miss,
+  input  logic [3:0]             saturated,
   output logic [3:0]             enable,
   output logic [3:0]             enable_next,
   output logic [3:0]             restart,
@@ -292,7 +293,8 @@ module pimc_config #(
   for (genvar path = 0; path < 4; path++) begin : g_alarm
     assign alarm_set[path]   = ref_drop[path] | rx_drop[path]
                              | (miss && slot == 2'(path))
-                             | (refused && word_path == 2'(path));
+                             | (refused && word_path == 2'(path))
+                             | saturated[path];
     assign alarm_clear[path] = config_valid && is_alarm_clear && word_path == 2'(path);
   end
 

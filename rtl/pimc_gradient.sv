@@ -10,10 +10,16 @@ module pimc_gradient (
   input  logic [3:0][31:0]      residual,
   input  logic [3:0][31:0]      x,
   input  logic [3:0]            step_exponent,
-  output logic [3:0][3:0][17:0] delta
+  output logic [3:0][3:0][17:0] delta,
+  output logic [3:0][3:0]       delta_carry
 );
 
   // Components are in bank word order: direct Q, direct I, conjugate Q, conjugate I
+  //
+  // Every quotient by a power of two here is truncated toward zero
+  // (specification 5.6). Each stage keeps the floor, which is its bits, and
+  // a carry that is one where the value is negative and a dropped bit is set;
+  // the carry is added where the value is next used.
 
   // ==========================================================================
   // Cycle 2: reciprocal of the segment energy
@@ -84,7 +90,7 @@ module pimc_gradient (
 
   // Two carry-save steps and one carry-propagate add. A subtraction adds the
   // inverted operands and 2, injected as the carries' free low bits.
-  function automatic logic [15:0] gradient(input logic [47:0] first, input logic [47:0] second, input logic subtract);
+  function automatic logic [16:0] gradient(input logic [47:0] first, input logic [47:0] second, input logic subtract);
     logic [33:0] first_high;
     logic [33:0] first_low;
     logic [33:0] second_high;
@@ -103,10 +109,10 @@ module pimc_gradient (
     final_sum = partial_sum ^ partial_carry ^ second_low;
     final_carry = {33'((partial_sum & partial_carry) | (partial_sum & second_low) | (partial_carry & second_low)), subtract};
     total = final_sum + final_carry;
-    return total[32:17];
+    return {total[33] & (|total[16:0]), total[32:17]};
   endfunction
 
-  logic [3:0][15:0] gradient_next;
+  logic [3:0][16:0] gradient_next;
 
   assign gradient_next[0] = gradient(error_product_q[2], error_product_q[3], 1'b1);
   assign gradient_next[1] = gradient(error_product_q[0], error_product_q[1], 1'b0);
@@ -114,9 +120,12 @@ module pimc_gradient (
   assign gradient_next[3] = gradient(error_product_q[0], error_product_q[1], 1'b1);
 
   logic [3:0][15:0] gradient_q;
+  logic [3:0] gradient_carry_q;
 
   always_ff @(posedge clk) begin
-    gradient_q <= gradient_next;
+    for (int c = 0; c < 4; c++) begin
+      {gradient_carry_q[c], gradient_q[c]} <= gradient_next[c];
+    end
   end
 
   // ==========================================================================
@@ -125,11 +134,13 @@ module pimc_gradient (
 
   // The step g * W_i * R is formed as (g * R) * W_i, which is exact because
   // S_b = W_i * R is never truncated. R is at most 256, so g * R fits 24 bits.
+  // The carry of cycle 9 adds R once more, which gives the truncated g times R.
   logic [3:0][23:0] scaled_gradient;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      scaled_gradient[c] = $signed(gradient_q[c]) * $signed({1'b0, reciprocal_q[10]});
+      scaled_gradient[c] = 24'($signed(gradient_q[c]) * $signed({1'b0, reciprocal_q[10]}))
+                         + (gradient_carry_q[c] ? {15'd0, reciprocal_q[10]} : 24'd0);
     end
   end
 
@@ -151,19 +162,22 @@ module pimc_gradient (
   // Cycle 11: times the bank weight, shift by 14
   // ==========================================================================
 
-  // The product is below 2^31 in magnitude for any 8-bit weight
-  function automatic logic [18:0] scale(input logic [23:0] value, input logic [7:0] weight);
+  // The product is below 2^31 in magnitude for any 8-bit weight. The floor
+  // keeps the product's sign, and the sticky bit says whether any of the 14
+  // dropped bits is set.
+  function automatic logic [19:0] scale(input logic [23:0] value, input logic [7:0] weight);
     logic signed [31:0] product;
     product = $signed(value) * $signed({1'b0, weight});
-    return 19'(product >>> 14);
+    return {|product[13:0], 19'(product >>> 14)};
   endfunction
 
   logic [15:0][18:0] delta_q;
+  logic [15:0] sticky_q;
   logic [3:0] exponent_q;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
-      delta_q[n] <= scale(scaled_gradient_q[n], component_weight_q[n]);
+      {sticky_q[n], delta_q[n]} <= scale(scaled_gradient_q[n], component_weight_q[n]);
     end
     exponent_q <= step_exponent;
   end
@@ -173,15 +187,21 @@ module pimc_gradient (
   // ==========================================================================
 
   // The shift by k is left to cycle 12, which holds only the saturating add
-  // now that the merge is made in cycle 11
+  // now that the merge is made in cycle 11. The floor by 2^(14 + k) is the
+  // floor by 2^14 shifted by k, and its carry is set for a negative product
+  // with a set bit among the 14 of cycle 11 or the k shifted out here. The
+  // saturating add takes the carry as its carry in.
   logic [15:0][17:0] shifted;
+  logic [15:0] carry;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
       shifted[n] = 18'($signed(delta_q[n]) >>> exponent_q);
+      carry[n] = delta_q[n][18] & (sticky_q[n] | (|(delta_q[n][14:0] & ~(15'h7fff << exponent_q))));
     end
   end
 
   assign delta = shifted;
+  assign delta_carry = carry;
 
 endmodule

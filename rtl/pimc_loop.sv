@@ -27,7 +27,8 @@ module pimc_loop #(
   input  logic [63:0]            ext_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]             res_valid,
-  output logic [127:0]           res_data
+  output logic [127:0]           res_data,
+  output logic [3:0]             res_saturated
 );
 
   // ==========================================================================
@@ -207,7 +208,8 @@ module pimc_loop #(
     .rx_bypass (rx_q[7]),
     .residual  (residual),
     .res_valid (res_valid),
-    .res_data  (res_data)
+    .res_data  (res_data),
+    .saturated (res_saturated)
   );
 
   // ==========================================================================
@@ -225,6 +227,7 @@ module pimc_loop #(
   end
 
   logic [3:0][3:0][17:0] delta;
+  logic [3:0][3:0]       delta_carry;
 
   pimc_gradient u_gradient (
     .clk           (clk),
@@ -234,7 +237,8 @@ module pimc_loop #(
     .residual      (residual),
     .x             (x_error_q),
     .step_exponent (step_q[11]),
-    .delta         (delta)
+    .delta         (delta),
+    .delta_carry   (delta_carry)
   );
 
   // ==========================================================================
@@ -255,6 +259,7 @@ module pimc_loop #(
     .update_path    (path_q[10]),
     .update_segment (segment_q[10]),
     .delta          (delta),
+    .delta_carry    (delta_carry),
     .update_power   (power_q[13]),
     .ext_write      (ext_write),
     .ext_address    (ext_address),

@@ -14,7 +14,8 @@ module pimc_residual (
   input  logic [31:0]  rx_bypass,
   output logic [3:0][31:0] residual,
   output logic [3:0]   res_valid,
-  output logic [127:0] res_data
+  output logic [127:0] res_data,
+  output logic [3:0]   saturated
 );
 
   // ==========================================================================
@@ -72,6 +73,24 @@ module pimc_residual (
 
   assign residual_next = use_entry ? {round(difference_i_q), round(difference_q_q)} : rx_bypass;
 
+  // A residual beyond 16 bits, for the alarm. The compare is written apart
+  // from the rounding and reads the difference registers directly.
+  function automatic logic saturates(input logic [25:0] value);
+    return $signed(value) > 26'sd131069 || $signed(value) < -26'sd131073;
+  endfunction
+
+  logic [3:0] saturated_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturated_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        saturated_q[p] <= lane_q[p] && use_entry && (saturates(difference_i_q) || saturates(difference_q_q));
+      end
+    end
+  end
+
   logic [3:0] res_valid_q;
   logic [127:0] res_data_q;
 
@@ -105,5 +124,6 @@ module pimc_residual (
   assign residual = residual_q;
   assign res_valid = res_valid_q;
   assign res_data = res_data_q;
+  assign saturated = saturated_q;
 
 endmodule

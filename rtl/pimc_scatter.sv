@@ -16,6 +16,7 @@ module pimc_scatter (
   input  logic [1:0]            update_path,
   input  logic [4:0]            update_segment,
   input  logic [3:0][3:0][17:0] delta,
+  input  logic [3:0][3:0]       delta_carry,
   input  logic [7:0]            update_power,
   input  logic [3:0]            ext_write,
   input  logic [5:0]            ext_address,
@@ -174,12 +175,17 @@ module pimc_scatter (
     return carried;
   endfunction
 
-  function automatic logic [55:0] saturate_add(input logic [55:0] word, input logic [3:0][17:0] step);
+  // The step is the floor of Delta, and its carry, one where Delta is the
+  // floor plus one, enters as the carry in of the add: {a, 1} + {b, carry}
+  // is 2 (a + b + carry) + 1.
+  function automatic logic [55:0] saturate_add(input logic [55:0] word, input logic [3:0][17:0] step, input logic [3:0] carry);
     logic [55:0] result;
     result = word;
     for (int c = 0; c < 4; c++) begin
+      logic signed [19:0] wide;
       logic signed [18:0] sum;
-      sum = 19'($signed(word[12 * c +: 12])) + 19'($signed(step[c]));
+      wide = {19'($signed(word[12 * c +: 12])), 1'b1} + {19'($signed(step[c])), carry[c]};
+      sum = wide[19:1];
       if (sum > 19'sd2047) begin
         result[12 * c +: 12] = 12'h7ff;
       end else if (sum < -19'sd2048) begin
@@ -213,7 +219,7 @@ module pimc_scatter (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      added[b] = saturate_add(merged_q[b], delta[b]);
+      added[b] = saturate_add(merged_q[b], delta[b], delta_carry[b]);
     end
   end
 
@@ -227,12 +233,14 @@ module pimc_scatter (
   // Cycle 13: energy update on bank j mod 4
   // ==========================================================================
 
+  // E_m + (pw - E_m) / 8, the quotient truncated toward zero: the floor,
+  // plus one for a negative difference with a dropped bit set
   function automatic logic [55:0] smooth(input logic [55:0] word, input logic [7:0] power);
     logic [7:0] energy;
     logic signed [8:0] difference;
     energy = word[55:48];
     difference = $signed({1'b0, power}) - $signed({1'b0, energy});
-    return {energy + 8'(difference >>> 3), word[47:0]};
+    return {energy + 8'(difference >>> 3) + 8'(difference[8] & (|difference[2:0])), word[47:0]};
   endfunction
 
   logic [3:0][55:0] updated;

@@ -509,6 +509,7 @@ module pimc_tb;
 
   initial begin : run
     string test_name;
+    string cases_folder = "tests/cases";
 
     for (int path = 0; path < PATHS; path++) begin
       last_accepted[path] = UNSEEN;
@@ -521,16 +522,17 @@ module pimc_tb;
     // Arguments and case files
     if (!$value$plusargs("test=%s", test_name))
       setup_error("no +test=NAME");
+    void'($value$plusargs("cases=%s", cases_folder));
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 0.01 || period_ns > 1000.0)
       setup_error("no usable +period_ns=X");
     if (setup_errors == 0) begin
-      load_stimulus({"tests/cases/", test_name, ".stim"});
-      load_expected({"tests/cases/", test_name, ".exp"});
+      load_stimulus({cases_folder, "/", test_name, ".stim"});
+      load_expected({cases_folder, "/", test_name, ".exp"});
     end
 
     if (setup_errors == 0) begin
-      $display("BENCH case %s: %0d stimulus and %0d result lines, cycles 0 to %0d, period %.3f ns",
-               test_name, stimulus.size(), expected.size(), last_cycle, period_ns);
+      $display("BENCH case %s in %s: %0d stimulus and %0d result lines, cycles 0 to %0d, period %.3f ns",
+               test_name, cases_folder, stimulus.size(), expected.size(), last_cycle, period_ns);
 
       // Reset before edge 0
       period_ps = $rtoi(period_ns * 1000.0 + 0.5);

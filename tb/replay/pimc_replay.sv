@@ -27,13 +27,14 @@ module pimc #(parameter int TAPS = 3) (
   assign scan_out = '0;
 
   initial begin
-    string name, line, kind;
+    string name, line, kind, folder = "tests/cases";
     int file, cycle, path, first, second, flip = 0, drop = 0, drop_ready = 0, r_seen = 0, a_seen = 0, s_seen = 0;
     void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("cases=%s", folder));
     void'($value$plusargs("flip_residual=%d", flip));
     void'($value$plusargs("drop_alarm=%d", drop));
     void'($value$plusargs("drop_ready=%d", drop_ready));
-    file = $fopen({"tests/cases/", name, ".exp"}, "r");
+    file = $fopen({folder, "/", name, ".exp"}, "r");
     while ($fgets(line, file) > 0) begin
       if ($sscanf(line, "%s", kind) != 1 || kind == "#") continue;
       if (kind == "R") begin
