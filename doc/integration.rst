@@ -389,8 +389,13 @@ reset in full.
 ========
 
 The block draws 121.2 mW in the workload run at SS (run R21c), of which
-49.5 mW is the macros' at the 1.0 mW and 2.0 mW that the specification
-counts for them, 10.6 mW the clock and 3.5 mW leakage. VDD and VSS are fed
+10.6 mW is the clock's and 3.5 mW leakage. The standard cells draw 71.7 mW
+of the total. The macros count 12.0 mW, at the 1.0 mW of each 256x64 macro and
+the 2.0 mW of each 64x64 macro that the specification counts for them. The
+remaining 37.5 mW is the placeholder macro views' own Liberty power, mostly
+the 1.345 pJ of each macro clock pin at every edge. A chip budget that takes
+its own macro figures must replace both the 12.0 mW and the 37.5 mW, and one
+that keeps these views must count both. VDD and VSS are fed
 from bumps above the M9 straps. The IR drop was judged with the assumed
 bump array below.
 

@@ -137,7 +137,7 @@ stitched after placement.
 A sample of a stream of path p is accepted in cycle t when ``*_valid[p]`` is
 high, ``stat_ready`` is high, and no sample of the same stream and path was
 accepted in cycles t-3 to t-1. A sample that fails the last condition is
-dropped and raises the path's alarm. A configuration word (``ref_valid[0]`` and
+dropped and raises the path's alarm. This holds on a disabled path as well. A configuration word (``ref_valid[0]`` and
 ``ref_tag`` high) is not a sample: it takes no slot, does not count in the
 window, and may use any cycle of path 0's bus.
 
@@ -230,15 +230,14 @@ every four cycles) and reference sample k on its bus in the same cycle as
 receive sample k, the word holding an even index m is written in the cycle
 after the slot s of m+1, the engine issues m in cycle s+2 and the entry is
 usable from s+18, which is the slot s+20 of path p. Receive sample m + D has its
-slot at s + 4(D-1), so D >= 6 always finds its entry. For odd m, D >= 5 is
-enough. Each further four cycles by which a reference sample may reach the
+slot at s + 4(D-1), so D >= 6 always finds its entry. Each further four cycles by which a reference sample may reach the
 block later than its receive partner needs one more unit of D.
 
 The upper end comes from the 512-sample depth. The engine reads index m at the
 latest when entry m - 6 is popped, by receive sample m - 6 + D, while the word of
 m is overwritten by reference sample (m | 1) + 512. With the streams aligned,
-D = 512 leaves six samples of margin. A reference that runs ahead of its
-receive partner by more than 518 - D samples loses data, with no alarm.
+D = 512 leaves five samples of margin. A reference that runs ahead of its
+receive partner by 518 - D samples or more loses data, with no alarm.
 
 4.5 Receive pipeline
 --------------------
@@ -296,7 +295,7 @@ FIR history. The first samples after the enable therefore never use a result
 of the earlier enable.
 
 Each path has a shadow set and a working set of taps, step and adaptation
-enable. TAP and STEP words write the shadow set. APPLY copies the whole shadow
+enable, both zero after reset. TAP and STEP words write the shadow set. APPLY copies the whole shadow
 set into the working set, and the shadow set keeps its values, so rewriting one
 tap and applying again keeps the applied values of the others. Each sample
 captures the working set in force at its slot and carries it down its pipeline
@@ -317,7 +316,7 @@ For reference sample x = (xI, xQ):
    Quantity                                         Width        Range
    ===============================================  ===========  ============
    P = xI*xI + xQ*xQ                                32 unsigned  0 to 2^31
-   env = floor(sqrt(P))                             16 unsigned  0 to 46341
+   env = floor(sqrt(P))                             16 unsigned  0 to 46340
    a = min((env + 4) >> 3, 4095)                    12 unsigned  0 to 4095
    j = a >> 7 (segment)                             5            0 to 31
    t = a & 127 (fraction)                           7            0 to 127
@@ -557,7 +556,8 @@ is refused.
 
 A TAP word for a tap index of TAPS or more is accepted and has no effect.
 Bits of a value above the fields listed are ignored. An ENABLE word with value
-1 on an enabled path, or 0 on a disabled path, has no effect.
+1 on an enabled path, or 0 on a disabled path, has no effect, judged by the
+state of the path in cycle t+1, as in section 4.6.
 
 7.3 Alarms
 ----------
@@ -597,8 +597,9 @@ that is already disabled. An ALARM_CLEAR word of that path in cycle t+9 or
 later is final: no sample of the earlier enable can raise the alarm after it.
 
 A configuration word is refused for a DELAY out of range or on an enabled path,
-a LOAD that is not accepted, a STAGE word or an ENABLE of the load's path while
-a load is pending (section 6), and an unknown register address.
+a LOAD that is not accepted, a STAGE word, or an ENABLE word with value 1 of
+the load's path, while a load is pending (section 6), and an unknown register
+address.
 
 8. Outputs
 ==========
@@ -847,7 +848,7 @@ west of it and scan outputs and status east of it.
 ==============
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps
-at 21.6 um, and 1.6 um M8 and M9 straps at 10.8 um. The macros are strapped
+at 10.8 um, and 1.6 um M8 and M9 straps at 10.8 um. The macros are strapped
 on M5 over their M4 supply pins, at a 1.08 um pitch over the banks. Signals
 use M1 to M7, and M8 and M9 carry only the supplies. The static drop is
 judged with feed points on M9 at a bump pitch of 40 um or less, with a bump

@@ -86,7 +86,7 @@ max    = 18
 # Outline
 # ----------------------------------------------------------------------------
 
-# Die of the frozen netlist at 52% starting utilization
+# Die of run R08's netlist at 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
 max    = 35200
