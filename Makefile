@@ -253,7 +253,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 
 .PHONY: cases cases-check bench bench-selftest xcheck xcheck-fault slices-check slices-check-bad ci \
-        signoff signoff-1.0 check-floorplan-final check-floorplan-final-bad loop-latency handoff readback scan-shift scan-shift-bad \
+        signoff check-floorplan-final check-floorplan-final-bad loop-latency handoff readback scan-shift scan-shift-bad \
         check-clock check-clock-bad check-cells check-cells-bad bump-map mutant-weights mutant-weights-bad
 
 cases:
@@ -309,18 +309,11 @@ slices-check-bad:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Release 1.1's bench and patched synthesis (eco/eco.mk) run beside release
-# 1.0's checks, and its cone copy runs once both netlists are there
 ci:
-	mkdir -p build
-	$(MAKE) --no-print-directory eco-ci THREADS=4 > build/eco-ci.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory cases-check bench bench-selftest xcheck xcheck-fault check-floorplan-bad \
-	    mutant-weights mutant-weights-bad ci-flow || { wait $$eco; exit 1; }; \
-	wait $$eco || { tail -40 build/eco-ci.log; echo "ci: release 1.1's bench or synthesis failed"; exit 1; }
-	grep -E '^(PASS|FAIL|SIGNOFF)' build/eco-ci.log
+	    mutant-weights mutant-weights-bad ci-flow
 	$(MAKE) --no-print-directory slices-check SLICES_DB=$(FLOW)/5_gpl.odb
-	$(MAKE) --no-print-directory eco-cones-check eco-cones-bad
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # The survivor of the mutant draw in the W0 numerator (bit 8 of its first
 # difference inverted) against pimc_weights over every envelope: the outputs
@@ -343,42 +336,53 @@ bench-selftest:
 	build/bench-selftest/bench +test=config +period_ns=0.889 | grep -q '^BENCH PASS'
 	build/bench-selftest/bench +test=config +flip_residual=100 +period_ns=0.889 | grep -q '^BENCH FAIL'
 	build/bench-selftest/bench +test=config +drop_alarm=2 +period_ns=0.889 | grep -q '^BENCH FAIL'
-	@echo "bench-selftest: the bench passed the clean replay and failed both corrupted ones"
+	build/bench-selftest/bench +test=loop,drift +period_ns=0.889 | grep -q '^BENCH PASS'
+	build/bench-selftest/bench +test=loop,drift +flip_residual=3000 +period_ns=0.889 | grep -q '^BENCH FAIL'
+	@echo "bench-selftest: the bench passed the clean replays and failed the three corrupted ones"
 
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# signoff-1.0 rebuilds release 1.0 to GDS, then runs its sign-off command
-# and the project's own checks. Every check runs even when an earlier one
-# fails, and the target fails if any did. make signoff (eco/eco.mk) does the
-# same for release 1.1 on top of it.
+# make signoff builds the block to GDS, writes the hand-off, and runs the
+# sign-off command beside the project's own checks on the final database.
+# Every check runs even when an earlier one fails, and the target fails if
+# any did. Every stage has its key, so a run that stops resumes from its
+# last complete stage.
 FINAL_DB := $(FLOW)/11_final.odb
 OWN_CHECKS := slices-check scan-shift scan-shift-bad netlist-bench netlist-bench-bad xcheck \
               check-clock check-clock-bad check-cells check-floorplan-final check-floorplan-final-bad \
               loop-latency
 
-signoff-1.0: $(FLOW)/11_final.gds
+signoff:
 	mkdir -p build/signoff
+	date -u +"signoff: start %F %T"
+	$(MAKE) --no-print-directory gds
+	date -u +"signoff: layout built %F %T"
 	failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	date -u +"signoff: hand-off written %F %T"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full \
-	    2>&1 | tee build/signoff/full.log || failed="$$failed signoff"; \
+	    > build/signoff/full.log 2>&1 & command=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SLICES_DB=$(FINAL_DB) CHECK_DB=$(FINAL_DB) \
-	        || failed="$$failed $$check"; \
-	done; \
+	        || echo "own-check failed: $$check"; \
+	done 2>&1 | tee build/signoff/own-checks.log; \
+	if grep -q '^own-check failed:' build/signoff/own-checks.log; then failed="$$failed own-checks"; fi; \
+	wait $$command || failed="$$failed signoff"; \
+	tail -3 build/signoff/full.log; \
+	date -u +"signoff: end %F %T"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
 
-# The bench's eleven tests on the final netlist as scan-shift writes it for
+# The bench's twelve runs on the final netlist as scan-shift writes it for
 # simulation, and on a copy with one residual flop's D pin tied low, which
 # must fail
 SCAN_WORK   ?= build/scan-shift
 NETLIST_SIM ?= $(SCAN_WORK)/pimc_sim.v
 BENCH_TB    ?= tb/pimc_tb.sv
 BENCH_CASES ?= tests/cases
-BENCH_TESTS ?= reset config paths workload errors modes load burst loop depth random
+BENCH_TESTS ?= reset config paths workload errors modes load burst loop,drift depth random saturate
 NETLIST_BENCH := BENCH_TB=$(BENCH_TB) BENCH_TESTS="$(BENCH_TESTS)" \
                  BENCH_CASES=$(filter-out tests/cases,$(BENCH_CASES)) scripts/netlist_bench.sh
 
@@ -573,9 +577,3 @@ picture: $(FLOW)/11_final.odb
 	DB=$(FLOW)/11_final.odb PNG=$(FLOW)/reports/layout.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl
 	convert $(FLOW)/reports/layout.png -resize 640x -colors 64 PNG8:runs/layout.png
-
-# ----------------------------------------------------------------------------
-# Release 1.1
-# ----------------------------------------------------------------------------
-
-include eco/eco.mk

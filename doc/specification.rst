@@ -423,20 +423,22 @@ The gradient uses the rounded residual e, 16-bit I and Q:
    =========================================  ======
    Quantity                                   Width
    =========================================  ======
-   g_dI = tz(eI * xI + eQ * xQ, 17)           16
-   g_dQ = tz(eQ * xI - eI * xQ, 17)           16
-   g_cI = tz(eI * xI - eQ * xQ, 17)           16
-   g_cQ = tz(eI * xQ + eQ * xI, 17)           16
+   g_dI = (eI * xI + eQ * xQ) >> 17           16
+   g_dQ = (eQ * xI - eI * xQ) >> 17           16
+   g_cI = (eI * xI - eQ * xQ) >> 17           16
+   g_cQ = (eI * xQ + eQ * xI) >> 17           16
    R = floor(4096 / (E + 16))                 9
    S_b = W_i * R                              16
    Delta = tz(g * S_b, 14 + k)                18
    =========================================  ======
 
 Here tz(v, n) is v / 2^n truncated toward zero, v >> n for v >= 0 and
--((-v) >> n) otherwise. Every quotient that is added into stored state
-truncates toward zero, so an update has zero mean when the residual is not
-correlated with the reference. A floor would move every point by half an LSB
-toward -2048 on each update and let the points drift at small steps.
+-((-v) >> n) otherwise. Every quotient that is added into stored state (Delta
+and the energy step below) truncates toward zero, so an update has zero mean
+when the residual is not correlated with the reference. The gradient is not
+stored and keeps the floor. Its bias of half an LSB reaches Delta scaled by
+S_b / 2^(14 + k), at most 1.33 LSB at k = 0 and below 0.1 LSB from k = 4
+on, before Delta truncates.
 
 E is the energy byte of point j's word as read in cycle 1, and k is the path's
 step exponent (step 2^-k). The reciprocal is defined for every E, zero

@@ -2049,9 +2049,97 @@ def case_saturate():
     return case, check
 
 
+# ----------------------------------------------------------------------------
+# drift
+# ----------------------------------------------------------------------------
+
+DRIFT_SAMPLES = 1500
+DRIFT_DELAYS = [17, 6, 41, 60]
+DRIFT_STEPS = [4, 8, 12, 15]
+DRIFT_LAGS = [0, 1, 2, 3]
+DRIFT_REFERENCE = 8000.0
+DRIFT_NOISE = 200.0
+DRIFT_LIMIT_DB = 3.0
+
+
+class Noise:
+    """Gaussian reference and receive samples with nothing in common."""
+
+    def __init__(self, rng, count, reference, noise):
+        self.ref = [(clip16(rng.gauss(0, reference)), clip16(rng.gauss(0, reference)))
+                    for _ in range(count)]
+        self.rx = [(clip16(rng.gauss(0, noise)), clip16(rng.gauss(0, noise)))
+                   for _ in range(count)]
+
+
+def power(samples):
+    return sum(i * i + q * q for i, q in samples)
+
+
+def drift_figures(trace, streams):
+    """Residual power over receive power, in dB, of each path's last tenth."""
+    residuals = [[] for _ in range(model.PATHS)]
+    for _, values, _, _ in trace:
+        for path, ei, eq in values:
+            residuals[path].append((ei, eq))
+    figures = []
+    for path, scene in enumerate(streams):
+        require(len(residuals[path]) == len(scene.rx),
+                "drift: path %d gave %d residuals for %d samples"
+                % (path, len(residuals[path]), len(scene.rx)))
+        tail = len(scene.rx) // 10
+        ratio = power(residuals[path][-tail:]) / power(scene.rx[-tail:])
+        figures.append(10 * math.log10(ratio))
+    return figures
+
+
+def case_drift():
+    """Control points of the clear engine under receive noise alone.
+
+    Nothing in the receive stream correlates with the reference, so every
+    update has zero mean and the points stay near zero at any step. A floor
+    in Delta moves the points toward -2048 by half an LSB an update, and
+    the residual of the last tenth then lies 4 to 9 dB above the receive
+    power on every path. A floor in the energy update alone leaves that
+    figure near 0 dB and shows only in the residuals.
+    """
+    case = Case("drift", "receive noise alone, clear-engine points, steps 2^-4 to 2^-15", 13)
+    rng = case.rng
+    cycle = case.reset(0, 3)
+
+    # Delay, step with adaptation, apply and enable, no taps or loads
+    for path in range(4):
+        cycle = case.setup(cycle, path, DRIFT_DELAYS[path], DRIFT_STEPS[path], 1, [], [])
+        cycle = case.enable(cycle, path)
+
+    # Line-rate noise on every path, receive 0 to 3 cycles after its partner
+    start = cycle + 2
+    streams = []
+    for path in range(4):
+        scene = Noise(rng, DRIFT_SAMPLES, DRIFT_REFERENCE, DRIFT_NOISE)
+        drive_line(case, path, scene, start, DRIFT_SAMPLES, path, path + DRIFT_LAGS[path])
+        streams.append(scene)
+    case.finish(0)
+
+    def check(run, trace):
+        stats = run.stats
+        require(alarms_seen(trace) == 0, "drift: unexpected alarm")
+        require(stats["cancelled"] == sum(DRIFT_SAMPLES - delay for delay in DRIFT_DELAYS),
+                "drift: not every paired sample cancelled")
+        figures = drift_figures(trace, streams)
+        for path, figure in enumerate(figures):
+            print("drift: path %d, k = %2d, residual %+.2f dB against the receive power"
+                  % (path, DRIFT_STEPS[path], figure))
+        above = ["path %d at %+.2f dB" % (path, figure) for path, figure in enumerate(figures)
+                 if figure > DRIFT_LIMIT_DB]
+        require(not above, "drift: residual more than %.0f dB above the receive power on %s"
+                % (DRIFT_LIMIT_DB, ", ".join(above)))
+    return case, check
+
+
 CASES = [case_reset, case_config, case_paths, case_workload, case_errors, case_modes,
          case_load, case_burst, case_loop, case_depth, case_random,
-         case_saturate]
+         case_saturate, case_drift]
 
 
 # ----------------------------------------------------------------------------

@@ -143,8 +143,8 @@ def fir_term(tap, output):
 
 
 def gradients(ei, eq, xi, xq):
-    direct = (shift_toward_zero(ei * xi + eq * xq, 17), shift_toward_zero(eq * xi - ei * xq, 17))
-    conj = (shift_toward_zero(ei * xi - eq * xq, 17), shift_toward_zero(ei * xq + eq * xi, 17))
+    direct = ((ei * xi + eq * xq) >> 17, (eq * xi - ei * xq) >> 17)
+    conj = ((ei * xi - eq * xq) >> 17, (ei * xq + eq * xi) >> 17)
     return direct, conj
 
 

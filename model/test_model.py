@@ -73,6 +73,18 @@ class Arithmetic(unittest.TestCase):
         for value, rounded in cases.items():
             self.assertEqual(model.round_half_away(value), rounded, value)
 
+    def check_toward_zero(self, shift):
+        cases = {(5, 1): 2, (-5, 1): -2, (-1, 3): 0, (-8, 3): -1, (-15, 3): -1, (15, 3): 1, (0, 4): 0}
+        for (value, bits), quotient in cases.items():
+            self.assertEqual(shift(value, bits), quotient, (value, bits))
+
+    def test_toward_zero(self):
+        self.check_toward_zero(model.shift_toward_zero)
+
+    def test_toward_zero_check_rejects_floor(self):
+        with self.assertRaises(AssertionError):
+            self.check_toward_zero(lambda value, bits: value >> bits)
+
     def test_saturation(self):
         self.assertEqual(model.saturate(model.round_half_away(4 * 32767 + 400), 16), 32767)
         self.assertEqual(model.saturate(model.round_half_away(-4 * 32768 - 400), 16), -32768)

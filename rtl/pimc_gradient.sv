@@ -15,11 +15,6 @@ module pimc_gradient (
 );
 
   // Components are in bank word order: direct Q, direct I, conjugate Q, conjugate I
-  //
-  // Every quotient by a power of two here is truncated toward zero
-  // (specification 5.6). Each stage keeps the floor, which is its bits, and
-  // a carry that is one where the value is negative and a dropped bit is set;
-  // the carry is added where the value is next used.
 
   // ==========================================================================
   // Cycle 2: reciprocal of the segment energy
@@ -90,7 +85,7 @@ module pimc_gradient (
 
   // Two carry-save steps and one carry-propagate add. A subtraction adds the
   // inverted operands and 2, injected as the carries' free low bits.
-  function automatic logic [16:0] gradient(input logic [47:0] first, input logic [47:0] second, input logic subtract);
+  function automatic logic [15:0] gradient(input logic [47:0] first, input logic [47:0] second, input logic subtract);
     logic [33:0] first_high;
     logic [33:0] first_low;
     logic [33:0] second_high;
@@ -109,10 +104,10 @@ module pimc_gradient (
     final_sum = partial_sum ^ partial_carry ^ second_low;
     final_carry = {33'((partial_sum & partial_carry) | (partial_sum & second_low) | (partial_carry & second_low)), subtract};
     total = final_sum + final_carry;
-    return {total[33] & (|total[16:0]), total[32:17]};
+    return total[32:17];
   endfunction
 
-  logic [3:0][16:0] gradient_next;
+  logic [3:0][15:0] gradient_next;
 
   assign gradient_next[0] = gradient(error_product_q[2], error_product_q[3], 1'b1);
   assign gradient_next[1] = gradient(error_product_q[0], error_product_q[1], 1'b0);
@@ -120,12 +115,9 @@ module pimc_gradient (
   assign gradient_next[3] = gradient(error_product_q[0], error_product_q[1], 1'b1);
 
   logic [3:0][15:0] gradient_q;
-  logic [3:0] gradient_carry_q;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      {gradient_carry_q[c], gradient_q[c]} <= gradient_next[c];
-    end
+    gradient_q <= gradient_next;
   end
 
   // ==========================================================================
@@ -134,13 +126,11 @@ module pimc_gradient (
 
   // The step g * W_i * R is formed as (g * R) * W_i, which is exact because
   // S_b = W_i * R is never truncated. R is at most 256, so g * R fits 24 bits.
-  // The carry of cycle 9 adds R once more, which gives the truncated g times R.
   logic [3:0][23:0] scaled_gradient;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      scaled_gradient[c] = 24'($signed(gradient_q[c]) * $signed({1'b0, reciprocal_q[10]}))
-                         + (gradient_carry_q[c] ? {15'd0, reciprocal_q[10]} : 24'd0);
+      scaled_gradient[c] = $signed(gradient_q[c]) * $signed({1'b0, reciprocal_q[10]});
     end
   end
 

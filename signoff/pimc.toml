@@ -1,5 +1,5 @@
 # ============================================================================
-# pimc.toml    Sign-off configuration of pimc release 1.0
+# pimc.toml    Sign-off configuration of pimc release 1.2
 # ============================================================================
 
 include = ["signoff/pimc.limits.toml", "signoff/pimc_block.toml"]
@@ -15,16 +15,16 @@ gds   = "build/flow/11_final.gds"
 # ----------------------------------------------------------------------------
 
 # The abstract, the timing models of the three corners and the clock
-# latency table are committed under views/1.0/ (make release-views) and must
+# latency table are committed under views/1.2/ (make release-views) and must
 # equal the ones that make handoff builds from the final database
 [[rebuilt]]
-committed = "views/1.0/pimc.lef"
+committed = "views/1.2/pimc.lef"
 built     = "build/flow/handoff/pimc.lef"
 
 [[rebuilt]]
-committed = "views/1.0/pimc_*.lib"
+committed = "views/1.2/pimc_*.lib"
 built     = "build/flow/handoff/pimc_*.lib"
 
 [[rebuilt]]
-committed = "views/1.0/pimc_clock_latency.rpt"
+committed = "views/1.2/pimc_clock_latency.rpt"
 built     = "build/flow/handoff/pimc_clock_latency.rpt"

@@ -9,6 +9,7 @@ module pimc_tb;
   localparam int PATHS           = 4;
   localparam int PRINT_LIMIT     = 20;
   localparam int WATCHDOG_CYCLES = 200;
+  localparam int RESET_CYCLES    = 3;
   localparam int UNSEEN          = -1000;
 
   // ==========================================================================
@@ -284,24 +285,26 @@ module pimc_tb;
   // Checking state
   // ==========================================================================
 
-  int          stimulus_index = 0;
-  int          expect_index   = 0;
-  int          mismatches     = 0;
-  int          figure_errors  = 0;
+  int          stimulus_index  = 0;
+  int          expect_index    = 0;
+  int          mismatches      = 0;
+  int          case_mismatches = 0;
+  int          figure_errors   = 0;
 
-  logic [3:0]  lane_known     = '0;
+  logic [3:0]  lane_known      = '0;
   logic [31:0] lane_expected[PATHS];
-  logic        alarm_known    = 1'b0;
-  logic [3:0]  alarm_expected = '0;
-  logic        ready_known    = 1'b0;
-  logic        ready_expected = 1'b0;
+  logic        alarm_known     = 1'b0;
+  logic [3:0]  alarm_expected  = '0;
+  logic        ready_known     = 1'b0;
+  logic        ready_expected  = 1'b0;
 
   // rst_n of the two cycles before the current one, [0] the later. The
   // bench holds rst_n low in cycle -1.
   logic [1:0]  rst_n_before   = 2'b10;
 
   // After power-up the outputs are unknown until the end of the first cycle
-  // with the internal reset asserted, so the ports are compared only after it
+  // with the internal reset asserted, so the ports of each case are compared
+  // only after it
   logic        outputs_known  = 1'b0;
 
   // Measured figures
@@ -316,10 +319,11 @@ module pimc_tb;
   task automatic mismatch(int cycle, string signal, logic [31:0] expected_value, logic [31:0] actual_value,
                           int digits);
     mismatches++;
-    if (mismatches <= PRINT_LIMIT)
+    case_mismatches++;
+    if (case_mismatches <= PRINT_LIMIT)
       $display("MISMATCH cycle %0d %s expected %s actual %s", cycle, signal, hex_text(expected_value, digits),
                hex_text(actual_value, digits));
-    if (mismatches == PRINT_LIMIT)
+    if (case_mismatches == PRINT_LIMIT)
       $display("MISMATCH further details suppressed, still counting");
   endtask
 
@@ -339,7 +343,7 @@ module pimc_tb;
     stimulus_t entry;
 
     entry = '0;
-    entry.rst_n = 1'b1;
+    entry.rst_n = cycle >= 0;
     if (stimulus_index < stimulus.size() && stimulus[stimulus_index].cycle == cycle) begin
       entry = stimulus[stimulus_index];
       stimulus_index++;
@@ -443,6 +447,37 @@ module pimc_tb;
   endtask
 
   // ==========================================================================
+  // Case state
+  // ==========================================================================
+
+  task automatic clear_case();
+    stimulus.delete();
+    expected.delete();
+    figure_names.delete();
+    figure_values.delete();
+    last_cycle              = -1;
+    window_first            = -1;
+    window_last             = -1;
+    stimulus_index          = 0;
+    expect_index            = 0;
+    case_mismatches         = 0;
+    lane_known              = '0;
+    alarm_known             = 1'b0;
+    ready_known             = 1'b0;
+    outputs_known           = 1'b0;
+    dropped_samples         = 0;
+    residual_latency_cycles = 0;
+    for (int path = 0; path < PATHS; path++) begin
+      last_accepted[path] = UNSEEN;
+      accepted_cycles[path].delete();
+      window_count[path]  = 0;
+      window_start[path]  = 0;
+      window_end[path]    = 0;
+      lane_expected[path] = '0;
+    end
+  endtask
+
+  // ==========================================================================
   // Figures
   // ==========================================================================
 
@@ -507,40 +542,61 @@ module pimc_tb;
     $finish;
   endtask
 
+  int watchdog_edges = 0;
+  int watchdog_limit = 0;
+
   initial begin : run
-    string test_name;
+    string test_list;
+    string test_names[$];
     string cases_folder = "tests/cases";
+    int    start;
+    int    first_cycle;
 
-    for (int path = 0; path < PATHS; path++) begin
-      last_accepted[path] = UNSEEN;
-      window_count[path]  = 0;
-      window_start[path]  = 0;
-      window_end[path]    = 0;
-      lane_expected[path] = '0;
-    end
-
-    // Arguments and case files
-    if (!$value$plusargs("test=%s", test_name))
+    // Arguments, one case or a comma list played one after another
+    if (!$value$plusargs("test=%s", test_list))
       setup_error("no +test=NAME");
+    else begin
+      start = 0;
+      for (int index = 0; index <= test_list.len(); index++) begin
+        if (index < test_list.len() && test_list[index] != ",")
+          continue;
+        if (index == start)
+          setup_error($sformatf("empty case name in +test=%s", test_list));
+        else
+          test_names.push_back(test_list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
     void'($value$plusargs("cases=%s", cases_folder));
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 0.01 || period_ns > 1000.0)
       setup_error("no usable +period_ns=X");
-    if (setup_errors == 0) begin
-      load_stimulus({cases_folder, "/", test_name, ".stim"});
-      load_expected({cases_folder, "/", test_name, ".exp"});
-    end
 
-    if (setup_errors == 0) begin
+    foreach (test_names[number]) begin
+      if (setup_errors != 0 || finished)
+        break;
+      clear_case();
+      load_stimulus({cases_folder, "/", test_names[number], ".stim"});
+      load_expected({cases_folder, "/", test_names[number], ".exp"});
+      if (setup_errors != 0)
+        break;
       $display("BENCH case %s in %s: %0d stimulus and %0d result lines, cycles 0 to %0d, period %.3f ns",
-               test_name, cases_folder, stimulus.size(), expected.size(), last_cycle, period_ns);
+               test_names[number], cases_folder, stimulus.size(), expected.size(), last_cycle, period_ns);
 
-      // Reset before edge 0
-      period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-      #((period_ps / 4) / 1000.0);
-      rst_n = 1'b0;
+      // Reset before edge 0. A later case of the list starts with rst_n
+      // low for the minimum reset length after the last case's E cycle.
+      first_cycle = 0;
+      if (number == 0) begin
+        period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+        #((period_ps / 4) / 1000.0);
+        rst_n = 1'b0;
+      end
+      else
+        first_cycle = -RESET_CYCLES;
+      watchdog_edges = 0;
+      watchdog_limit = last_cycle - first_cycle + 1 + WATCHDOG_CYCLES;
 
       // Cycle loop
-      for (int cycle = 0; cycle <= last_cycle && !finished; cycle++) begin
+      for (int cycle = first_cycle; cycle <= last_cycle && !finished; cycle++) begin
         @(posedge clk);
         #((period_ps / 8) / 1000.0);
         drive_cycle(cycle);
@@ -568,9 +624,14 @@ module pimc_tb;
 
   initial begin : watchdog
     wait (period_ps > 0);
-    #((last_cycle + 1 + WATCHDOG_CYCLES) * (period_ps / 1000.0) + period_ps / 1000.0);
-    $display("BENCH watchdog expired %0d cycles after cycle %0d", WATCHDOG_CYCLES, last_cycle);
-    finish(1'b0);
+    forever begin
+      @(posedge clk);
+      watchdog_edges++;
+      if (watchdog_edges > watchdog_limit) begin
+        $display("BENCH watchdog expired %0d cycles after cycle %0d", WATCHDOG_CYCLES, last_cycle);
+        finish(1'b0);
+      end
+    end
   end
 
 endmodule

@@ -26,36 +26,56 @@ module pimc #(parameter int TAPS = 3) (
   int edge_count = 0, next = 0;
   assign scan_out = '0;
 
+  // A comma list in +test plays its cases one after another, each from the
+  // edge that follows the last case's E cycle and three reset cycles, as the
+  // bench drives them
   initial begin
-    string name, line, kind, folder = "tests/cases";
+    string list, line, kind, folder = "tests/cases";
     int file, cycle, path, first, second, flip = 0, drop = 0, drop_ready = 0, r_seen = 0, a_seen = 0, s_seen = 0;
-    void'($value$plusargs("test=%s", name));
+    int start = 0, offset = 0, last;
+    string names[$];
+    void'($value$plusargs("test=%s", list));
     void'($value$plusargs("cases=%s", folder));
     void'($value$plusargs("flip_residual=%d", flip));
     void'($value$plusargs("drop_alarm=%d", drop));
     void'($value$plusargs("drop_ready=%d", drop_ready));
-    file = $fopen({folder, "/", name, ".exp"}, "r");
-    while ($fgets(line, file) > 0) begin
-      if ($sscanf(line, "%s", kind) != 1 || kind == "#") continue;
-      if (kind == "R") begin
-        void'($sscanf(line, "R %d %h %h %h", cycle, path, first, second));
-        r_seen++;
-        if (r_seen == flip) first = first ^ 1;
-        kinds.push_back(0); cycles.push_back(cycle); paths.push_back(path); values.push_back((first << 16) | second);
-      end else if (kind == "A") begin
-        void'($sscanf(line, "A %d %h", cycle, first));
-        a_seen++;
-        if (a_seen != drop) begin
-          kinds.push_back(1); cycles.push_back(cycle); paths.push_back(0); values.push_back(first);
-        end
-      end else if (kind == "S") begin
-        void'($sscanf(line, "S %d %h", cycle, first));
-        s_seen++;
-        if (s_seen == drop_ready) continue;
-        kinds.push_back(2); cycles.push_back(cycle); paths.push_back(0); values.push_back(first);
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(start, index - 1));
+        start = index + 1;
       end
+
+    foreach (names[number]) begin
+      file = $fopen({folder, "/", names[number], ".exp"}, "r");
+      while ($fgets(line, file) > 0) begin
+        if ($sscanf(line, "%s", kind) != 1 || kind == "#") continue;
+        if (kind == "R") begin
+          void'($sscanf(line, "R %d %h %h %h", cycle, path, first, second));
+          r_seen++;
+          if (r_seen == flip) first = first ^ 1;
+          kinds.push_back(0); cycles.push_back(offset + cycle); paths.push_back(path); values.push_back((first << 16) | second);
+        end else if (kind == "A") begin
+          void'($sscanf(line, "A %d %h", cycle, first));
+          a_seen++;
+          if (a_seen != drop) begin
+            kinds.push_back(1); cycles.push_back(offset + cycle); paths.push_back(0); values.push_back(first);
+          end
+        end else if (kind == "S") begin
+          void'($sscanf(line, "S %d %h", cycle, first));
+          s_seen++;
+          if (s_seen == drop_ready) continue;
+          kinds.push_back(2); cycles.push_back(offset + cycle); paths.push_back(0); values.push_back(first);
+        end
+      end
+      $fclose(file);
+
+      file = $fopen({folder, "/", names[number], ".stim"}, "r");
+      last = 0;
+      while ($fgets(line, file) > 0)
+        if ($sscanf(line, "E %d", cycle) == 1) last = cycle;
+      $fclose(file);
+      offset += last + 1 + 3;
     end
-    $fclose(file);
   end
 
   always @(posedge clk) begin
