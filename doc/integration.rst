@@ -50,6 +50,20 @@ The project's own workload saturates in eight samples of the model, so
 software should expect the new cause in normal traffic wherever a spline
 has not converged.
 
+1.2 Release 1.2
+---------------
+
+Release 1.2 is a new layout of the tree, which holds release 1.1's function
+with one change of arithmetic: Delta and the energy step truncate toward
+zero instead of taking the floor (specification, section 5.6), so the control
+points no longer drift toward -2048 at small steps. The residuals of an
+adapting path therefore differ from release 1.1's, and those of a path
+without adaptation do not. The floorplan script, core, pins, pin order,
+macros and chains are those of releases 1.0 and 1.1, and the timing views
+are written in functional mode only, so they carry no arc on ``scan_en``,
+``scan_mode`` or ``scan_in`` (section 2.1). The layout of release 1.2 is not
+yet built, and its views are not yet delivered.
+
 2. Hand-off views
 =================
 

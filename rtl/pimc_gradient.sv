@@ -11,7 +11,8 @@ module pimc_gradient (
   input  logic [3:0][31:0]      x,
   input  logic [3:0]            step_exponent,
   output logic [3:0][3:0][17:0] delta,
-  output logic [3:0][3:0]       delta_carry
+  output logic [15:0][23:0]     product_value,
+  output logic [15:0][7:0]      product_weight
 );
 
   // Components are in bank word order: direct Q, direct I, conjugate Q, conjugate I
@@ -152,22 +153,19 @@ module pimc_gradient (
   // Cycle 11: times the bank weight, shift by 14
   // ==========================================================================
 
-  // The product is below 2^31 in magnitude for any 8-bit weight. The floor
-  // keeps the product's sign, and the sticky bit says whether any of the 14
-  // dropped bits is set.
-  function automatic logic [19:0] scale(input logic [23:0] value, input logic [7:0] weight);
+  // The product is below 2^31 in magnitude for any 8-bit weight
+  function automatic logic [18:0] scale(input logic [23:0] value, input logic [7:0] weight);
     logic signed [31:0] product;
     product = $signed(value) * $signed({1'b0, weight});
-    return {|product[13:0], 19'(product >>> 14)};
+    return 19'(product >>> 14);
   endfunction
 
   logic [15:0][18:0] delta_q;
-  logic [15:0] sticky_q;
   logic [3:0] exponent_q;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
-      {sticky_q[n], delta_q[n]} <= scale(scaled_gradient_q[n], component_weight_q[n]);
+      delta_q[n] <= scale(scaled_gradient_q[n], component_weight_q[n]);
     end
     exponent_q <= step_exponent;
   end
@@ -177,21 +175,19 @@ module pimc_gradient (
   // ==========================================================================
 
   // The shift by k is left to cycle 12, which holds only the saturating add
-  // now that the merge is made in cycle 11. The floor by 2^(14 + k) is the
-  // floor by 2^14 shifted by k, and its carry is set for a negative product
-  // with a set bit among the 14 of cycle 11 or the k shifted out here. The
-  // saturating add takes the carry as its carry in.
+  // now that the merge is made in cycle 11
   logic [15:0][17:0] shifted;
-  logic [15:0] carry;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
       shifted[n] = 18'($signed(delta_q[n]) >>> exponent_q);
-      carry[n] = delta_q[n][18] & (sticky_q[n] | (|(delta_q[n][14:0] & ~(15'h7fff << exponent_q))));
     end
   end
 
   assign delta = shifted;
-  assign delta_carry = carry;
+
+  // Operands of cycle 11 for the carry of Delta (pimc_truncate)
+  assign product_value = scaled_gradient_q;
+  assign product_weight = component_weight_q;
 
 endmodule

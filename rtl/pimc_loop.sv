@@ -228,17 +228,28 @@ module pimc_loop #(
 
   logic [3:0][3:0][17:0] delta;
   logic [3:0][3:0]       delta_carry;
+  logic [15:0][23:0]     product_value;
+  logic [15:0][7:0]      product_weight;
 
   pimc_gradient u_gradient (
+    .clk            (clk),
+    .segment_phase  (segment_q[2][1:0]),
+    .read_word      (read_word),
+    .bank_weight    (bank_weight),
+    .residual       (residual),
+    .x              (x_error_q),
+    .step_exponent  (step_q[11]),
+    .delta          (delta),
+    .product_value  (product_value),
+    .product_weight (product_weight)
+  );
+
+  pimc_truncate u_truncate (
     .clk           (clk),
-    .segment_phase (segment_q[2][1:0]),
-    .read_word     (read_word),
-    .bank_weight   (bank_weight),
-    .residual      (residual),
-    .x             (x_error_q),
+    .value         (product_value),
+    .weight        (product_weight),
     .step_exponent (step_q[11]),
-    .delta         (delta),
-    .delta_carry   (delta_carry)
+    .carry         (delta_carry)
   );
 
   // ==========================================================================
