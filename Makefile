@@ -35,7 +35,7 @@ STAGE_LATE  := THREADS=$(LATE_THREADS) $(OPENROAD) -exit -no_init -threads $(LAT
 STAMP     := flow/stamp.sh
 
 .PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route eco eco-clock final gds \
-        ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+        ci-flow check-floorplan check-floorplan-bad check-floorplan-stale clean-flow FORCE
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -222,9 +222,17 @@ $(FLOW)/logs:
 # Checks
 # ----------------------------------------------------------------------------
 
+# The starting utilization is read from the floorplan database. A
+# FLOORPLAN OPEN verdict is taken only when that item, on its pending row,
+# is all that stays open.
+FLOORPLAN_START_DB ?= $(FLOW)/3_floorplan.odb
+FLOORPLAN_OPEN_ITEMS = ! grep '^open: ' $(1) | grep -v '^open: start_utilization: '
+
 check-floorplan: $(FLOW)/5_gpl.odb
-	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
-	    2>&1 | tee $(FLOW)/logs/check_floorplan.log
+	FLOORPLAN_DB=$< FLOORPLAN_START_DB=$(FLOORPLAN_START_DB) $(OPENROAD) -exit -no_init \
+	    -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
+	grep -qE '^FLOORPLAN (PASS|OPEN)$$' $(FLOW)/logs/check_floorplan.log
+	$(call FLOORPLAN_OPEN_ITEMS,$(FLOW)/logs/check_floorplan.log)
 
 # A small floorplan with a rotated macro, a pin on the wrong edge and a
 # signal wire on M8. The check must fail on it.
@@ -233,6 +241,19 @@ check-floorplan-bad:
 	! FLOORPLAN_DB=tests/cases/floorplan_bad.def $(OPENROAD) -exit -no_init \
 	    scripts/check_floorplan.tcl 2>&1 | tee build/scratch/check_floorplan_bad.log
 	grep -q 'FLOORPLAN FAIL' build/scratch/check_floorplan_bad.log
+
+# A copy of the floorplan trimmed to 52% utilization, against a pending list
+# that still holds the starting utilization. The stale row must fail it.
+check-floorplan-stale:
+	mkdir -p build/scratch
+	DB=$(FLOORPLAN_START_DB) BAD_DB=build/scratch/floorplan_trim.odb $(OPENROAD) -exit -no_init \
+	    tests/faults/floorplan_trim.tcl
+	printf 'start_utilization    52%% on the trimmed copy\n' > build/scratch/pending_stale
+	! FLOORPLAN_DB=$(FLOW)/5_gpl.odb FLOORPLAN_START_DB=build/scratch/floorplan_trim.odb \
+	    FLOORPLAN_PENDING=build/scratch/pending_stale $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/check_floorplan.tcl > build/scratch/check_floorplan_stale.log 2>&1
+	grep -q '^fail: pending row start_utilization: nothing fails under it' build/scratch/check_floorplan_stale.log
+	@echo "check-floorplan-stale: the check failed on the stale pending row, as it must"
 
 # CI stops at a wirelength-driven global placement
 ci-flow:
@@ -254,7 +275,8 @@ PYTHON_EXE ?= python3
 
 .PHONY: cases cases-check bench bench-selftest xcheck xcheck-fault slices-check slices-check-bad ci \
         signoff check-floorplan-final check-floorplan-final-bad loop-latency handoff readback scan-shift scan-shift-bad \
-        check-clock check-clock-bad check-cells check-cells-bad bump-map mutant-weights mutant-weights-bad
+        check-clock check-clock-bad check-cells check-cells-bad bump-map mutant-weights mutant-weights-bad \
+        step-sweep step-sweep-floor
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -352,7 +374,7 @@ bench-selftest:
 FINAL_DB := $(FLOW)/11_final.odb
 OWN_CHECKS := slices-check scan-shift scan-shift-bad netlist-bench netlist-bench-bad xcheck \
               check-clock check-clock-bad check-cells check-floorplan-final check-floorplan-final-bad \
-              loop-latency
+              check-floorplan-stale loop-latency step-sweep step-sweep-floor
 
 signoff:
 	mkdir -p build/signoff
@@ -447,19 +469,35 @@ check-cells-bad:
 	@echo "check-cells-bad: the cell check failed against a 20% SLVT limit, as it must"
 
 check-floorplan-final:
-	FLOORPLAN_DB=$(CHECK_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	    scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_final.rpt
-	grep -q '^FLOORPLAN PASS' $(REPORTS)/check_floorplan_final.rpt
+	FLOORPLAN_DB=$(CHECK_DB) FLOORPLAN_START_DB=$(FLOORPLAN_START_DB) $(OPENROAD) -exit -no_init \
+	    -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_final.rpt
+	grep -qE '^FLOORPLAN (PASS|OPEN)$$' $(REPORTS)/check_floorplan_final.rpt
+	$(call FLOORPLAN_OPEN_ITEMS,$(REPORTS)/check_floorplan_final.rpt)
 
 # The same check on a copy whose first scan flop has lost its scan input
 check-floorplan-final-bad:
 	mkdir -p build/scratch
 	DB=$(CHECK_DB) BAD_DB=build/scratch/chain_break.odb $(OPENROAD) -exit -no_init tests/faults/chain_break.tcl
 	! FLOORPLAN_DB=build/scratch/chain_break.odb FLOORPLAN_DEF=$(basename $(CHECK_DB)).def \
+	    FLOORPLAN_START_DB=$(FLOORPLAN_START_DB) \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
 	    > build/scratch/check_floorplan_final_bad.log 2>&1
 	grep -q '^fail: .*chain' build/scratch/check_floorplan_final_bad.log
 	@echo "check-floorplan-final-bad: the chain trace failed on the broken chain, as it must"
+
+# The model's residual against receive power at every step, noise alone
+# within 3 dB above and a third-order term never above, and the same with
+# every truncation toward zero taken as a floor, which must fail
+step-sweep:
+	mkdir -p build/step-sweep
+	$(PYTHON) model/step_sweep.py --jobs $(THREADS) | tee build/step-sweep/sweep.rpt
+	grep -q '^STEP SWEEP PASS' build/step-sweep/sweep.rpt
+
+step-sweep-floor:
+	mkdir -p build/step-sweep
+	! $(PYTHON) model/step_sweep.py --jobs $(THREADS) --variant floor > build/step-sweep/floor.rpt 2>&1
+	grep -q '^STEP SWEEP FAIL' build/step-sweep/floor.rpt
+	@echo "step-sweep-floor: the sweep failed with floors in place of the truncation toward zero, as it must"
 
 # The loop-latency run of the bench alone, on the RTL
 loop-latency:

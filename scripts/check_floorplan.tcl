@@ -2,7 +2,9 @@
 # check_floorplan.tcl    Floorplan, scan and layer targets of pimc
 # ============================================================================
 # Reads FLOORPLAN_DB (an .odb, or a .def over the kit's LEF), default the
-# globally placed database. Prints FLOORPLAN PASS or FLOORPLAN FAIL.
+# globally placed database. Prints FLOORPLAN PASS, FLOORPLAN OPEN when every
+# failure stands on its signoff/pending row (FLOORPLAN_PENDING), or
+# FLOORPLAN FAIL.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set target build/flow/5_gpl.odb
@@ -28,8 +30,9 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 set notes {}
 
-proc fail {message} {
-    lappend ::failures $message
+# A failure under an item key can stand on a pending row of that key
+proc fail {message {item ""}} {
+    lappend ::failures [list $item $message]
 }
 
 proc microns {value} {
@@ -41,6 +44,7 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 
 set start_utilization 52.0
+set start_tolerance   0.5
 set max_utilization   60.0
 set max_aspect        1.5
 set halo              2.0
@@ -53,30 +57,17 @@ set supply_layers     {M8 M9}
 # Flow settings
 # ----------------------------------------------------------------------------
 
-# The stages must size the core at the starting utilization and route
-# signals no higher than M7
-proc setting {file pattern} {
-    if {![file exists $file]} {
-        fail "$file is missing"
-        return ""
-    }
-    set handle [open $file]
+# Signals are routed no higher than M7
+if {[catch {open flow/setup.tcl} handle]} {
+    fail "flow/setup.tcl cannot be read"
+} else {
     set text [read $handle]
     close $handle
-    if {![regexp -line $pattern $text -> value]} {
-        fail "$file sets no value for $pattern"
-        return ""
+    if {![regexp {set_routing_layers -signal M\d+-(M\d+)} $text -> routing_setting]} {
+        fail "flow/setup.tcl sets no signal routing layers"
+    } elseif {[string range $routing_setting 1 end] > [string range $top_signal_layer 1 end]} {
+        fail "setup.tcl routes signals up to $routing_setting"
     }
-    return $value
-}
-
-set utilization_setting [setting flow/floorplan.tcl {^set utilization\s+(\S+)}]
-if {$utilization_setting ne "" && abs($utilization_setting * 100 - $start_utilization) > 0.01} {
-    fail "floorplan.tcl starts at [expr {$utilization_setting * 100}]% utilization, not $start_utilization%"
-}
-set routing_setting [setting flow/setup.tcl {set_routing_layers -signal M\d+-(M\d+)}]
-if {$routing_setting ne "" && [string range $routing_setting 1 end] > [string range $top_signal_layer 1 end]} {
-    fail "setup.tcl routes signals up to $routing_setting"
 }
 
 # ----------------------------------------------------------------------------
@@ -91,24 +82,80 @@ if {$aspect > $max_aspect + 1e-6} {
     fail [format "aspect %.2f exceeds %.1f:1" $aspect $max_aspect]
 }
 
-set cell_area 0.0
+# Standard cells and macros over the core, as the floorplan stage reports
+# it. Taps and filler count as free area.
+proc utilization_of {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+            set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        }
+    }
+    set core [$block getCoreArea]
+    return [expr {100 * $area / ([$core dx] * double([$core dy]))}]
+}
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     } else {
         lappend cells $inst
     }
-    # Taps and filler count as free area
-    if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
-        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
 }
-set utilization [expr {100 * $cell_area / ($core_width * $core_height)}]
-if {$utilization < $start_utilization - 1.0 || $utilization > $max_utilization} {
-    fail [format "utilization %.1f%%, outside %.0f%% to %.0f%%" $utilization [expr {$start_utilization - 1}] $max_utilization]
+set utilization [utilization_of $block]
+if {$utilization > $max_utilization} {
+    fail [format "utilization %.1f%% exceeds %.0f%%" $utilization $max_utilization]
+}
+
+# ----------------------------------------------------------------------------
+# Starting utilization
+# ----------------------------------------------------------------------------
+
+# Taken from the floorplan database of the same netlist (3_floorplan.odb
+# beside the target, or FLOORPLAN_START_DB), since the later stages add
+# buffers, the clock tree and hold repair. A .def target is its own floorplan.
+if {[info exists ::env(FLOORPLAN_START_DB)]} {
+    set start_db $::env(FLOORPLAN_START_DB)
+} elseif {[file extension $target] eq ".def"} {
+    set start_db $target
+} else {
+    set start_db [file join [file dirname $target] 3_floorplan.odb]
+}
+set start_measured 0
+if {[file normalize $start_db] eq [file normalize $target]} {
+    set start_value $utilization
+    set start_measured 1
+} elseif {[file extension $start_db] ne ".odb" || ![file readable $start_db]} {
+    fail "no floorplan database $start_db for the starting utilization"
+} elseif {[catch {
+    set start_database [odb::dbDatabase_create]
+    odb::read_db $start_database $start_db
+    set start_block [[$start_database getChip] getBlock]
+}]} {
+    fail "floorplan database $start_db cannot be read"
+} else {
+    set start_core [$start_block getCoreArea]
+    if {[$start_block getDbUnitsPerMicron] != $dbu ||
+        [$start_core xMin] != [$core xMin] || [$start_core yMin] != [$core yMin] ||
+        [$start_core xMax] != [$core xMax] || [$start_core yMax] != [$core yMax]} {
+        fail "$start_db has another core than $target"
+    } else {
+        set start_value [utilization_of $start_block]
+        set start_measured 1
+    }
+    odb::dbDatabase_destroy $start_database
+}
+if {$start_measured} {
+    set start_low  [expr {$start_utilization - $start_tolerance}]
+    set start_high [expr {$start_utilization + $start_tolerance}]
+    if {$start_value < $start_low || $start_value > $start_high} {
+        fail [format "starting utilization %.2f%%, outside %.1f%% to %.1f%%" $start_value $start_low $start_high] \
+            start_utilization
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -519,15 +566,70 @@ foreach kind {POWER GROUND} {
 # Verdict
 # ----------------------------------------------------------------------------
 
+# Pending rows of this check's own item. Keys with a colon belong to the
+# sign-off command, and the project's other keys to its other checks.
+set pending_file signoff/pending
+if {[info exists ::env(FLOORPLAN_PENDING)]} {
+    set pending_file $::env(FLOORPLAN_PENDING)
+}
+set pending {}
+if {[catch {
+    set handle [open $pending_file r]
+    set text [read $handle]
+    close $handle
+}]} {
+    fail "pending list $pending_file cannot be read"
+} else {
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s*(.*)$} $line -> key reason] || $key ne "start_utilization"} continue
+        if {[string trim $reason] eq ""} {
+            fail "pending row $key gives no figure or cause"
+        } else {
+            dict set pending $key [string trim $reason]
+        }
+    }
+}
+
+set open {}
+set closed {}
+foreach failure $failures {
+    lassign $failure item message
+    if {$item ne "" && [dict exists $pending $item]} {
+        lappend open "$item: $message"
+    } elseif {$item ne ""} {
+        lappend closed "$item: $message"
+    } else {
+        lappend closed $message
+    }
+}
+
+# A row is stale only once its item has been measured
+foreach key [dict keys $pending] {
+    if {$start_measured && [lsearch -exact -index 0 $failures $key] < 0} {
+        lappend closed "pending row $key: nothing fails under it"
+    }
+}
+
 puts [format "core %.2f x %.2f um, aspect %.2f, utilization %.1f%%" $core_width $core_height $aspect $utilization]
+if {$start_measured} {
+    puts [format "starting utilization %.2f%% (%s), target %.1f%% within %.1f point" \
+        $start_value $start_db $start_utilization $start_tolerance]
+}
 foreach note $notes {
     puts "note: $note"
 }
-foreach message $failures {
+foreach message $open {
+    puts "open: $message"
+}
+foreach message $closed {
     puts "fail: $message"
 }
-if {[llength $failures]} {
+if {[llength $closed]} {
     puts "FLOORPLAN FAIL"
     exit 1
+}
+if {[llength $open]} {
+    puts "FLOORPLAN OPEN"
+    exit 0
 }
 puts "FLOORPLAN PASS"
