@@ -27,12 +27,17 @@ module pimc_truncate (
     return count;
   endfunction
 
+  function automatic logic carry_of(input logic [23:0] operand, input logic [7:0] factor, input logic [3:0] step);
+    logic [5:0] zeros;
+    zeros = {1'b0, trailing_zeros(operand)} + {1'b0, trailing_zeros({16'd0, factor})};
+    return operand[23] & (|factor) & (zeros < 6'd14 + {2'b00, step});
+  endfunction
+
   logic [15:0] carry_next;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      carry_next[n] = value[n][23] & (|weight[n])
-                    & (6'(trailing_zeros(value[n])) + 6'(trailing_zeros({16'd0, weight[n]})) < 6'd14 + 6'(step_exponent));
+      carry_next[n] = carry_of(value[n], weight[n], step_exponent);
     end
   end
 
