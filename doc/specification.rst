@@ -579,10 +579,10 @@ or ALARM_CLEAR. A set in the same cycle as a clear wins.
    ==========================================================  ===================
 
 Release 1.0 has the first three causes. Release 1.1 adds the saturated
-residual and changes nothing else in functional mode. Release 1.2 has the
-four causes and, in functional mode, differs from 1.1 only in the truncation of Delta and of the
-energy step (section 5.6). In shift mode its
-chains 7 to 10 are one flip-flop longer (section 13). A residual saturates when the rounded
+residual and changes nothing else in functional mode. In shift mode its
+chains 7 to 10 are one flip-flop longer (section 13). Release 1.2 has the
+four causes and, in functional mode, differs from 1.1 only in the
+truncation of Delta and of the energy step (section 5.6). A residual saturates when the rounded
 value of its I or its Q part lies outside -32,768 to 32,767 in cycle 7 and is
 clipped to 0x7FFF or 0x8000. Only a sample that uses an entry can saturate,
 so a receive sample that passes through (index below D, a missing entry or a
