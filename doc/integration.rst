@@ -143,6 +143,22 @@ nearest the mean clock arrival at all three corners
 netlist, the set gives the timer exactly the constraints that the project's
 own files give it.
 
+The timing views are written in functional mode: the session of each
+corner reads constraints/pimc_func.sdc, which holds ``scan_en`` and
+``scan_mode`` at 0, and disables the scan flip-flops' check on their scan
+input, which the kit's cells make whatever the scan enable. The views of
+release 1.2 on therefore carry no arc on ``scan_en``, ``scan_mode`` or
+``scan_in``, and ``make handoff`` fails on a view that does
+(scripts/check_views.tcl, seen to fail on release 1.1's slow view by ``make
+handoff-views-bad``). The views of releases 1.0 and 1.1 were written with
+the flow's constraints, which leave both ports free. Their slow views carry
+on ``scan_en`` a setup arc of 1,696 ps rising and 1,742 ps falling and a
+hold arc of 127 and 132 ps, the other corners arcs of the same kind, and
+``scan_in`` has arcs
+through the scan multiplexers. A chip-level analysis with those views must
+hold ``scan_en`` and ``scan_mode`` at 0 itself, or it reports a false setup
+miss of about 0.85 ns at every instance.
+
 The budget set serves the timing views, whose arcs already hold the
 insertion delay and the derates, so it sets neither. It covers functional
 mode, the mode in which the views are written, and scan shift is timed with
