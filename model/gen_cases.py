@@ -10,6 +10,7 @@ import os
 import random
 import sys
 import tempfile
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pimc_model as model  # noqa: E402
@@ -2093,8 +2094,358 @@ def drift_figures(trace, streams):
     return figures
 
 
+# ----------------------------------------------------------------------------
+# drift, second part: Delta at its truncation boundary
+# ----------------------------------------------------------------------------
+
+BOUNDARY_DELAY = 6
+BOUNDARY_BLOCKS = 60
+BOUNDARY_LIMIT = 2047
+BOUNDARY_VARIANTS = [offset for offset in range(-8, 9) if offset]
+
+# Loaded energy and its segments. The power byte of every sample stays within
+# 7 of the energy, so the energy step truncates to zero and R stays at 256,
+# 128, 64, 32 and 16. No two groups share a control point.
+BOUNDARY_GROUPS = [(0, (2,)), (16, (6,)), (48, (13, 14)), (112, (20, 21)), (240, (30, 31))]
+
+# Fractions with a weight of 4 to 7 trailing zeros
+BOUNDARY_FRACTIONS = [6, 11, 19, 27, 32, 34, 35, 44, 45, 56, 59, 69, 72, 83, 84, 93, 96, 101,
+                      109, 117, 122]
+
+# Trailing zeros of a product less 14 + k, most often right at the boundary
+BOUNDARY_OFFSETS = list(range(-9, 10)) + [-1, 0, 0, 1]
+
+
+def trailing_zeros(value):
+    return (value & -value).bit_length() - 1
+
+
+def boundary_references(rng, energy, segments):
+    """Two real reference samples of one segment and fraction."""
+    while True:
+        segment = rng.choice(segments)
+        fraction = rng.choice(BOUNDARY_FRACTIONS)
+        amplitude = segment_amplitude(segment, fraction)
+        pair = [(rng.choice((-1, 1)) * (amplitude + rng.randrange(-4, 4)), 0) for _ in range(2)]
+        envelopes = [model.envelope(*x) for x in pair]
+        if all(envelope[:2] == (segment, fraction) and abs(envelope[2] - energy) < 8
+               for envelope in envelopes):
+            return pair
+
+
+def boundary_gradient(rng, step, weights, scale, limit):
+    """A gradient part whose product with the step of one bank has its
+    lowest set bit near bit 14 + k."""
+    for _ in range(200):
+        weight = rng.choice([value for value in weights if value])
+        zeros = 14 + step + rng.choice(BOUNDARY_OFFSETS) - trailing_zeros(weight) - trailing_zeros(scale)
+        if zeros >= 0 and 1 << zeros <= limit:
+            odd = 2 * rng.randrange(((limit >> zeros) + 1) // 2) + 1
+            return rng.choice((-1, 1)) * (odd << zeros)
+    raise ValueError("drift: no gradient near the boundary below %d" % limit)
+
+
+def residual_for(gradient, xi):
+    """Residual part e with floor(e * xi / 2^17) = gradient."""
+    low = gradient << 17
+    value = -(-low // xi) if xi > 0 else low // xi
+    require(low <= value * xi < low + (1 << 17) and -32768 <= value <= 32767,
+            "drift: no residual for gradient %d at %d" % (gradient, xi))
+    return value
+
+
+def opposite_pair(rng, step, references, energy, largest=False):
+    """Two samples of one segment and fraction whose gradients are exact
+    opposites, so that their updates cancel under truncation toward zero.
+    With largest, the I part is the largest power of two allowed."""
+    weights = model.weights(model.envelope(*references[0])[1])
+    scale = model.reciprocal(energy)
+    limit = min([(32767 * abs(x[0]) >> 17) - 1 for x in references]
+                + [(((BOUNDARY_LIMIT + 1) << (14 + step)) - 1) // (max(weights) * scale)])
+    gradient = [boundary_gradient(rng, step, weights, scale, limit) for _ in range(2)]
+    if largest:
+        gradient[0] = rng.choice((-1, 1)) << (limit.bit_length() - 1)
+    samples = []
+    for x, sign in zip(references, (1, -1)):
+        target = tuple(sign * value for value in gradient)
+        residual = tuple(residual_for(value, x[0]) for value in target)
+        require(model.gradients(*residual, *x) == (target, target),
+                "drift: gradient of a boundary sample")
+        samples.append((x, residual, energy))
+    return samples
+
+
+class BoundaryStream:
+    """Samples of one path that keep its control points at zero.
+
+    The two samples of a pair have one segment and fraction and opposite
+    gradients, and stand two slots apart. The second reads the points
+    before the update of the first, and under truncation toward zero the
+    two updates cancel exactly, so every read sees zero points and every
+    residual equals its receive sample. A block of four slots holds the
+    pairs of two groups in the order first, second, first, second, and a
+    group comes back at the earliest five slots after its last sample.
+    """
+
+    def __init__(self, rng, step, blocks):
+        self.step = step
+        self.ref = []
+        self.rx = [(rng.randrange(-3000, 3000), rng.randrange(-3000, 3000))
+                   for _ in range(BOUNDARY_DELAY)]
+        self.samples = []
+        for block in range(blocks):
+            groups = [BOUNDARY_GROUPS[group % len(BOUNDARY_GROUPS)] for group in (2 * block, 2 * block + 1)]
+            pairs = [opposite_pair(rng, step, boundary_references(rng, *group), group[0])
+                     for group in groups]
+            for half in range(2):
+                for pair in pairs:
+                    self.add(pair[half])
+        self.slots = list(range(len(self.rx)))
+
+    def add(self, sample):
+        self.ref.append(sample[0])
+        self.rx.append(sample[1])
+        self.samples.append(sample)
+
+
+# ----------------------------------------------------------------------------
+# drift, third part: first updates after a load of energy 0
+# ----------------------------------------------------------------------------
+
+# Steps at which a product with 20 to 28 trailing zeros can still fall
+# short of a multiple of 2^(14 + k)
+FRESH_STEPS = [7, 9, 11, 13]
+FRESH_SEGMENTS = range(16, 32)
+FRESH_GAP = 4
+
+
+class FreshStream(BoundaryStream):
+    """Pairs at R = 256 and envelopes of 16,384 and more, then one readout
+    sample a segment.
+
+    Energy 0 is loaded into segments 16 to 31, and each of them takes one
+    pair while its energy is still 0. A real reference of that envelope
+    allows a gradient part of 4,096, so g * S_b carries up to 27 trailing
+    zeros. The pairs run in four rounds of four segments that share no
+    point (16 + r, 20 + r, 24 + r, 28 + r). After four empty slots a
+    receive sample of zero in each segment reads its points and leaves them
+    unchanged, so a point left off zero by a wrong carry shows in its
+    residual.
+    """
+
+    def __init__(self, rng, step):
+        self.step = step
+        self.ref = []
+        self.rx = [(rng.randrange(-3000, 3000), rng.randrange(-3000, 3000))
+                   for _ in range(BOUNDARY_DELAY)]
+        self.samples = []
+        for first in range(FRESH_SEGMENTS[0], FRESH_SEGMENTS[0] + 4):
+            for segment in range(first, FRESH_SEGMENTS[-1] + 1, 4):
+                fraction = rng.randrange(128)
+                amplitude = segment_amplitude(segment, fraction)
+                references = [(rng.choice((-1, 1)) * (amplitude + rng.randrange(-4, 4)), 0)
+                              for _ in range(2)]
+                for sample in opposite_pair(rng, step, references, 0, largest=True):
+                    self.add(sample)
+        self.slots = list(range(len(self.rx)))
+        for segment in FRESH_SEGMENTS:
+            amplitude = segment_amplitude(segment, rng.randrange(128))
+            self.add(((rng.choice((-1, 1)) * amplitude, 0), (0, 0), None))
+            self.slots.append(self.slots[-1] + (FRESH_GAP if segment == FRESH_SEGMENTS[0] else 1))
+
+
+def drive_stream(case, path, stream, start):
+    cycles = [start + 4 * slot for slot in stream.slots]
+    case.drive(path, stream, cycles[:len(stream.ref)], cycles)
+
+
+def boundary_part(case, cycle):
+    """Energies loaded on the disabled paths, then path p at k = p."""
+    rng = case.rng
+    staged = {model.REG_STAGE_DIRECT: 0, model.REG_STAGE_CONJ: 0, model.REG_STAGE_ENERGY: 0}
+    for energy, segments in BOUNDARY_GROUPS:
+        for path in range(4):
+            for segment in segments:
+                cycle = case.load(cycle, path, segment, (0, 0), (0, 0), energy, staged)
+    for path in range(4):
+        cycle = case.setup(cycle, path, BOUNDARY_DELAY, path, 1, [], [])
+        cycle = case.enable(cycle, path)
+
+    # Every path in each of its slots, reference and receive in one cycle
+    start = cycle + 2
+    streams = []
+    for path in range(4):
+        stream = BoundaryStream(rng, path, BOUNDARY_BLOCKS)
+        drive_stream(case, path, stream, start)
+        streams.append(stream)
+    return streams
+
+
+def fresh_part(case, cycle):
+    """Energy 0 in segments 16 to 31 of the disabled paths, then path p at
+    the step FRESH_STEPS[p]."""
+    rng = case.rng
+    staged = {model.REG_STAGE_DIRECT: 0, model.REG_STAGE_CONJ: 0, model.REG_STAGE_ENERGY: 0}
+    for path in range(4):
+        for segment in FRESH_SEGMENTS:
+            cycle = case.load(cycle, path, segment, (0, 0), (0, 0), 0, staged)
+    for path, step in enumerate(FRESH_STEPS):
+        cycle = case.setup(cycle, path, BOUNDARY_DELAY, step, 1, [], [])
+        cycle = case.enable(cycle, path)
+
+    start = cycle + 2
+    streams = []
+    for path, step in enumerate(FRESH_STEPS):
+        stream = FreshStream(rng, step)
+        drive_stream(case, path, stream, start)
+        streams.append(stream)
+    return streams
+
+
+# ----------------------------------------------------------------------------
+# Checks of the second and third parts
+# ----------------------------------------------------------------------------
+
+def negative_products(stream):
+    """(gradient part, R, trailing zeros of g * S_b less 14 + k, bank, part)
+    of every negative product of the stream's updates."""
+    shift = 14 + stream.step
+    for x, residual, energy in stream.samples:
+        if energy is None:
+            continue
+        segment, fraction, _ = model.envelope(*x)
+        scale = model.reciprocal(energy)
+        gradient = model.gradients(*residual, *x)[0]
+        for index, weight in enumerate(model.weights(fraction)):
+            for part, value in enumerate(gradient):
+                product = value * weight * scale
+                if product < 0:
+                    yield (value, scale, trailing_zeros(product) - shift,
+                           (segment + index) & 3, part)
+
+
+def boundary_coverage(streams):
+    """Negative products by their trailing zeros less 14 + k (clipped to
+    -9 and 9) and by the bank and part that sees them."""
+    offsets = Counter()
+    lanes = Counter()
+    large = Counter()
+    for stream in streams:
+        for value, scale, offset, bank, part in negative_products(stream):
+            offset = max(-9, min(9, offset))
+            offsets[stream.step, offset] += 1
+            lanes[stream.step, bank, part, offset] += 1
+            if offset >= 0:
+                large["R", stream.step, trailing_zeros(scale) == 8] += 1
+                large["g", stream.step, trailing_zeros(value) >= 8] += 1
+    return offsets, lanes, large
+
+
+def carry_variant(offset):
+    """Delta with its exact-multiple test made at 2^(14 + k + offset)."""
+    truncate = model.shift_toward_zero
+
+    def shift(value, amount):
+        if value >= 0 or amount < 14:
+            return truncate(value, amount)
+        exact = (-value) % (1 << max(amount + offset, 0)) == 0
+        return (value >> amount) + (0 if exact else 1)
+    return shift
+
+
+def run_variant(rows, end, variant):
+    truncate = model.shift_toward_zero
+    model.shift_toward_zero = variant
+    try:
+        return model.run(rows, end, taps=TAPS)[1]
+    finally:
+        model.shift_toward_zero = truncate
+
+
+def check_zero_points(case, trace, first, last, streams, name):
+    """Checks common to the second and third parts, which run from the
+    reset in cycle first to cycle last. Returns how many residuals each
+    moved exact-multiple test changes."""
+    rows = {cycle - first: row for cycle, row in case.rows_for_model().items() if first <= cycle <= last}
+    end = last - first
+    run, alone = model.run(rows, end, taps=TAPS)
+
+    # Outputs before the clear differ, because the run alone starts unknown
+    require([entry[1:] for entry in alone[RESET_MINIMUM:]]
+            == [entry[1:] for entry in trace[first + RESET_MINIMUM:last + 1]],
+            "drift: the %s part runs differently alone" % name)
+    require(run.stats["missing_entry"] == 0 and alarms_seen(alone) == 0,
+            "drift: alarm in the %s part" % name)
+    updates = sum(len(stream.samples) for stream in streams)
+    require(run.stats["updates"] == updates, "drift: %d of %d %s samples updated"
+            % (run.stats["updates"], updates, name))
+
+    # Points stay at zero, so each residual is its receive sample
+    for path, stream in enumerate(streams):
+        residuals = [(ei, eq) for _, values, _, _ in alone for other, ei, eq in values if other == path]
+        require(residuals == stream.rx, "drift: %s residuals of path %d differ from the "
+                "receive samples" % (name, path))
+
+    correct = residual_values(alone)
+    changed = {}
+    for offset in BOUNDARY_VARIANTS:
+        other = residual_values(run_variant(rows, end, carry_variant(offset)))
+        changed[offset] = sum(a != b for a, b in zip(correct, other))
+    return changed
+
+
+def check_boundary(case, trace, first, last, streams):
+    changed = check_zero_points(case, trace, first, last, streams, "boundary")
+
+    # Negative products from 8 places below the boundary to 5 above at
+    # every k, right below and on it in every bank and part, and exact ones
+    # with R = 256 and with 8 or more trailing zeros in the gradient
+    offsets, lanes, large = boundary_coverage(streams)
+    for step in range(4):
+        for offset in range(-8, 6):
+            require(offsets[step, offset] >= 5, "drift: %d negative products at k = %d, offset %d"
+                    % (offsets[step, offset], step, offset))
+        for bank in range(4):
+            for part in range(2):
+                for offset in (-1, 0):
+                    require(lanes[step, bank, part, offset] >= 3,
+                            "drift: k = %d, bank %d, part %d, offset %d too rare"
+                            % (step, bank, part, offset))
+        for operand in ("R", "g"):
+            require(large[operand, step, True] >= 20,
+                    "drift: k = %d, too few exact products with a large %s" % (step, operand))
+
+    # Every shift of the exact-multiple test changes the residuals
+    low = min(changed, key=changed.get)
+    require(changed[low] > 0, "drift: an exact-multiple test at 2^(14 + k %+d) leaves the "
+            "residuals" % low)
+    print("drift: boundary part, exact-multiple test moved by -8 to +8 changes %d to %d residuals"
+          % (min(changed.values()), max(changed.values())))
+
+
+def check_fresh(case, trace, first, last, streams):
+    changed = check_zero_points(case, trace, first, last, streams, "energy-0")
+
+    # At every step and in every bank, products of R = 256 and a gradient
+    # part of 4,096 that are no multiple of 2^(14 + k)
+    for stream in streams:
+        short = Counter(bank for value, scale, offset, bank, _ in negative_products(stream)
+                        if scale == 256 and abs(value) == 4096 and offset < 0)
+        require(min(short[bank] for bank in range(4)) >= 5,
+                "drift: k = %d, too few products of R = 256 and a gradient part of 4096 "
+                "short of the boundary" % stream.step)
+
+    # Moving the test below the boundary changes the residuals
+    below = [changed[offset] for offset in BOUNDARY_VARIANTS if offset < 0]
+    require(min(below) > 0, "drift: an exact-multiple test moved below 2^(14 + k) leaves "
+            "the energy-0 residuals")
+    print("drift: energy-0 part, exact-multiple test moved by -8 to -1 changes %d to %d residuals"
+          % (min(below), max(below)))
+
+
 def case_drift():
-    """Control points of the clear engine under receive noise alone.
+    """Control points of the clear engine under receive noise alone, then
+    Delta at its truncation boundary.
 
     Nothing in the receive stream correlates with the reference, so every
     update has zero mean and the points stay near zero at any step. A floor
@@ -2102,8 +2453,17 @@ def case_drift():
     the residual of the last tenth then lies 4 to 9 dB above the receive
     power on every path. A floor in the energy update alone leaves that
     figure near 0 dB and shows only in the residuals.
+
+    After a reset, energies of 0 to 240 (R = 256 to 16) are loaded on
+    every path, k is 0 to 3, and pairs of samples with opposite gradients
+    put g * S_b on and near multiples of 2^(14 + k) with both signs. After
+    a second reset the first updates after a load of energy 0 meet large
+    gradients at k = 7 to 13. A wrong carry in Delta leaves the points
+    away from zero and shows in the later residuals of the segment.
     """
-    case = Case("drift", "receive noise alone, clear-engine points, steps 2^-4 to 2^-15", 13)
+    case = Case("drift", "receive noise alone, clear-engine points, steps 2^-4 to 2^-15, then "
+                "Delta at its truncation boundary, steady energies at steps 2^-0 to 2^-3 and "
+                "first updates after a load of energy 0 at steps 2^-7 to 2^-13", 13)
     rng = case.rng
     cycle = case.reset(0, 3)
 
@@ -2121,12 +2481,21 @@ def case_drift():
         streams.append(scene)
     case.finish(0)
 
+    # Boundary part and energy-0 part, each from a reset
+    boundary_start = case.end
+    boundary = boundary_part(case, case.reset(boundary_start))
+    case.finish(0)
+    fresh_start = case.end
+    fresh = fresh_part(case, case.reset(fresh_start))
+    case.finish(0)
+
     def check(run, trace):
-        stats = run.stats
-        require(alarms_seen(trace) == 0, "drift: unexpected alarm")
-        require(stats["cancelled"] == sum(DRIFT_SAMPLES - delay for delay in DRIFT_DELAYS),
+        noise = trace[:boundary_start]
+        require(alarms_seen(noise) == 0, "drift: unexpected alarm")
+        later = sum(len(stream.samples) for stream in boundary + fresh)
+        require(run.stats["cancelled"] - later == sum(DRIFT_SAMPLES - delay for delay in DRIFT_DELAYS),
                 "drift: not every paired sample cancelled")
-        figures = drift_figures(trace, streams)
+        figures = drift_figures(noise, streams)
         for path, figure in enumerate(figures):
             print("drift: path %d, k = %2d, residual %+.2f dB against the receive power"
                   % (path, DRIFT_STEPS[path], figure))
@@ -2134,6 +2503,8 @@ def case_drift():
                  if figure > DRIFT_LIMIT_DB]
         require(not above, "drift: residual more than %.0f dB above the receive power on %s"
                 % (DRIFT_LIMIT_DB, ", ".join(above)))
+        check_boundary(case, trace, boundary_start, fresh_start - 1, boundary)
+        check_fresh(case, trace, fresh_start, case.end, fresh)
     return case, check
 
 
