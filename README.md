@@ -39,7 +39,9 @@ At this commit the RTL passes every bench run bit-exact to the model
 groups), including the case `drift`, which plays receive noise alone on
 every path at k = 4, 8, 12 and 15 and bounds the residual power of the
 last tenth by +3 dB over the receive power (0.00 to +0.03 dB, against +4.1
-to +8.9 dB with the floors, which also fail the run bit for bit). The
+to +8.9 dB with the floors, which also fail the run bit for bit), and
+then Delta at its truncation boundary, where loaded energies give R up to
+256 (tb/README.rst, sections 4.1 and 4.2). The
 model's sweep over every k from 0 to 15 with 16,000 sample pairs a path
 (`make step-sweep`, model/step_sweep.py) keeps noise alone within +1.39 dB
 of the receive power and never leaves a third-order term of 1,600 LSB rms
@@ -60,7 +62,7 @@ the two releases beside them.
 | Workload residual rate, lowest path         | >= 245.5 Msps       | 245.76 Msps              | 245.76 Msps              | 245.76 Msps                           |
 | Dropped samples in the workload             | 0                   | 0                        | 0                        | 0                                     |
 | Receive-to-residual latency                 | <= 18 cycles        | 12 cycles                | 12 cycles                | 12 cycles                             |
-| Residuals and alarms bit-exact to the model | all                 | all, 16 of 16 (12 runs)  | all, 15 of 15 (12 runs)  | all, 14 of 14 runs                    |
+| Residuals and alarms bit-exact to the model | all                 | all, 12 of 12 runs       | all, 15 of 15 (12 runs)  | all, 14 of 14 runs                    |
 | Line and branch coverage                    | >= 90%              | 100% and 100%            | 100% and 100%            | 100% and 100%                         |
 | Mutants caught, all / control               | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20      | 29 of 30 / 20 of 20, R26 | 29 of 30 / 19 of 20                   |
 | Setup slack at SS, extracted, func          | >= 0                | not yet built            | +0.1 ps (met)            | +0.2 ps                               |
