@@ -333,9 +333,9 @@ slices-check-bad:
 
 ci:
 	$(MAKE) --no-print-directory cases-check bench bench-selftest xcheck xcheck-fault check-floorplan-bad \
-	    mutant-weights mutant-weights-bad ci-flow
+	    mutant-weights mutant-weights-bad handoff-views-bad ci-flow
 	$(MAKE) --no-print-directory slices-check SLICES_DB=$(FLOW)/5_gpl.odb
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 # The survivor of the mutant draw in the W0 numerator (bit 8 of its first
 # difference inverted) against pimc_weights over every envelope: the outputs
@@ -531,22 +531,26 @@ HANDOFF_ENV  := HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_GD
                 HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_DONE := $(HANDOFF_DIR)/done
 CHECK_SDC    := tclsh scripts/check_sdc.tcl
+CHECK_VIEWS  := tclsh scripts/check_views.tcl
 
-.PHONY: handoff-sdc-bad release-views
+.PHONY: handoff-sdc-bad handoff-views-bad release-views
 
 handoff: $(HANDOFF_DONE)
 
-# The constraints are written by scripts/handoff_sdc.tcl in plain SDC, one
-# block set for the netlist and a budget set for the timing views, and the
-# check refuses any of them that would read another file
+# The timing views are of functional mode and may carry no arc on a scan
+# port. The constraints are written by scripts/handoff_sdc.tcl in plain SDC,
+# one block set for the netlist and a budget set for the timing views, and
+# the check refuses any of them that would read another file.
 $(HANDOFF_DONE): $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff.tcl flow/setup.tcl flow/corners.tcl \
                  flow/pimc_flow.sdc constraints/pimc_func.sdc constraints/pimc_shift.sdc \
-                 scripts/check_clock.tcl scripts/handoff_sdc.tcl scripts/check_sdc.tcl
+                 scripts/check_clock.tcl scripts/handoff_sdc.tcl scripts/check_sdc.tcl scripts/check_views.tcl
 	rm -f $@ $(HANDOFF_DIR)/*.sdc
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	for corner in SS TT FF; do \
 	    CORNER=$$corner $(HANDOFF_ENV) $(STAGE) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/handoff_$$corner.log || exit 1; \
 	done
+	$(CHECK_VIEWS) $(HANDOFF_DIR)/pimc_SS.lib $(HANDOFF_DIR)/pimc_TT.lib $(HANDOFF_DIR)/pimc_FF.lib \
+	    2>&1 | tee $(HANDOFF_LOGS)/handoff_check_views.log
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/pimc.gds
 	CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(HANDOFF_SPEF) CHECK_REPORT=$(HANDOFF_DIR)/pimc_clock_latency.rpt \
 	    $(STAGE) scripts/check_clock.tcl 2>&1 | tee $(HANDOFF_LOGS)/handoff_clock.log
@@ -577,11 +581,27 @@ handoff-sdc-bad:
 	grep -q '^SDC FAIL' $(HANDOFF_BAD)/check_sdc.log
 	@echo "handoff-sdc-bad: the constraint check failed on the copy that sources the sign-off helper, as it must"
 
+# Release 1.1's slow view was written with the flow constraints, which leave
+# scan_en free, and carries arcs on scan_en and every scan_in bit. The view
+# check must fail on it.
+HANDOFF_VIEWS_BAD := $(dir $(HANDOFF_DIR))handoff-views-bad
+
+handoff-views-bad:
+	rm -rf $(HANDOFF_VIEWS_BAD)
+	mkdir -p $(HANDOFF_VIEWS_BAD)
+	! $(CHECK_VIEWS) views/1.1/pimc_SS.lib > $(HANDOFF_VIEWS_BAD)/check_views.log 2>&1
+	cat $(HANDOFF_VIEWS_BAD)/check_views.log
+	grep -q 'timing arcs on scan_en (hold_rising, setup_rising)' $(HANDOFF_VIEWS_BAD)/check_views.log
+	grep -q 'timing arcs on scan_in\[0\] (hold_rising, setup_rising)' $(HANDOFF_VIEWS_BAD)/check_views.log
+	grep -q '^VIEW FAIL views/1.1/pimc_SS.lib' $(HANDOFF_VIEWS_BAD)/check_views.log
+	@echo "handoff-views-bad: the view check failed on release 1.1's slow view, as it must"
+
 # The released views of VIEWS_DIR from the last hand-off; each names its
 # generator
-VIEWS_DIR ?= views/1.0
+VIEWS_DIR ?= views/1.2
 
 release-views:
+	$(CHECK_VIEWS) $(HANDOFF_DIR)/pimc_SS.lib $(HANDOFF_DIR)/pimc_TT.lib $(HANDOFF_DIR)/pimc_FF.lib
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_DIR)/pimc.lef $(HANDOFF_DIR)/pimc_SS.lib $(HANDOFF_DIR)/pimc_TT.lib \
 	    $(HANDOFF_DIR)/pimc_FF.lib $(HANDOFF_DIR)/pimc_clock_latency.rpt $(VIEWS_DIR)/

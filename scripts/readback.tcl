@@ -302,8 +302,11 @@ set groups {
 
 set rows {}
 set missing {}
+# The timing views are of functional mode, in which scan_in reaches no
+# flop that captures it, so they carry no arc on it
 foreach {group direction ports modes} $groups {
     if {$mode ni $modes} continue
+    if {$views eq "timing" && $group eq "scan" && $direction eq "input"} continue
     if {$direction eq "input"} {
         set side -from
         set end startpoint
