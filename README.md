@@ -118,7 +118,9 @@ cycles and the receive latency at 12), the case `drift` with its +3 dB bound
 in the run `loop,drift`, the step sweep of the model and its failing floor
 copy, the merge of release 1.1's RTL, model and bench patches into the tree,
 the floorplan check that measures the starting utilization against 52% and
-reads its pending row, and the corrections of wording in the specification
+reads its pending row, the hand-off script that writes the timing views in
+functional mode with a check that fails on any scan arc (seen to fail on
+release 1.1's slow view), and the corrections of wording in the specification
 and the integration notes. Closed for releases 1.0 and 1.1, as before:
 their sign-off and release (R21c, R23), the rebuild of 1.0 from an empty
 build folder (R22) and 1.1's ECO resumed on it (R25), and every own check
@@ -129,7 +131,14 @@ Open:
   hand-off, sign-off, views/1.2 and release run follow from `make signoff`,
   which takes about eight hours on this machine and resumes from its last
   complete stage by the stage keys. Timing at SS must be closed again,
-  since the changed stages are in the loop.
+  since the changed stages are in the loop. At detailed placement R27 is
+  at -48.6 ps (TNS 0.62 ns) against -13.2 ps for release 1.0's chain, with
+  25 of the gradient's scaled copies (cycle 10, the product g x R driven
+  to a copy beside each bank) failing most (R27 record, section 5).
+- The functional timing views have been written only on a placed copy
+  (no scan arc, every other arc unchanged). Their hand-off from a routed
+  database and the read-back, which must give the data-port slacks of
+  before, wait for R27's final database.
 - The starting utilization is 55.1% for release 1.2's netlist and 54.7% for
   that of releases 1.0 and 1.1, against 52%: the core is sized from run
   R08's netlist and held for the pin, macro and bump plan (pending row
@@ -192,6 +201,7 @@ signoff/pimc.toml --only lock,design,bench,coverage,mutants`, the bench
 against a replaying stand-in that must fail on corrupted outputs, the
 four-state reset check and its failing copy, the floorplan check on a bad
 input, the exhaustive check of the surviving mutant and its failing copy,
+the view check on release 1.1's slow view, which must fail,
 the flow through global placement with `signoff run --early`, and the
 floorplan and slice checks on that placement, the floorplan check ending
 FLOORPLAN OPEN on its pending row.
@@ -219,8 +229,9 @@ Other targets:
 | `make stitch`, `cts`, `grt`, `route`, `eco`, `eco-clock`, `final`, `gds`                       | the stages after placement, each saving a database                                                                                                                                                                                                                                                                                                                                                                                   |
 | `make eco`                                                                                     | extraction of the routed block in its own session, then SLVT swaps of the cells and the capturing register of the five worst paths into each failing endpoint (no wire moves), in sessions of six rounds, until a round finds nothing to swap or two in a row gain nothing; then hold repair with a reroute of the changed nets only below 0 ps; `ECO_SIZE=1` adds sizing and buffering with an incremental route (off in the chain) |
 | `make eco-clock`                                                                               | a useful-skew delay buffer whose register still fails setup after the ECO takes the next slower flavor of the same outline, kept only if setup gains and hold and the clock cap hold                                                                                                                                                                                                                                                 |
-| `make handoff`                                                                                 | GDS, LEF abstract, routed netlist, SPEF and Liberty for each corner (one corner a session), the clock latency table, and the two constraint sets (block SDC per mode, budget SDC per corner), checked to read no other file; `HANDOFF_DB`, `HANDOFF_SPEF`, `HANDOFF_GDS` and `HANDOFF_DIR` take another release                                                                                                                      |
+| `make handoff`                                                                                 | GDS, LEF abstract, routed netlist, SPEF and Liberty for each corner (one corner a session, in functional mode), the clock latency table, and the two constraint sets (block SDC per mode, budget SDC per corner), checked to read no other file, and the views checked to carry no scan arc; `HANDOFF_DB`, `HANDOFF_SPEF`, `HANDOFF_GDS` and `HANDOFF_DIR` take another database                                                     |
 | `make handoff-sdc-bad`                                                                         | the constraint check on a copy that sources the sign-off helper (fails)                                                                                                                                                                                                                                                                                                                                                              |
+| `make handoff-views-bad`                                                                       | the view check on release 1.1's slow view, written with scan arcs (fails)                                                                                                                                                                                                                                                                                                                                                            |
 | `make release-views`                                                                           | copies the abstract, the three Liberty models and the latency table of a hand-off to `VIEWS_DIR` (views/1.2)                                                                                                                                                                                                                                                                                                                         |
 | `make readback`                                                                                | the Liberty views with the budget SDC, and the routed netlist with its SPEF and the block SDC, one corner a session                                                                                                                                                                                                                                                                                                                  |
 | `make eco-tree`, `eco-synth`                                                                   | release 1.1's patched copy under build/eco/tree, and its synthesis with release 1.0's settings                                                                                                                                                                                                                                                                                                                                       |
