@@ -132,7 +132,40 @@ section 2), which had the same flow.
    Stage           Written   Result
    ==============  ========  ====================================================
    synthesis       22:30     106,821 cells, worst synthesized slack +17.3 ps
+   scan to grid    22:31     utilization 55.1% at the floorplan
+   global          23:00     timing-driven, 29 min (R24: 36 min)
+   placement
+   place           23:23     WNS -48.6 ps, TNS 0.62 ns (R21: -13.2 ps, 0.07 ns),
+                             109,642 cells, SLVT 20.1%, 56.3%
+   clock tree      23:32     useful skew: 590 registers later on 160 delay
+                             buffers; WNS -55.3 ps, TNS 1.10 ns, hold +11.7 ps,
+                             5,931 hold buffers (R21: -19.1 ps, 0.25 ns, +11.9 ps)
    ==============  ========  ====================================================
+
+The failing registers after placement, grouped by register name, are listed
+in the following table (placement parasitics at SS, ideal clock).
+
+.. table:: Failing register groups of R27 after placement
+
+   ==================================  ==========  =========
+   Register group                      WNS (ps)    Endpoints
+   ==================================  ==========  =========
+   u_gradient.product_value            -48.6       25
+   u_spline.product_bank0_q            -36.9       3
+   u_spline.product_bank2_q            -9.2        2
+   u_gradient.error_product_q          -5.3        1
+   u_fir.fir_conj_product_q            -4.1        2
+   u_spline.spline_direct              -3.4        2
+   u_fir.fir_direct_product_q          -2.5        1
+   u_gradient.delta_q                  -1.9        1
+   ==================================  ==========  =========
+
+The worst path runs from ``reciprocal_q[0]`` through the product g x R of
+cycle 10 (one multiplier for each component) to the copy of the scaled
+gradient beside each bank. For component 2 the last gate stands at x =
+186.8 um, and the four copies of bit 23 at x = 48.0, 48.2, 95.2 and 167.1 um:
+the net drives 24.9 fF with 136 ps of slew and 44.8 ps of wire delay at the
+flop. Its synthesized slack was +40.4 ps, so the loss is in the wires.
 
 6. Not yet run
 ==============
