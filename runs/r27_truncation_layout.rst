@@ -167,6 +167,37 @@ gradient beside each bank. For component 2 the last gate stands at x =
 the net drives 24.9 fF with 136 ps of slew and 44.8 ps of wire delay at the
 flop. Its synthesized slack was +40.4 ps, so the loss is in the wires.
 
+For comparison, release 1.0's netlist (commit ``c69818d``) was placed
+again beside R27 with the same scripts, in a build folder of its own, and
+gave WNS -13.2 ps and TNS 0.07 ns, as R21 did. Its worst groups are listed
+in the following table.
+
+.. table:: Failing register groups of release 1.0's netlist after placement
+
+   ==================================  ==========  =========
+   Register group                      WNS (ps)    Endpoints
+   ==================================  ==========  =========
+   u_gradient.scaled_gradient_q        -13.2       5
+   u_gradient.reciprocal_q             -5.3        4
+   u_fir.fir_direct_product_q          -4.6        2
+   u_spline.product_bank2_q            -1.0        1
+   u_spline.product_bank1_q            -0.7        1
+   u_fir.fir_sum_q                     -0.7        1
+   u_gradient.delta_q                  -0.5        3
+   u_spline.product_bank0_q            -0.2        1
+   u_gradient.error_product_q          -0.1        1
+   ==================================  ==========  =========
+
+The worst path is the same (reciprocal_q through g x R to a copy), and
+release 1.0 also places the copies from x = 38 to 194 um. R27 loses 35 ps
+on it and 37 ps on the spline's bank-0 products, whose RTL did not change.
+The spline's synthesized slack fell from +174.7 to +132.9 ps with the same
+RTL, so ABC's mapping of a unit moves when other units change, and the
+placement follows. Closing R27 needs either the flow's later repair and
+ECO stages to recover about 50 ps more than they did for release 1.0
+(R21: -24.8 ps after extraction, +0.2 ps after the ECO and clock stage), or
+a netlist whose gradient and spline units map as well as release 1.0's.
+
 6. Not yet run
 ==============
 
