@@ -140,7 +140,14 @@ section 2), which had the same flow.
    clock tree      23:32     useful skew: 590 registers later on 160 delay
                              buffers; WNS -55.3 ps, TNS 1.10 ns, hold +11.7 ps,
                              5,931 hold buffers (R21: -19.1 ps, 0.25 ns, +11.9 ps)
+   global route    01:08     no overflow, 809,124 um, 120,682 cells; setup -49.0
+                             ps after its repair, 5,364 hold buffers, recovery to
+                             -44.6 ps, TNS 2.12 ns, hold +14.3 ps (R21: -27.1 ps,
+                             1.06 ns, +11.0 ps), 1 h 36 min
    ==============  ========  ====================================================
+
+The worst path after global route is again ``reciprocal_q[0]`` through
+g x R into a scaled-gradient copy (``product_value[167]``).
 
 The failing registers after placement, grouped by register name, are listed
 in the following table (placement parasitics at SS, ideal clock).
@@ -198,9 +205,24 @@ ECO stages to recover about 50 ps more than they did for release 1.0
 (R21: -24.8 ps after extraction, +0.2 ps after the ECO and clock stage), or
 a netlist whose gradient and spline units map as well as release 1.0's.
 
-6. Not yet run
+6. Where it stands
+==================
+
+Detailed route began at 01:08 and was stopped four minutes later, so that
+the session could end between runs. No product of it was written, and
+9_grt.odb is the last complete stage. With the stage keys, ``make
+signoff`` resumes there in a build folder that holds R27's products, and
+starts from synthesis in an empty one.
+
+At global route R27 is 17.5 ps worse than R21 was at the same stage, and
+R21 needed the ECO and the clock stage to go from -24.8 ps after
+extraction to +0.2 ps. Routing R27 as it stands is therefore not expected
+to close setup at SS. The next step is to recover the gradient copies and
+the spline products at placement (section 5) before detailed route.
+
+7. Not yet run
 ==============
 
-The stages after the last one in the table, the hand-off, the sign-off
-command, the own checks on the final database and the release run have not
-run on release 1.2.
+Detailed route and every later stage, the hand-off with the functional
+views and its read-back, the sign-off command, the own checks on the final
+database and the release run have not run on release 1.2.

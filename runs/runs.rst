@@ -65,5 +65,5 @@ a count in parentheses is of cells where no area was recorded.
    R24     d2721fe     1.0 GDS, ECO cones   +0.2       0            +8.5    0         0      identical to R22
    R25     d2721fe     ECO, make signoff    +0.1       0            +8.5    --        0      16,145 w/o macros
    R26     03d2ee0     bench and mutants    --         --           --      --        --     20 of 20 control mutants
-   R27     f6b07a8     clock tree, 1.2      -55.3      -1.10        +11.7   --        --     (109,642 cells placed)
+   R27     f6b07a8     global route, 1.2    -44.6      -2.12        +14.3   0         --     (120,682 cells)
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================

@@ -30,8 +30,9 @@ small steps, and with timing views written in functional mode only. It is
 a new layout of the tree from the same floorplan, core, pins and macros,
 built by `make signoff` into build/flow, with signoff/pimc.toml as its
 sign-off configuration and views/1.2 for its views. The layout run R27
-(runs/r27_truncation_layout.rst) started from an empty build folder and
-has not reached its final database, so release 1.2 is neither signed off
+(runs/r27_truncation_layout.rst) started from an empty build folder at
+commit `f6b07a8`, whose RTL, constraints and stage scripts this README's commit
+carries unchanged, and stopped after global route, so release 1.2 is neither signed off
 nor released, and views/1.2 is not yet written (see Open).
 
 At this commit the RTL passes every bench run bit-exact to the model
@@ -131,10 +132,14 @@ Open:
   hand-off, sign-off, views/1.2 and release run follow from `make signoff`,
   which takes about eight hours on this machine and resumes from its last
   complete stage by the stage keys. Timing at SS must be closed again,
-  since the changed stages are in the loop. At detailed placement R27 is
-  at -48.6 ps (TNS 0.62 ns) against -13.2 ps for release 1.0's chain, with
-  25 of the gradient's scaled copies (cycle 10, the product g x R driven
-  to a copy beside each bank) failing most (R27 record, section 5).
+  since the changed stages are in the loop. R27 reached global route
+  (no overflow) at -44.6 ps, TNS 2.12 ns, hold +14.3 ps, against -27.1 ps
+  for release 1.0's chain at that stage. At placement it was at -48.6 ps
+  against -13.2 ps for release 1.0's netlist placed beside it, with the
+  gradient's scaled copies (cycle 10, the product g x R driven to a copy
+  beside each bank) and the spline's bank-0 products failing most (R27
+  record, sections 5 and 6). Detailed route was stopped at its start, and
+  routing this placement is not expected to close setup at SS.
 - The functional timing views have been written only on a placed copy
   (no scan arc, every other arc unchanged). Their hand-off from a routed
   database and the read-back, which must give the data-port slacks of
