@@ -146,6 +146,10 @@ section 2), which had the same flow.
                              1.06 ns, +11.0 ps), 1 h 36 min
    ==============  ========  ====================================================
 
+The floorplan of the global-route database is drawn in
+runs/r27_global_route.png (flow/picture.tcl on 9_grt.odb): the same
+outline, macros, pin groups and slice column as releases 1.0 and 1.1.
+
 The worst path after global route is again ``reciprocal_q[0]`` through
 g x R into a scaled-gradient copy (``product_value[167]``).
 
