@@ -54,9 +54,9 @@ has not converged.
 ---------------
 
 Release 1.2 is a new layout of the tree, which holds release 1.1's function
-with one change of arithmetic: Delta and the energy step truncate toward
-zero instead of taking the floor (specification, section 5.6), so the control
-points no longer drift toward -2048 at small steps. The residuals of an
+with one change of arithmetic: the gradient, Delta and the energy step
+truncate toward zero instead of taking the floor (specification, section
+5.6), so the control points no longer drift at any step or signal level. The residuals of an
 adapting path therefore differ from release 1.1's, and those of a path
 without adaptation do not. The floorplan script, core, pins, pin order,
 macros and chains are those of releases 1.0 and 1.1, and the timing views

@@ -423,22 +423,20 @@ The gradient uses the rounded residual e, 16-bit I and Q:
    =========================================  ======
    Quantity                                   Width
    =========================================  ======
-   g_dI = (eI * xI + eQ * xQ) >> 17           16
-   g_dQ = (eQ * xI - eI * xQ) >> 17           16
-   g_cI = (eI * xI - eQ * xQ) >> 17           16
-   g_cQ = (eI * xQ + eQ * xI) >> 17           16
+   g_dI = tz(eI * xI + eQ * xQ, 17)           16
+   g_dQ = tz(eQ * xI - eI * xQ, 17)           16
+   g_cI = tz(eI * xI - eQ * xQ, 17)           16
+   g_cQ = tz(eI * xQ + eQ * xI, 17)           16
    R = floor(4096 / (E + 16))                 9
    S_b = W_i * R                              16
    Delta = tz(g * S_b, 14 + k)                18
    =========================================  ======
 
 Here tz(v, n) is v / 2^n truncated toward zero, v >> n for v >= 0 and
--((-v) >> n) otherwise. Every quotient that is added into stored state (Delta
-and the energy step below) truncates toward zero, so an update has zero mean
-when the residual is not correlated with the reference. The gradient is not
-stored and keeps the floor. Its bias of half an LSB reaches Delta scaled by
-S_b / 2^(14 + k), at most 1.33 LSB at k = 0 and below 0.1 LSB from k = 4
-on, before Delta truncates.
+-((-v) >> n) otherwise. Every quotient on the way into stored state (the
+gradient, Delta and the energy step below) truncates toward zero, so an
+update has zero mean when the residual is not correlated with the reference,
+at every step and signal level.
 
 E is the energy byte of point j's word as read in cycle 1, and k is the path's
 step exponent (step 2^-k). The reciprocal is defined for every E, zero
@@ -582,7 +580,7 @@ Release 1.0 has the first three causes. Release 1.1 adds the saturated
 residual and changes nothing else in functional mode. In shift mode its
 chains 7 to 10 are one flip-flop longer (section 13). Release 1.2 has the
 four causes and, in functional mode, differs from 1.1 only in the
-truncation of Delta and of the energy step (section 5.6). A residual saturates when the rounded
+truncation of the gradient, Delta and the energy step (section 5.6). A residual saturates when the rounded
 value of its I or its Q part lies outside -32,768 to 32,767 in cycle 7 and is
 clipped to 0x7FFF or 0x8000. Only a sample that uses an entry can saturate,
 so a receive sample that passes through (index below D, a missing entry or a

@@ -85,7 +85,10 @@ module pimc_gradient (
   // ==========================================================================
 
   // Two carry-save steps and one carry-propagate add. A subtraction adds the
-  // inverted operands and 2, injected as the carries' free low bits.
+  // inverted operands and 2, injected as the carries' free low bits. The
+  // quotient by 2^17 truncates toward zero, so a negative total takes a
+  // second sum with 2^17 - 1 added, formed beside the first to keep the
+  // sign select as the only added step.
   function automatic logic [15:0] gradient(input logic [47:0] first, input logic [47:0] second, input logic subtract);
     logic [33:0] first_high;
     logic [33:0] first_low;
@@ -96,6 +99,7 @@ module pimc_gradient (
     logic [33:0] final_sum;
     logic [33:0] final_carry;
     logic [33:0] total;
+    logic [33:0] ceiling;
     first_high = 34'($signed(first[47:24])) <<< 8;
     first_low = 34'($signed(first[23:0]));
     second_high = (34'($signed(second[47:24])) <<< 8) ^ {34{subtract}};
@@ -105,7 +109,8 @@ module pimc_gradient (
     final_sum = partial_sum ^ partial_carry ^ second_low;
     final_carry = {33'((partial_sum & partial_carry) | (partial_sum & second_low) | (partial_carry & second_low)), subtract};
     total = final_sum + final_carry;
-    return total[32:17];
+    ceiling = final_sum + final_carry + 34'h1ffff;
+    return total[32] ? ceiling[32:17] : total[32:17];
   endfunction
 
   logic [3:0][15:0] gradient_next;
