@@ -438,7 +438,7 @@ SCAN_WORK   ?= build/scan-shift
 NETLIST_SIM ?= $(SCAN_WORK)/pimc_sim.v
 BENCH_TB    ?= tb/pimc_tb.sv
 BENCH_CASES ?= tests/cases
-BENCH_TESTS ?= reset config paths workload errors modes load burst loop,drift depth random saturate
+BENCH_TESTS ?= reset config paths workload errors modes load burst loop,drift,quiet depth random saturate
 NETLIST_BENCH := BENCH_TB=$(BENCH_TB) BENCH_TESTS="$(BENCH_TESTS)" \
                  BENCH_CASES=$(filter-out tests/cases,$(BENCH_CASES)) scripts/netlist_bench.sh
 

@@ -14,7 +14,7 @@
                  "+test=paths", "+test=workload",
                  "+test=errors", "+test=modes",
                  "+test=load", "+test=burst",
-                 "+test=loop,drift", "+test=depth",
+                 "+test=loop,drift,quiet", "+test=depth",
                  "+test=random", "+test=saturate"]
   },
   "spec": "doc/specification.rst",

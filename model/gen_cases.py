@@ -2077,7 +2077,7 @@ def power(samples):
     return sum(i * i + q * q for i, q in samples)
 
 
-def drift_figures(trace, streams):
+def drift_figures(trace, streams, name="drift"):
     """Residual power over receive power, in dB, of each path's last tenth."""
     residuals = [[] for _ in range(model.PATHS)]
     for _, values, _, _ in trace:
@@ -2086,8 +2086,8 @@ def drift_figures(trace, streams):
     figures = []
     for path, scene in enumerate(streams):
         require(len(residuals[path]) == len(scene.rx),
-                "drift: path %d gave %d residuals for %d samples"
-                % (path, len(residuals[path]), len(scene.rx)))
+                "%s: path %d gave %d residuals for %d samples"
+                % (name, path, len(residuals[path]), len(scene.rx)))
         tail = len(scene.rx) // 10
         ratio = power(residuals[path][-tail:]) / power(scene.rx[-tail:])
         figures.append(10 * math.log10(ratio))
@@ -2146,10 +2146,12 @@ def boundary_gradient(rng, step, weights, scale, limit):
 
 
 def residual_for(gradient, xi):
-    """Residual part e with floor(e * xi / 2^17) = gradient."""
-    low = gradient << 17
-    value = -(-low // xi) if xi > 0 else low // xi
-    require(low <= value * xi < low + (1 << 17) and -32768 <= value <= 32767,
+    """Residual part e with tz(e * xi, 17) = gradient, the product of the
+    smallest magnitude."""
+    size = -(-(abs(gradient) << 17) // abs(xi))
+    value = size if (gradient < 0) == (xi < 0) else -size
+    require(model.shift_toward_zero(value * xi, model.GRADIENT_SHIFT) == gradient
+            and -32768 <= value <= 32767,
             "drift: no residual for gradient %d at %d" % (gradient, xi))
     return value
 
@@ -2343,29 +2345,21 @@ def boundary_coverage(streams):
 
 def carry_variant(offset):
     """Delta with its exact-multiple test made at 2^(14 + k + offset)."""
-    truncate = model.shift_toward_zero
-
     def shift(value, amount):
-        if value >= 0 or amount < 14:
-            return truncate(value, amount)
+        if value >= 0:
+            return value >> amount
         exact = (-value) % (1 << max(amount + offset, 0)) == 0
         return (value >> amount) + (0 if exact else 1)
     return shift
 
 
 def run_variant(rows, end, variant):
-    truncate = model.shift_toward_zero
-    model.shift_toward_zero = variant
-    try:
-        return model.run(rows, end, taps=TAPS)[1]
-    finally:
-        model.shift_toward_zero = truncate
+    return model.run(rows, end, taps=TAPS, delta_quotient=variant)[1]
 
 
-def check_zero_points(case, trace, first, last, streams, name):
-    """Checks common to the second and third parts, which run from the
-    reset in cycle first to cycle last. Returns how many residuals each
-    moved exact-multiple test changes."""
+def zero_points_alone(case, trace, first, last, streams, name):
+    """Runs a part that keeps its points at zero alone, from its reset in
+    cycle first to cycle last, and returns its rows, end and trace."""
     rows = {cycle - first: row for cycle, row in case.rows_for_model().items() if first <= cycle <= last}
     end = last - first
     run, alone = model.run(rows, end, taps=TAPS)
@@ -2373,19 +2367,25 @@ def check_zero_points(case, trace, first, last, streams, name):
     # Outputs before the clear differ, because the run alone starts unknown
     require([entry[1:] for entry in alone[RESET_MINIMUM:]]
             == [entry[1:] for entry in trace[first + RESET_MINIMUM:last + 1]],
-            "drift: the %s part runs differently alone" % name)
+            "%s: the %s part runs differently alone" % (case.name, name))
     require(run.stats["missing_entry"] == 0 and alarms_seen(alone) == 0,
-            "drift: alarm in the %s part" % name)
+            "%s: alarm in the %s part" % (case.name, name))
     updates = sum(len(stream.samples) for stream in streams)
-    require(run.stats["updates"] == updates, "drift: %d of %d %s samples updated"
-            % (run.stats["updates"], updates, name))
+    require(run.stats["updates"] == updates, "%s: %d of %d %s samples updated"
+            % (case.name, run.stats["updates"], updates, name))
 
     # Points stay at zero, so each residual is its receive sample
     for path, stream in enumerate(streams):
         residuals = [(ei, eq) for _, values, _, _ in alone for other, ei, eq in values if other == path]
-        require(residuals == stream.rx, "drift: %s residuals of path %d differ from the "
-                "receive samples" % (name, path))
+        require(residuals == stream.rx, "%s: %s residuals of path %d differ from the "
+                "receive samples" % (case.name, name, path))
+    return rows, end, alone
 
+
+def check_zero_points(case, trace, first, last, streams, name):
+    """Checks common to the second and third parts. Returns how many
+    residuals each moved exact-multiple test changes."""
+    rows, end, alone = zero_points_alone(case, trace, first, last, streams, name)
     correct = residual_values(alone)
     changed = {}
     for offset in BOUNDARY_VARIANTS:
@@ -2508,9 +2508,263 @@ def case_drift():
     return case, check
 
 
+# ----------------------------------------------------------------------------
+# quiet
+# ----------------------------------------------------------------------------
+
+QUIET_SAMPLES = 1000
+QUIET_DELAYS = [9, 30, 17, 6]
+QUIET_STEPS = [0, 1, 0, 1]
+QUIET_LAGS = [1, 3, 0, 2]
+QUIET_REFERENCE = 1000.0
+QUIET_NOISE = 20.0
+
+
+def floor_quotient(value, shift):
+    return value >> shift
+
+
+def ceiling_quotient(constant):
+    """The gradient's quotient with a negative sum taken as (v + constant) >> 17,
+    as the RTL forms it. 2^17 - 1 gives the truncation toward zero."""
+    def quotient(value, shift):
+        return (value + constant) >> shift if value < 0 else value >> shift
+    return quotient
+
+
+# ----------------------------------------------------------------------------
+# quiet, second part: the gradient at its truncation boundary
+# ----------------------------------------------------------------------------
+
+# Energy 0 in two segments that share no point, so R = 256 and every step
+# of one in g moves Delta at k = 0 wherever W >= 64. A power byte of 7 or
+# less keeps the energy at 0. A gradient of at most 770 keeps Delta within
+# 2047 at W = 170, so that the updates of a pair never saturate.
+EDGE_SEGMENTS = (0, 4)
+EDGE_STEP = 0
+EDGE_PERIODS = 24
+EDGE_LIMIT = 770
+CEILING = (1 << model.GRADIENT_SHIFT) - 1
+
+# Low 17 bits of a negative sum: an exact multiple of 2^17, or one above it
+EDGE_RESIDUES = (0, 1)
+
+
+def sum_coefficients(xi, xq):
+    """Factors of eI and eQ in the four sums (direct I and Q, conjugate I and Q)."""
+    return [(xi, xq), (-xq, xi), (xi, -xq), (xq, xi)]
+
+
+def gradient_sums(residual, x):
+    return [a * residual[0] + b * residual[1] for a, b in sum_coefficients(*x)]
+
+
+def smallest_solution(a, b, target):
+    """(u, v) of the smallest size with a u + b v = target, for gcd(a, b) = 1."""
+    old_r, r = a, b
+    old_s, s = 1, 0
+    old_t, t = 0, 1
+    while r:
+        q = old_r // r
+        old_r, r = r, old_r - q * r
+        old_s, s = s, old_s - q * s
+        old_t, t = t, old_t - q * t
+    u = old_s * old_r * target
+    v = old_t * old_r * target
+    size = a * a + b * b
+    n = (2 * (v * a - u * b) + size) // (2 * size)
+    return u + n * b, v - n * a
+
+
+def edge_reference(rng, segment):
+    """A complex reference of the segment with coprime, nonzero I and Q."""
+    while True:
+        amplitude = segment_amplitude(segment, rng.randrange(32 if segment == 0 else 0, 128))
+        angle = rng.uniform(0, 2 * math.pi)
+        radius = amplitude + rng.uniform(-4, 3)
+        x = (int(round(radius * math.cos(angle))), int(round(radius * math.sin(angle))))
+        if x[0] and x[1] and math.gcd(*x) == 1 and model.envelope(*x)[0] == segment:
+            return x
+
+
+def edge_pair(rng, segment, component, residue):
+    """Two samples of one reference with opposite residuals, one of whose
+    sums is negative with the given low 17 bits."""
+    while True:
+        x = edge_reference(rng, segment)
+        largest = min(EDGE_LIMIT, (32767 * math.isqrt(x[0] ** 2 + x[1] ** 2) >> model.GRADIENT_SHIFT) - 1)
+        if largest < 1:
+            continue
+        target = -(rng.randint(1, largest) << model.GRADIENT_SHIFT) + residue
+        residual = smallest_solution(*sum_coefficients(*x)[component], target)
+        gradient = model.gradients(*residual, *x)
+        if (max(abs(value) for value in residual) <= 32767
+                and max(abs(value) for branch in gradient for value in branch) <= EDGE_LIMIT):
+            break
+    samples = [(x, residual, 0), (x, (-residual[0], -residual[1]), 0)]
+    if rng.random() < 0.5:
+        samples.reverse()
+    return samples
+
+
+class EdgeStream(BoundaryStream):
+    """Pairs of samples with opposite residuals at k = 0.
+
+    Both samples of a pair read zero points, and under truncation toward
+    zero their updates cancel exactly, so every read sees zero points and
+    every residual equals its receive sample. A period of five slots holds
+    one pair of each segment and one empty slot, so a segment comes back
+    only after both writes of its last pair. One receive sample of zero in
+    each segment then reads its points, so a point left off zero after the
+    last pair shows as well.
+    """
+
+    def __init__(self, rng):
+        self.step = EDGE_STEP
+        self.ref = []
+        self.rx = [(rng.randrange(-3000, 3000), rng.randrange(-3000, 3000))
+                   for _ in range(BOUNDARY_DELAY)]
+        self.samples = []
+        self.slots = list(range(BOUNDARY_DELAY))
+        for period in range(EDGE_PERIODS):
+            component = period % 4
+            residue = EDGE_RESIDUES[period // 4 % len(EDGE_RESIDUES)]
+            first = BOUNDARY_DELAY + 5 * period
+            for group, segment in enumerate(EDGE_SEGMENTS):
+                for offset, sample in enumerate(edge_pair(rng, segment, component, residue)):
+                    self.add(sample)
+                    self.slots.append(first + 2 * group + offset)
+        first = BOUNDARY_DELAY + 5 * EDGE_PERIODS
+        for group, segment in enumerate(EDGE_SEGMENTS):
+            self.add((edge_reference(rng, segment), (0, 0), None))
+            self.slots.append(first + 2 * group)
+
+
+def edge_part(case, cycle):
+    """Energy 0 in the two segments of the disabled paths, then every path at k = 0."""
+    rng = case.rng
+    staged = {model.REG_STAGE_DIRECT: 0, model.REG_STAGE_CONJ: 0, model.REG_STAGE_ENERGY: 0}
+    for path in range(4):
+        for segment in EDGE_SEGMENTS:
+            cycle = case.load(cycle, path, segment, (0, 0), (0, 0), 0, staged)
+    for path in range(4):
+        cycle = case.setup(cycle, path, BOUNDARY_DELAY, EDGE_STEP, 1, [], [])
+        cycle = case.enable(cycle, path)
+
+    start = cycle + 2
+    streams = []
+    for path in range(4):
+        stream = EdgeStream(rng)
+        drive_stream(case, path, stream, start)
+        streams.append(stream)
+    return streams
+
+
+def check_edge(case, trace, first, last, streams):
+    rows, end, alone = zero_points_alone(case, trace, first, last, streams, "boundary")
+
+    # Negative sums on the boundary and one above it in each component of every path
+    for path, stream in enumerate(streams):
+        found = Counter()
+        for x, residual, energy in stream.samples:
+            if energy is None:
+                continue
+            for component, value in enumerate(gradient_sums(residual, x)):
+                low = value & CEILING
+                if value < 0 and low in EDGE_RESIDUES:
+                    found[component, low] += 1
+        for component in range(4):
+            for residue in EDGE_RESIDUES:
+                require(found[component, residue] >= 5,
+                        "quiet: path %d, sum %d, %d negative sums with low bits %d"
+                        % (path, component, found[component, residue], residue))
+
+    # The RTL's ceiling constant gives the same residuals, and the constant
+    # off by one either way, or a floor, changes them
+    correct = residual_values(alone)
+    variants = [("ceiling constant 2^17 - 1", ceiling_quotient(CEILING), False),
+                ("ceiling constant 2^17 - 2", ceiling_quotient(CEILING - 1), True),
+                ("ceiling constant 2^17", ceiling_quotient(CEILING + 1), True),
+                ("floor", floor_quotient, True)]
+    for name, quotient, wrong in variants:
+        other = residual_values(model.run(rows, end, taps=TAPS, gradient_quotient=quotient)[1])
+        changed = sum(a != b for a, b in zip(correct, other))
+        print("quiet: boundary part, gradient with %s changes %d of %d residuals"
+              % (name, changed, len(correct)))
+        require((changed > 0) == wrong, "quiet: a gradient with %s %s the boundary residuals"
+                % (name, "leaves" if wrong else "changes"))
+
+
+def case_quiet():
+    """Control points of the clear engine under weak receive noise and a
+    quiet reference, at the largest steps, then the gradient at its
+    truncation boundary.
+
+    With a reference of 1,000 LSB and noise of 20 LSB most gradient parts
+    lie within one LSB of zero, so a bias in their quotient goes straight
+    into Delta at k = 0 and 1. The generator runs the model once more with
+    the gradient floored by 2^17 and requires that run to exceed the bound
+    on every path at k = 0.
+
+    After a reset, energy 0 is loaded into segments 0 and 4 of every path,
+    and pairs of samples with opposite residuals put one gradient sum of
+    each pair on a negative multiple of 2^17 or one above it. A wrong
+    carry of the quotient leaves a point off zero, which shows in the later
+    residuals of the segment.
+    """
+    case = Case("quiet", "weak receive noise alone under a quiet reference, clear-engine points, "
+                "steps 2^-0 and 2^-1, then the gradient at its truncation boundary", 14)
+    rng = case.rng
+    cycle = case.reset(0, 3)
+
+    # Delay, step with adaptation, apply and enable, no taps or loads
+    for path in range(4):
+        cycle = case.setup(cycle, path, QUIET_DELAYS[path], QUIET_STEPS[path], 1, [], [])
+        cycle = case.enable(cycle, path)
+
+    # Line-rate noise on every path, receive 0 to 3 cycles after its partner
+    start = cycle + 2
+    streams = []
+    for path in range(4):
+        scene = Noise(rng, QUIET_SAMPLES, QUIET_REFERENCE, QUIET_NOISE)
+        drive_line(case, path, scene, start, QUIET_SAMPLES, path, path + QUIET_LAGS[path])
+        streams.append(scene)
+    case.finish(0)
+
+    # Boundary part from a reset
+    edge_start = case.end
+    edges = edge_part(case, case.reset(edge_start))
+    case.finish(0)
+
+    def check(run, trace):
+        noise = trace[:edge_start]
+        require(alarms_seen(noise) == 0, "quiet: unexpected alarm")
+        edge_samples = sum(len(stream.samples) for stream in edges)
+        paired = sum(QUIET_SAMPLES - delay for delay in QUIET_DELAYS)
+        require(run.stats["cancelled"] - edge_samples == paired, "quiet: not every paired sample cancelled")
+        figures = drift_figures(noise, streams, "quiet")
+        _, floored = model.run(case.rows_for_model(), case.end, taps=TAPS, gradient_quotient=floor_quotient)
+        floor_figures = drift_figures(floored[:edge_start], streams, "quiet")
+        for path, step in enumerate(QUIET_STEPS):
+            print("quiet: path %d, k = %d, residual %+.2f dB against the receive power, %+.2f dB "
+                  "with the gradient floored" % (path, step, figures[path], floor_figures[path]))
+        above = ["path %d at %+.2f dB" % (path, figure) for path, figure in enumerate(figures)
+                 if figure > DRIFT_LIMIT_DB]
+        require(not above, "quiet: residual more than %.0f dB above the receive power on %s"
+                % (DRIFT_LIMIT_DB, ", ".join(above)))
+
+        # The bound must catch a floored gradient at k = 0
+        missed = [path for path, step in enumerate(QUIET_STEPS)
+                  if step == 0 and floor_figures[path] <= DRIFT_LIMIT_DB]
+        require(not missed, "quiet: a floored gradient stays within %.0f dB on path %s"
+                % (DRIFT_LIMIT_DB, ", ".join(str(path) for path in missed)))
+        check_edge(case, trace, edge_start, case.end, edges)
+    return case, check
+
+
 CASES = [case_reset, case_config, case_paths, case_workload, case_errors, case_modes,
          case_load, case_burst, case_loop, case_depth, case_random,
-         case_saturate, case_drift]
+         case_saturate, case_drift, case_quiet]
 
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,7 @@ DELAY_RESET = 6
 DELAY_MIN = 6
 DELAY_MAX = 512
 PERIOD_PS = 889
+GRADIENT_SHIFT = 17
 
 REG_ENABLE = 0x00
 REG_DELAY = 0x01
@@ -142,9 +143,10 @@ def fir_term(tap, output):
     return term_i, term_q
 
 
-def gradients(ei, eq, xi, xq):
-    direct = ((ei * xi + eq * xq) >> 17, (eq * xi - ei * xq) >> 17)
-    conj = ((ei * xi - eq * xq) >> 17, (ei * xq + eq * xi) >> 17)
+def gradients(ei, eq, xi, xq, quotient=None):
+    quotient = quotient or shift_toward_zero
+    direct = (quotient(ei * xi + eq * xq, GRADIENT_SHIFT), quotient(eq * xi - ei * xq, GRADIENT_SHIFT))
+    conj = (quotient(ei * xi - eq * xq, GRADIENT_SHIFT), quotient(ei * xq + eq * xi, GRADIENT_SHIFT))
     return direct, conj
 
 
@@ -220,7 +222,8 @@ class Pimc:
     APPLY swapping the shadow and working sets, rst_n clearing the block
     at once instead of through the synchronizer, and the alarm of a
     saturated residual high from another cycle than s + 9, or never
-    (None, as in release 1.0).
+    (None, as in release 1.0). gradient_quotient and delta_quotient
+    replace the truncation toward zero of the gradient or of Delta alone.
 
     The outputs of a cycle are None until the internal reset has acted
     once. Cycle -1, before the first edge, counts as a cycle with rst_n low.
@@ -228,7 +231,8 @@ class Pimc:
 
     def __init__(self, taps=3, write_delay=WRITE_AFTER_SLOT, merge=True, load_hold=True,
                  receive_index="accept", stage_refusal=True, apply_copies=True,
-                 reset_synchronized=True, saturation_alarm=SATURATION_ALARM_AFTER_SLOT):
+                 reset_synchronized=True, saturation_alarm=SATURATION_ALARM_AFTER_SLOT,
+                 gradient_quotient=None, delta_quotient=None):
         if not 2 <= taps <= 4:
             raise ModelError("TAPS must lie in 2 to 4")
         self.taps = taps
@@ -242,6 +246,8 @@ class Pimc:
         self.apply_copies = apply_copies
         self.reset_synchronized = reset_synchronized
         self.saturation_alarm = saturation_alarm
+        self.gradient_quotient = gradient_quotient
+        self.delta_quotient = delta_quotient
         self.cycle = 0
         self.delay_line = [[0] * DELAY_WORDS for _ in range(PATHS)]
         self.stats = Counter()
@@ -652,13 +658,14 @@ class Pimc:
 
         # Update, written back in cycle 15
         if settings.adapt:
-            gradient = gradients(ei, eq, entry.xi, entry.xq)
+            gradient = gradients(ei, eq, entry.xi, entry.xq, self.gradient_quotient)
             scale = reciprocal(energy)
             shift = 14 + settings.step
+            quotient = self.delta_quotient or shift_toward_zero
             updates = []
             for bank in range(4):
                 factor = weight_of_bank[bank] * scale
-                deltas = [shift_toward_zero(gradient[branch][part] * factor, shift)
+                deltas = [quotient(gradient[branch][part] * factor, shift)
                           for branch in (DIRECT, CONJ) for part in (0, 1)]
                 updates.append((bank, addresses[bank], deltas, words[bank]))
             write = cycle + self.write_delay

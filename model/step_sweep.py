@@ -15,11 +15,14 @@ import pimc_model as model  # noqa: E402
 
 SAMPLES = 16000
 REFERENCE = 8000.0
-NOISE = 200.0
 TERM_RMS = 1600.0
 TERM_NOISE = 4.0
 DELAY = 17
 LIMIT_DB = 3.0
+
+# Reference and receive noise of the noise-only runs, in LSB
+NOISE_LEVELS = [(300.0, 5.0), (300.0, 20.0), (1000.0, 20.0), (1000.0, 50.0), (3000.0, 20.0),
+                (8000.0, 5.0), (8000.0, 20.0), (8000.0, 200.0)]
 
 
 class ThirdOrder:
@@ -42,7 +45,7 @@ class ThirdOrder:
 
 def sweep(job):
     """One run of four paths, one step exponent each, on the model"""
-    kind, steps, samples, variant = job
+    kind, level, steps, samples, variant = job
     if variant == "floor":
         model.shift_toward_zero = lambda value, shift: value >> shift
 
@@ -58,7 +61,7 @@ def sweep(job):
     scenes = []
     for path in range(len(steps)):
         if kind == "noise":
-            scene = cases.Noise(rng, samples, REFERENCE, NOISE)
+            scene = cases.Noise(rng, samples, *level)
         else:
             scene = ThirdOrder(rng, samples, DELAY, TERM_RMS, TERM_NOISE)
         cases.drive_line(case, path, scene, start, samples, path, path + path % 4)
@@ -78,21 +81,34 @@ def main():
     args = parser.parse_args()
 
     groups = [list(range(first, first + 4)) for first in range(0, 16, 4)]
-    jobs = [("noise", steps, args.samples, args.variant) for steps in groups]
-    jobs += [("third-order", steps, args.samples, args.variant) for steps in groups]
+    jobs = [("noise", level, steps, args.samples, args.variant)
+            for level in NOISE_LEVELS for steps in groups]
+    jobs += [("third-order", (REFERENCE, TERM_NOISE), steps, args.samples, args.variant)
+             for steps in groups]
     with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.map(sweep, jobs)
+        results = pool.map(sweep, jobs, chunksize=1)
 
+    # Noise alone within 3 dB above, a third-order term never above the input
     failed = 0
-    print("%-12s %3s %10s" % ("receive", "k", "dB"))
-    for (kind, _, _, _), figures in zip(jobs, results):
+    count = 0
+    worst = {}
+    print("%-12s %9s %6s %3s %10s" % ("receive", "reference", "noise", "k", "dB"))
+    for (kind, level, _, _, _), figures in zip(jobs, results):
+        limit = LIMIT_DB if kind == "noise" else 0.0
         for step, figure in figures:
-            # Noise alone within 3 dB above, a third-order term never above the input
-            limit = LIMIT_DB if kind == "noise" else 0.0
             verdict = "" if figure <= limit else "  over %+.1f dB" % limit
             failed += bool(verdict)
-            print("%-12s %3d %+10.2f%s" % (kind, step, figure, verdict))
-    print("STEP SWEEP %s: %d of %d figures over their limit" % ("FAIL" if failed else "PASS", failed, 32))
+            count += 1
+            print("%-12s %9.0f %6.0f %3d %+10.2f%s" % (kind, level[0], level[1], step, figure, verdict))
+            if (kind, level) not in worst or figure > worst[kind, level][1]:
+                worst[kind, level] = (step, figure)
+
+    print()
+    print("%-12s %9s %6s %10s %3s" % ("receive", "reference", "noise", "worst dB", "k"))
+    for (kind, level), (step, figure) in worst.items():
+        print("%-12s %9.0f %6.0f %+10.2f %3d" % (kind, level[0], level[1], figure, step))
+    print("STEP SWEEP %s: %d of %d figures over their limit"
+          % ("FAIL" if failed else "PASS", failed, count))
     return 1 if failed else 0
 
 

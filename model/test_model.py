@@ -85,6 +85,22 @@ class Arithmetic(unittest.TestCase):
         with self.assertRaises(AssertionError):
             self.check_toward_zero(lambda value, bits: value >> bits)
 
+    def check_gradients(self, quotient=None):
+        # (eI, eQ, xI, xQ) and the direct and conjugate gradients
+        cases = {(-1, 132, 1000, 0): ((0, 1), (0, 1)),
+                 (-4, 0, 32768, 0): ((-1, 0), (-1, 0)),
+                 (-3, -5, 30000, -20000): ((0, -1), (-1, 0)),
+                 (250, -77, -9000, 12345): ((-24, -18), (-9, 28))}
+        for operands, expected in cases.items():
+            self.assertEqual(model.gradients(*operands, quotient), expected, operands)
+
+    def test_gradients(self):
+        self.check_gradients()
+
+    def test_gradient_check_rejects_floor(self):
+        with self.assertRaises(AssertionError):
+            self.check_gradients(lambda value, bits: value >> bits)
+
     def test_saturation(self):
         self.assertEqual(model.saturate(model.round_half_away(4 * 32767 + 400), 16), 32767)
         self.assertEqual(model.saturate(model.round_half_away(-4 * 32768 - 400), 16), -32768)

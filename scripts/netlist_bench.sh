@@ -17,7 +17,7 @@ netlist=$1
 work=$2
 broken=${3:-}
 bench=${BENCH_TB:-tb/pimc_tb.sv}
-tests=${BENCH_TESTS:-reset config paths workload errors modes load burst loop,drift depth random saturate}
+tests=${BENCH_TESTS:-reset config paths workload errors modes load burst loop,drift,quiet depth random saturate}
 cases_arg=""
 [ -z "${BENCH_CASES:-}" ] || cases_arg="+cases=$BENCH_CASES"
 

@@ -53,12 +53,17 @@ every path at k = 4, 8, 12 and 15 and bounds the residual power of the
 last tenth by +3 dB over the receive power (0.00 to +0.03 dB, against +4.1
 to +8.9 dB with the floors, which also fail the run bit for bit), and
 then Delta at its truncation boundary, where loaded energies give R up to
-256 (tb/README.rst, sections 4.1 and 4.2). The
-model's sweep over every k from 0 to 15 with 16,000 sample pairs a path
-(`make step-sweep`, model/step_sweep.py) keeps noise alone within +1.39 dB
-of the receive power and never leaves a third-order term of 1,600 LSB rms
-above it. The same sweep with floors fails 21 of its 32 figures
-(`make step-sweep-floor`). The figures are in R27's record, section 2.
+256. The case `quiet` plays receive noise of 20 LSB under a reference of
+1,000 LSB at k = 0 and 1 within the same bound (+0.02 dB at most,
+against +10.1 and +10.5 dB at k = 0 with the gradient floored), and then
+the gradient at its truncation boundary (tb/README.rst, sections 4.1 to
+4.3).
+The model's sweep over every k from 0 to 15 with 16,000 sample pairs a
+path, at eight levels of reference and receive noise from 300 and 5 LSB to
+8,000 and 200 LSB (`make step-sweep`, model/step_sweep.py), keeps noise
+alone within +1.34 dB of the receive power and never leaves a third-order
+term of 1,600 LSB rms above it. The same sweep with floors fails 133 of its
+144 figures (`make step-sweep-floor`).
 
 Releases 1.0 and 1.1 are released (runs/release_1_0.rst, run R21c, and
 runs/release_1_1.rst, run R23) and their views are committed under views/1.0
