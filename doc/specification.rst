@@ -818,7 +818,7 @@ flip-flops (17,427 um2 of cells and macros) at 52% starting utilization and
 an aspect ratio of 1.35, which gives 212.7 x 157.7 um. It is held at that
 size, so that pins, macros and bump feed points keep their places while the
 netlist changes. The netlist grew after R08: the netlist of releases 1.0 and
-1.1 starts at 54.7% on this core, and that of release 1.2 at 55.1%, above
+1.1 starts at 54.7% on this core, and that of release 1.2 at 55.5%, above
 the 52% that the specification sets. A core at 52% for either would exceed
 the die-area goal, so the start is listed as a miss. The macros are placed
 as shown in the following table, in orientations that keep their M4 pins on
