@@ -56,17 +56,16 @@ has not converged.
 Release 1.2 is a new layout of the tree, which holds release 1.1's function
 with one change of arithmetic: the gradient, Delta and the energy step
 truncate toward zero instead of taking the floor (specification, section
-5.6), so the control points no longer drift at any step or signal level. The residuals of an
-adapting path therefore differ from release 1.1's, and those of a path
-without adaptation do not. The floorplan script, core, pins, pin order,
+5.6), so the control points no longer drift at any step or signal level.
+The residuals of an adapting path therefore differ from release 1.1's, and
+those of a path without adaptation do not. The floorplan script, core, pins, pin order,
 macros and chains are those of releases 1.0 and 1.1, and the timing views
 are written in functional mode only, so they carry no arc on ``scan_en``,
 ``scan_mode`` or ``scan_in`` (section 2.1), and with the clock port driven
-ideally (section 2). The layout of release 1.2 is run R28's database
-(runs/r28_routed_eco.rst), whose views are in views/1.2. Its sign-off
-ended SIGNOFF FAIL on hold at FF at two input ports (-0.35 and -0.05 ps),
-so release 1.2 is not released; the hold stage that follows (flow/eco_hold.tcl)
-slows four input buffers and will change the views of the next database.
+ideally (section 2). The layout of release 1.2 is run R29
+(runs/r29_gradient_layout.rst), which is not yet signed off, so release
+1.2 is not released. views/1.2 holds the views of run R28, a layout of the
+tree before the gradient's truncation, and will be replaced by R29's.
 
 2. Hand-off views
 =================
@@ -528,11 +527,12 @@ ECO and the clock stage of R21c change no cell of that chain.
 The items below concern the chip team directly. The README lists every
 open item of the block.
 
-* Release 1.2 (run R28) meets setup at SS by 0.1 ps and misses hold at FF
-  by 0.35 ps at two input ports in its sign-off; it is not released, and
-  its views in views/1.2 will change with the hold stage's four slower
-  input buffers. Its port registers lie up to 38.4 ps from the mean clock
-  arrival at FF, against 44.45 ps allowed.
+* Release 1.2 is not released. Its layout, run R29, has no sign-off yet,
+  and the views in views/1.2 are those of run R28, a layout of the tree
+  before the gradient's truncation, which met setup at SS by 0.1 ps and
+  missed hold at FF by 0.35 ps at two input ports in its sign-off. R28's
+  port registers lay up to 38.4 ps from the mean clock arrival at FF,
+  against 44.45 ps allowed.
 * The block meets setup at SS by 0.2 ps after extraction in run R21c,
   whose views are released, and by 130.3 ps at TT and 195.0 ps at FF. Its
   sign-off ended SIGNOFF PASS with every check passing. The margin at SS

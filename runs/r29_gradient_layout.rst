@@ -1,0 +1,105 @@
+.. ============================================================================
+.. r29_gradient_layout.rst    Run R29: release 1.2 with the gradient truncated
+.. ============================================================================
+
+========================================================
+R29: release 1.2, gradient truncated toward zero, layout
+========================================================
+
+1. Run
+======
+
+R29 is the layout of release 1.2 from synthesis on: ``make gds`` at commit
+``d8a6929``, started at 08:31 UTC with R28's build folder in place, so every
+stage ran again from synthesis, with the stages pinned at four threads up to
+global route and eight from detailed route on. The RTL differs from R28's
+only in cycle 9 of the gradient (rtl/pimc_gradient.sv), where the quotient
+by 2^17 now truncates toward zero (specification, section 5.6). The flow
+scripts, constraints, floorplan and core are R28's, with the hold stage of
+commit ``3280f74``.
+
+2. The change in the model
+==========================
+
+With a floor, a gradient sum within 2^17 of zero gives g = -1 when it is
+negative and 0 when it is positive. At k = 0, Delta = tz(g * S_b, 14) then
+takes -1 or -2 on about half of the updates of a quiet path, whatever the
+sign of the error, so the points walk down until the error makes g positive
+as often. With the gradient truncated toward zero as well as Delta and the
+energy step, every update has zero mean for an uncorrelated residual.
+
+The model's step sweep (``make step-sweep``, 16,000 line-rate sample pairs
+on each path, D = 17, adaptation on, clear-engine points) now plays receive
+noise alone at eight levels of reference and noise, and a third-order term
+of 1,600 LSB rms over 4 LSB of noise. The worst figure of each noise level,
+the residual power of the last tenth of a path's samples over the receive
+power of the same samples, is given in the following table. Every worst
+figure lies at k = 0.
+
+.. table:: Worst residual over receive power, noise alone, k = 0 to 15 (dB)
+
+   ==============  ===========  =======  ===========================
+   Reference       Receive      R29      Gradient floored (R28's
+   sigma (LSB)     noise (LSB)           arithmetic, scratch copy)
+   ==============  ===========  =======  ===========================
+   300             5            +0.00    +32.09
+   300             20           +0.00    +20.00
+   1,000           20           +0.03    +13.79
+   1,000           50           +0.03    +6.64
+   3,000           20           +0.19    +6.86
+   8,000           5            +0.35    +10.79
+   8,000           20           +0.75    +2.82
+   8,000           200          +1.34    +1.39
+   ==============  ===========  =======  ===========================
+
+``make step-sweep`` prints ``STEP SWEEP PASS: 0 of 144 figures over their
+limit``, and ``make step-sweep-floor``, which floors the gradient, Delta and
+the energy step, ``STEP SWEEP FAIL: 133 of 144``. The third-order term is
+never left above the receive power. The right-hand column was computed by a
+model copy outside the tree with only the gradient floored. It is not
+reproduced by a make target.
+
+The new case ``quiet`` follows ``drift`` in the run ``loop,drift,quiet``
+(tb/README.rst, section 4.3). Its first part plays receive noise of 20 LSB
+under a reference of 1,000 LSB on four paths at k = 0, 1, 0 and 1 and
+bounds the same figure by +3 dB. The generator gives +0.02, +0.00, -0.01
+and +0.00 dB, and +10.06, +0.00, +10.53 and -0.05 dB with the gradient
+floored, which it requires to fail. Its second part puts the gradient's
+sums exactly on a negative multiple of 2^17 and one above it. The RTL before
+commit ``d8a6929`` fails the run with 14,763 mismatches, and copies of the
+new RTL with 2^17 or 2^17 - 2 in place of 2^17 - 1 fail it with 1,930 and
+1,590. Those two copies passed every run before the second part was added.
+
+3. Synthesis
+============
+
+The sign of the gradient's sum is its last bit to settle, so the correction
+of a negative quotient cannot start before the sum ends. Three forms of the
+same function were synthesized beside R28's netlist, each in a build folder
+of its own, and timed with ideal wires at SS (``make synth-timing``). The
+worst setup slack of the loop's register groups is given in the following
+table.
+
+.. table:: Synthesized slack at SS by register group (ps)
+
+   ==================  =======  ============  ===========  ============
+   Register group      R28      Increment     Second sum   Correction
+                                after the     and sign     added as R
+                                sum           select (R29) in cycle 10
+   ==================  =======  ============  ===========  ============
+   error_product_q     +17.3    +20.6         +67.8        +1.6
+   gradient_q          +51.9    +16.9         +65.0        +56.5
+   product_value       +40.4    +30.5         +66.3        +16.0
+   delta_q             +39.4    +33.0         +56.6        +13.6
+   scatter added_q     +44.0    +42.2         +19.3        +43.5
+   truncate carry      +339.0   +317.4        +350.2       +337.1
+   cells               106,821  107,842       108,095      107,396
+   ==================  =======  ============  ===========  ============
+
+The gradient unit is mapped by ABC on its own, and its mapping moves by 20
+to 50 ps on paths whose RTL did not change, so the table compares mappings
+more than forms. The second sum with a select on the sign was kept: every
+group of the gradient gained, and the worst group, the scatter's added_q at
++19.3 ps, runs from the step exponent register through five BUFx2 of the
+synthesized shift-amount fanout, which placement buffers again. R29's
+netlist is byte-identical to that trial's.

@@ -24,27 +24,30 @@ eco-pictures`).
 
 ## Status
 
-Release 1.2 is this tree: release 1.1's function with Delta and the
-energy step truncated toward zero instead of floored (specification,
-section 5.6), so that the control points no longer drift toward -2048 at
-small steps, and with timing views written in functional mode only, with
-the clock port driven ideally. It is a new layout of the tree from the same
-floorplan, core, pins and macros, built by `make signoff` into build/flow,
-with signoff/pimc.toml as its sign-off configuration and views/1.2 for its
-views. Its layout is run R27 (runs/r27_truncation_layout.rst), synthesis to
-global route from an empty build folder at commit `f6b07a8`, and run R28
-(runs/r28_routed_eco.rst), which routed R27's database and ran the ECO, the
-final database, the hand-off and `make signoff` at commit `0e24562`. R28's
-sign-off ended SIGNOFF FAIL on one item of 36 in its slack group: hold at FF
-misses by 0.35 ps (`ref_data[9]` to `u_ingress.g_hold[0].ref_sample[9]`) and
-0.05 ps at a second input, in both modes. Every other group of the command
-and every own check passed, with setup at SS holding by 0.1 ps. The tree
-adds after R28 a hold stage (flow/eco_hold.tcl, commit `3280f74`), which
-times hold at FF as the sign-off does; on R28's database it gives four input
-buffers the RVT flavor and takes those endpoints to +3.2 ps, with setup at
-SS unchanged (R28's record, section 8). No sign-off has run on its
-database, so release 1.2 is neither signed off nor released. views/1.2
-holds R28's views (see Open).
+Release 1.2 is this tree: release 1.1's function with the gradient, Delta
+and the energy step truncated toward zero instead of floored
+(specification, section 5.6), so that the control points no longer drift
+at any step or signal level, and with timing views written in functional
+mode only, with the clock port driven ideally. It is a new layout of the
+tree from the same floorplan, core, pins and macros, built by `make
+signoff` into build/flow, with signoff/pimc.toml as its sign-off
+configuration and views/1.2 for its views. Its layout is run R29
+(runs/r29_gradient_layout.rst), `make gds` from synthesis at commit
+`d8a6929`, which had reached R29_STAGE when this commit was made. No
+sign-off has run on it, so release 1.2 is neither signed off nor released.
+
+The earlier layout of release 1.2, runs R27 and R28
+(runs/r27_truncation_layout.rst, runs/r28_routed_eco.rst), was made from
+the tree before commit `d8a6929`, in which the gradient took the floor.
+R28's `make signoff` at commit `0e24562` ended SIGNOFF FAIL on one item of
+36 in its slack group: hold at FF missed by 0.35 ps (`ref_data[9]` to
+`u_ingress.g_hold[0].ref_sample[9]`) and 0.05 ps at a second input, in both
+modes. Every other group and every own check passed, with setup at SS
+holding by 0.1 ps. The hold stage (flow/eco_hold.tcl, commit `3280f74`)
+took those endpoints to +3.2 ps on R28's database (run R28b), whose
+sign-off was stopped before its verdict (R28's record, sections 8 and 9).
+R28's figures stand in the tables below as a measure of the flow, not of
+this tree, and views/1.2 still holds R28's views (see Open).
 
 At this commit the RTL passes every bench run bit-exact to the model
 (`make bench`: the sign-off's lock, design, bench, coverage and mutant
@@ -71,10 +74,11 @@ and views/1.1. Release 1.1 was made as an ECO on 1.0's database, whose
 scripts and patches (eco/, signoff/pimc_eco.toml) stay in the tree outside
 make and CI: `make signoff` at commit `c69818d` builds both releases and
 runs 1.1's sign-off (run R25, SIGNOFF PASS pimc_eco). The table gives
-release 1.2's figures from R28's sign-off and own checks, and the figures of
-the two releases beside them.
+the figures of R28's sign-off and own checks, made on the tree before commit
+`d8a6929`, and those of the two releases beside them. R29 has no sign-off
+figure yet.
 
-| Target (specification)                      | Goal                | Release 1.2 (R28)        | Release 1.1 (R23)        | Release 1.0 (R21c)                    |
+| Target (specification)                      | Goal                | R28, gradient floored    | Release 1.1 (R23)        | Release 1.0 (R21c)                    |
 |---------------------------------------------|---------------------|--------------------------|--------------------------|---------------------------------------|
 | Workload residual rate, lowest path         | >= 245.5 Msps       | 245.76 Msps              | 245.76 Msps              | 245.76 Msps                           |
 | Dropped samples in the workload             | 0                   | 0                        | 0                        | 0                                     |
@@ -92,7 +96,7 @@ the two releases beside them.
 | Workload power at SS                        | --                  | 122.8 mW                 | 121.3 mW                 | 121.2 mW                              |
 | Static IR drop per rail at SS               | <= 3%               | VDD 2.71%, VSS 2.33%     | VDD 2.28%, VSS 2.33%     | VDD 2.28%, VSS 2.33%                  |
 | Die area                                    | <= 35,200 um2       | 35,158.2 um2 (same)      | 35,158.2 um2 (same)      | 35,158.2 um2                          |
-| Starting utilization (open, pending row)    | 52% within 0.5 point| 55.1% (R27)              | 54.7%                    | 54.7%                                 |
+| Starting utilization (open, pending row)    | 52% within 0.5 point| 55.1% (R27), 55.5% (R29) | 54.7%                    | 54.7%                                 |
 | SLVT share                                  | <= 28% of cells     | 25.4%                    | 23.1%                    | 23.0%                                 |
 | Sliced flops within 1.5 um of their slot    | all, in bit order   | all                      | all                      | all                                   |
 | DRC, LVS and routing of the GDS             | clean               | clean                    | clean                    | clean                                 |
@@ -118,7 +122,7 @@ The size of the block is shown beside the plan in the following table
 
 ### Exit criteria
 
-| Criterion (requirements)                                       | Release 1.2 (R28)               | Release 1.1 (R23)               | Release 1.0 (R21c)                         |
+| Criterion (requirements)                                       | R28, gradient floored           | Release 1.1 (R23)               | Release 1.0 (R21c)                         |
 |----------------------------------------------------------------|---------------------------------|---------------------------------|--------------------------------------------|
 | The full sign-off run passes                                   | open: SIGNOFF FAIL, hold at FF  | met: SIGNOFF PASS, 30 passed    | met: SIGNOFF PASS, 29 passed               |
 | ... together with the slice-placement check                    | met                             | met                             | met                                        |
@@ -127,7 +131,11 @@ The size of the block is shown beside the plan in the following table
 | The residuals match the model bit for bit                      | met: 15 of 15, gatesim 24 of 24 | met: 15 of 15, gatesim 24 of 24 | met: 14 of 14 bench runs, gatesim 22 of 22 |
 | Release bars (`signoff run --release`)                         | open: not run                   | met: SIGNOFF PASS, 31 passed    | met: SIGNOFF PASS, 30 passed               |
 
-Closed for release 1.2: the truncation toward zero of Delta and of the
+Closed for release 1.2: the truncation toward zero of the gradient in the
+specification (section 5.6), the model and the RTL (a second sum with
+2^17 - 1 added, selected by the sum's sign, so the loop stays at 16 cycles),
+with the case `quiet` in the run `loop,drift,quiet` and the step sweep over
+eight signal levels; the truncation toward zero of Delta and of the
 energy step in the specification (section 5.6), the model and the RTL
 (rtl/pimc_truncate.sv finds Delta's carry from the operands' trailing zeros,
 and the saturating add takes it as its carry in, so the loop stays at 16
@@ -140,8 +148,8 @@ functional mode with a check that fails on any scan arc (seen to fail on
 release 1.1's slow view) and with the clock port driven ideally, with a stop
 on constraints that drive `clk` by a cell (seen by `make
 handoff-drive-bad`), and the corrections of wording in the specification
-and the integration notes. R28's layout closed setup at SS (+0.1 ps at
-sign-off) with the ECO's new steps: sizing on the routed block and useful
+and the integration notes. R28's layout of the tree before `d8a6929` closed
+setup at SS (+0.1 ps at sign-off) with the ECO's new steps: sizing on the routed block and useful
 skew for registers whose launched paths have slack, routed in one
 incremental route, and Vt swap rounds on the ECO database's own
 extraction. R28's views read back with the same data-port slacks as views
@@ -152,24 +160,21 @@ and 1.1, as before: their sign-off and release (R21c, R23), the rebuild of
 every own check with its failing demonstration.
 
 Open:
-- Release 1.2 is not signed off. R28's `make signoff` (commit `0e24562`)
-  ended SIGNOFF FAIL pimc: 28 groups passed and the slack group failed on
-  hold at FF, -0.35 ps from `ref_data[9]` to
-  `u_ingress.g_hold[0].ref_sample[9]` and -0.05 ps at
-  `u_ingress.g_hold[3].rx_sample[12]`, in both modes. The flow read +1.8 ps
-  there, because it times both corners in one session and counts the port
-  budgets from another reference register than the sign-off, which picks
-  it at each corner alone. The hold stage of commit `3280f74` times the
-  fast corner alone and gives such endpoints slower flavors; `make signoff`
-  resumes there. On its database (R28b) `make signoff` was stopped at the
-  session's end before its last groups; its slack group had passed (hold
-  at FF +3.2 ps) and every own check had passed, but no verdict exists
-  (R28's record, sections 8 and 9). The release run has not run.
-- Setup at SS holds by 0.1 ps and hold at FF inside the block by a few ps,
-  so the block has no margin for a flat chip-level analysis, which can read
-  hold a few ps worse than the block alone.
-- views/1.2 holds R28's views, which a database with the hold stage's four
-  slower input buffers will change; they are not yet released.
+- Release 1.2 is not signed off. Its layout, R29 (commit `d8a6929`), had
+  reached R29_STAGE when this commit was made; `make signoff` resumes at
+  the first stage whose product is missing. The layout of the tree before
+  `d8a6929` (R28) ended SIGNOFF FAIL on hold at FF (-0.35 ps), which the
+  hold stage of commit `3280f74` took to +3.2 ps on its database (R28b),
+  with no verdict of the sign-off (R28's record, sections 8 and 9). The
+  release run has not run.
+- The flow closes setup at SS to a fraction of a ps (R28: +0.1 ps) and hold
+  at FF inside the block by a few ps, so the block has no margin for a flat
+  chip-level analysis, which can read hold a few ps worse than the block
+  alone.
+- views/1.2 holds R28's views, made from the tree before `d8a6929`. The
+  sign-off's check of committed views against built ones fails until
+  `make release-views` copies R29's hand-off there; they are not
+  released.
 - Releases 1.0 and 1.1 deliver timing views whose arcs count the clock
   port's driving cell, since `set_drive 0` does not replace a driving cell
   in OpenSTA (integration notes, section 2).
@@ -213,11 +218,13 @@ changes have been made since the freeze, each bit-exact on the bench: the
 smaller products of commit 3f41a67 (size report of run R06), the later FIR
 tap products and the error-product copies of commit b658b41 (netlist slack,
 run R13), and the carry-save gradient sum of commit 391abdc (placed worst
-path of run R14). Release 1.2 changes the function twice: it takes release
-1.1's saturation alarm from eco/rtl.patch (commit 79a1a8d), and Delta and the
+path of run R14). Release 1.2 changes the function three times: it takes release
+1.1's saturation alarm from eco/rtl.patch (commit 79a1a8d), Delta and the
 energy step truncate toward zero (commits 79a1a8d to f6b07a8, failing case
 `drift` and the step sweep), with the carry of Delta in its own unit since
-commit a762937 (synthesized slack of the gradient's registers).
+commit a762937 (synthesized slack of the gradient's registers), and the
+gradient truncates toward zero (commit d8a6929, failing case `quiet` and
+the step sweep's signal levels).
 
 ## Using the repository
 
