@@ -2077,6 +2077,23 @@ def power(samples):
     return sum(i * i + q * q for i, q in samples)
 
 
+def noise_part(case, cycle, delays, steps, lags, samples, reference, noise):
+    """Paths set up with adaptation and fed line-rate noise; returns the streams"""
+    for path in range(4):
+        cycle = case.setup(cycle, path, delays[path], steps[path], 1, [], [])
+        cycle = case.enable(cycle, path)
+
+    # Receive 0 to 3 cycles after its partner
+    start = cycle + 2
+    streams = []
+    for path in range(4):
+        scene = Noise(case.rng, samples, reference, noise)
+        drive_line(case, path, scene, start, samples, path, path + lags[path])
+        streams.append(scene)
+    case.finish(0)
+    return streams
+
+
 def drift_figures(trace, streams, name="drift"):
     """Residual power over receive power, in dB, of each path's last tenth."""
     residuals = [[] for _ in range(model.PATHS)]
@@ -2464,22 +2481,8 @@ def case_drift():
     case = Case("drift", "receive noise alone, clear-engine points, steps 2^-4 to 2^-15, then "
                 "Delta at its truncation boundary, steady energies at steps 2^-0 to 2^-3 and "
                 "first updates after a load of energy 0 at steps 2^-7 to 2^-13", 13)
-    rng = case.rng
-    cycle = case.reset(0, 3)
-
-    # Delay, step with adaptation, apply and enable, no taps or loads
-    for path in range(4):
-        cycle = case.setup(cycle, path, DRIFT_DELAYS[path], DRIFT_STEPS[path], 1, [], [])
-        cycle = case.enable(cycle, path)
-
-    # Line-rate noise on every path, receive 0 to 3 cycles after its partner
-    start = cycle + 2
-    streams = []
-    for path in range(4):
-        scene = Noise(rng, DRIFT_SAMPLES, DRIFT_REFERENCE, DRIFT_NOISE)
-        drive_line(case, path, scene, start, DRIFT_SAMPLES, path, path + DRIFT_LAGS[path])
-        streams.append(scene)
-    case.finish(0)
+    streams = noise_part(case, case.reset(0, 3), DRIFT_DELAYS, DRIFT_STEPS, DRIFT_LAGS,
+                         DRIFT_SAMPLES, DRIFT_REFERENCE, DRIFT_NOISE)
 
     # Boundary part and energy-0 part, each from a reset
     boundary_start = case.end
@@ -2714,22 +2717,8 @@ def case_quiet():
     """
     case = Case("quiet", "weak receive noise alone under a quiet reference, clear-engine points, "
                 "steps 2^-0 and 2^-1, then the gradient at its truncation boundary", 14)
-    rng = case.rng
-    cycle = case.reset(0, 3)
-
-    # Delay, step with adaptation, apply and enable, no taps or loads
-    for path in range(4):
-        cycle = case.setup(cycle, path, QUIET_DELAYS[path], QUIET_STEPS[path], 1, [], [])
-        cycle = case.enable(cycle, path)
-
-    # Line-rate noise on every path, receive 0 to 3 cycles after its partner
-    start = cycle + 2
-    streams = []
-    for path in range(4):
-        scene = Noise(rng, QUIET_SAMPLES, QUIET_REFERENCE, QUIET_NOISE)
-        drive_line(case, path, scene, start, QUIET_SAMPLES, path, path + QUIET_LAGS[path])
-        streams.append(scene)
-    case.finish(0)
+    streams = noise_part(case, case.reset(0, 3), QUIET_DELAYS, QUIET_STEPS, QUIET_LAGS,
+                         QUIET_SAMPLES, QUIET_REFERENCE, QUIET_NOISE)
 
     # Boundary part from a reset
     edge_start = case.end
