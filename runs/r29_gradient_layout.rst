@@ -103,3 +103,67 @@ group of the gradient gained, and the worst group, the scatter's added_q at
 +19.3 ps, runs from the step exponent register through five BUFx2 of the
 synthesized shift-amount fanout, which placement buffers again. R29's
 netlist is byte-identical to that trial's.
+
+4. Floorplan
+============
+
+The floorplan stage prints ``floorplan: cells and macros 18619.7 um2, core
+212.706 x 157.680 um, utilization 55.5%``, and the floorplan check in the
+CI rehearsal of commit ``cf86e80`` gives ``starting utilization 55.52%``
+(R27: 55.07%) and ends FLOORPLAN OPEN on the pending row
+start_utilization, whose figure was updated to the new netlist.
+
+5. Stages
+=========
+
+Stage results are compared with R27, the same flow on the tree before
+commit ``d8a6929``, in the following table.
+
+.. table:: Stages of R29
+
+   ==============  ========  ====================================================
+   Stage           Written   Result
+   ==============  ========  ====================================================
+   synthesis       08:38     108,095 cells, worst synthesized slack +19.3 ps
+                             (R27: 106,821, +17.3 ps)
+   scan to grid    08:41     utilization 55.5% at the floorplan
+   global          09:14     timing-driven, 33 min (R27: 29 min)
+   placement
+   place           09:39     WNS -51.8 ps, TNS 0.83 ns, 39 endpoints (R27: -49.6
+                             ps, 0.62 ns, 28), 110,639 cells, SLVT 17.9%, 56.6%
+   clock tree      09:49     useful skew: 640 registers later on 177 delay
+                             buffers; setup -35.1 ps, TNS 0.69 ns after its
+                             repair, 6,018 hold buffers (R27: -54.8 ps, 1.08 ns,
+                             5,931)
+   global route    11:18     no overflow, 831,123 um, 121,699 cells; setup -45.3
+                             ps after its repair, 5,276 hold buffers, recovery to
+                             -45.1 ps, TNS 2.35 ns, hold +12.0 ps (R27: -44.6
+                             ps, 2.12 ns, +14.3 ps), 1 h 29 min
+   ==============  ========  ====================================================
+
+The failing register groups after placement are listed in the following
+table (placement parasitics at SS, ideal clock, a script outside the tree
+on a copy of 6_place.odb). The gradient's own registers (gradient_q,
+delta_q) do not fail. The worst group is again the product g x R of cycle
+10 into the copies of the scaled gradient beside the banks, as in R27.
+
+.. table:: Failing register groups of R29 after placement
+
+   ==================================  ==========  =========
+   Register group                      WNS (ps)    Endpoints
+   ==================================  ==========  =========
+   u_gradient.product_value            -49.4       36
+   u_spline.product_bank2_q            -10.9       6
+   u_spline.spline_conj                -10.0       4
+   u_spline.product_bank0_q            -6.1        3
+   u_spline.product_bank1_q            -4.4        1
+   u_spline.product_bank3_q            -2.3        1
+   u_fir.fir_conj_product_q            -1.8        4
+   u_fir.fir_direct_product_q          -1.7        4
+   u_spline.spline_direct              -1.6        3
+   u_prepare.square_i                  -0.4        1
+   ==================================  ==========  =========
+
+The global-route database is drawn in runs/r29_global_route.png
+(flow/picture.tcl on 9_grt.odb): the outline, macros, pin groups and slice
+column of R27.
