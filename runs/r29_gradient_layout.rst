@@ -139,6 +139,12 @@ commit ``d8a6929``, in the following table.
                              ps after its repair, 5,276 hold buffers, recovery to
                              -45.1 ps, TNS 2.35 ns, hold +12.0 ps (R27: -44.6
                              ps, 2.12 ns, +14.3 ps), 1 h 29 min
+   detail route    12:30     0 violations, 636,055 um (R28: 617,440 um), 1 h 3
+                             min of detailed routing at eight threads, peak
+                             35.5 GB
+   ECO             running   swap rounds, sizing and skew done (section 6); its
+                             incremental route had not ended when this record
+                             was written
    ==============  ========  ====================================================
 
 The failing register groups after placement are listed in the following
@@ -167,3 +173,54 @@ delta_q) do not fail. The worst group is again the product g x R of cycle
 The global-route database is drawn in runs/r29_global_route.png
 (flow/picture.tcl on 9_grt.odb): the outline, macros, pin groups and slice
 column of R27.
+
+6. ECO
+======
+
+The ECO (flow/eco.tcl, ``make eco``) started at 12:31 on the routed
+block's own extraction. Its swap rounds, sizing and useful skew printed the
+lines below (build/flow/logs/10_eco.log).
+
+.. code-block:: text
+
+   eco: round 1, 383 failing paths, 17 failing endpoints, 190 cells to SLVT, worst setup -19.6 ps, TNS -168.2 ps
+   eco: round 6, 65 failing paths, 13 failing endpoints, 3 cells to SLVT, worst setup -13.1 ps, TNS -134.0 ps
+   eco: round 14, 62 failing paths, 13 failing endpoints, 2 cells to SLVT, worst setup -13.1 ps, TNS -123.6 ps
+   eco: before sizing -13.1 ps
+   eco: after sizing -1.4 ps
+   eco: 15 resized, 0 new cells, 37 nets to route again
+   eco: skew pass 1, 1 groups kept, 0 taken back, setup 1.8 ps, TNS 0.0 ps (before -1.4, -1.4)
+   eco: skew step moved 1 registers onto 1 delay buffers
+
+The routed block read -19.6 ps, against -26.0 ps for R28 (TNS 0.17 ns
+against 0.46 ns). After the swap rounds, ten endpoints of the scatter's
+added_q failed by 10.1 to 13.1 ps, and three others by less than 2 ps. A
+timing report on the swap rounds' database (a script outside the tree,
+routed extraction at SS) shows the cause, which the synthesized slack of
+that group (+19.3 ps, section 3) already pointed to. The path runs from the
+step exponent register ``u_gradient.exponent_q[0]`` through the buffer
+chain that synthesis built for its fanout to the 16 shifters of cycle 12
+(BUFx2, BUFx3, BUFx6f, BUFx4f and BUFx4f, 222 ps from the flop's output to
+the first shifter gate), then into the saturating add of the scatter. The
+BUFx3 drives 25.6 fF at 75.6 ps of slew. The sizing step resized nine cells
+on these paths in its first ten iterations and took the worst setup to
+-1.4 ps (``u_fir.fir_sum_q[5][46]``), which the skew step then closed to
++1.8 ps with one register on a delay buffer. These figures are the ECO's
+own, before the incremental route and the extraction of the ECO database.
+
+7. Not run
+==========
+
+When this record was written, R29 was in the ECO's incremental route. The
+ECO clock stage, the hold stage, the final database, the GDS, the hand-off
+and the sign-off had not run on it, so no sign-off figure of the tree exists
+and views/1.2 still holds R28's views. ``make signoff`` in a build folder
+that holds R29's products resumes at the first stage whose key changed or
+whose product is missing.
+
+The bench, coverage and mutant groups of the sign-off ran on the RTL of
+``cf86e80`` in a scratch checkout without the lock beside it (lock N/A
+there): 15 of 15 bench items, 100% of lines and branches, mutants 29 of 30
+and 20 of 20. The CI rehearsal of ``cf86e80`` in a clean clone with an
+empty HOME, which runs the same groups with the lock, printed ``ci: 11
+passed, 0 failed`` in 18 min 34 s.
