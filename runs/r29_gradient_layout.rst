@@ -142,9 +142,9 @@ commit ``d8a6929``, in the following table.
    detail route    12:30     0 violations, 636,055 um (R28: 617,440 um), 1 h 3
                              min of detailed routing at eight threads, peak
                              35.5 GB
-   ECO             running   swap rounds, sizing and skew done (section 6); its
-                             incremental route had not ended when this record
-                             was written
+   ECO             13:54     routed block -34.7 ps, TNS 0.85 ns, 79 endpoints
+                             (R28: -26.0 ps); after the ECO +1.8 ps, TNS 0,
+                             hold at FF +4.5 ps (R28: +0.1 and +2.2 ps)
    ==============  ========  ====================================================
 
 The failing register groups after placement are listed in the following
@@ -192,8 +192,9 @@ lines below (build/flow/logs/10_eco.log).
    eco: skew pass 1, 1 groups kept, 0 taken back, setup 1.8 ps, TNS 0.0 ps (before -1.4, -1.4)
    eco: skew step moved 1 registers onto 1 delay buffers
 
-The routed block read -19.6 ps, against -26.0 ps for R28 (TNS 0.17 ns
-against 0.46 ns). After the swap rounds, ten endpoints of the scatter's
+The routed block read -34.7 ps (TNS 0.85 ns, 79 endpoints) before the
+first round, against -26.0 ps for R28, and -19.6 ps after it. After the
+swap rounds, ten endpoints of the scatter's
 added_q failed by 10.1 to 13.1 ps, and three others by less than 2 ps. A
 timing report on the swap rounds' database (a script outside the tree,
 routed extraction at SS) shows the cause, which the synthesized slack of
@@ -206,13 +207,22 @@ BUFx3 drives 25.6 fF at 75.6 ps of slew. The sizing step resized nine cells
 on these paths in its first ten iterations and took the worst setup to
 -1.4 ps (``u_fir.fir_sum_q[5][46]``), which the skew step then closed to
 +1.8 ps with one register on a delay buffer. These figures are the ECO's
-own, before the incremental route and the extraction of the ECO database.
+own estimate. Its report (build/flow/reports/eco.rpt) gives after the
+incremental route:
+
+.. code-block:: text
+
+   == after the ECO
+   setup WNS at SS                 1.8 ps
+   setup TNS at SS                 0.0 ps
+   setup endpoints below 0           0
+   hold WNS at FF                  4.5 ps
 
 7. Not run
 ==========
 
-When this record was written, R29 was in the ECO's incremental route. The
-ECO clock stage, the hold stage, the final database, the GDS, the hand-off
+When this record was written, R29 was in the ECO clock stage, which
+extracts the ECO database again. That stage, the hold stage, the final database, the GDS, the hand-off
 and the sign-off had not run on it, so no sign-off figure of the tree exists
 and views/1.2 still holds R28's views. ``make signoff`` in a build folder
 that holds R29's products resumes at the first stage whose key changed or

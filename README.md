@@ -33,10 +33,10 @@ tree from the same floorplan, core, pins and macros, built by `make
 signoff` into build/flow, with signoff/pimc.toml as its sign-off
 configuration and views/1.2 for its views. Its layout is run R29
 (runs/r29_gradient_layout.rst), `make gds` from synthesis at commit
-`d8a6929`, which was in its ECO when this commit was made: global route
-without overflow, detailed route with 0 violations, setup at SS -19.6 ps on
-the routed extraction and +1.8 ps by the ECO's own reading after its swap,
-sizing and skew steps, before its incremental route. No sign-off has run on
+`d8a6929`, which was in its ECO clock stage when this commit was made:
+global route without overflow, detailed route with 0 violations, setup at
+SS -34.7 ps on the routed extraction and +1.8 ps after the ECO (hold at FF
++4.5 ps), by the flow's own extraction. No sign-off has run on
 it, so release 1.2 is neither signed off nor released.
 
 The earlier layout of release 1.2, runs R27 and R28
@@ -164,7 +164,8 @@ every own check with its failing demonstration.
 
 Open:
 - Release 1.2 is not signed off. Its layout, R29 (commit `d8a6929`), was
-  in its ECO when this commit was made (R29's record, sections 5 to 7); `make signoff` resumes at
+  in its ECO clock stage when this commit was made (R29's record, sections
+  5 to 7); `make signoff` resumes at
   the first stage whose product is missing. The layout of the tree before
   `d8a6929` (R28) ended SIGNOFF FAIL on hold at FF (-0.35 ps), which the
   hold stage of commit `3280f74` took to +3.2 ps on its database (R28b),
