@@ -175,6 +175,11 @@ Open:
   at FF inside the block by a few ps, so the block has no margin for a flat
   chip-level analysis, which can read hold a few ps worse than the block
   alone.
+- Synthesis leaves the fanout of the step exponent register
+  (`u_gradient.exponent_q`, 288 loads a bit) as a chain of five buffers,
+  which no flow stage rebuilds. In R29 its path into the scatter's
+  saturating add failed by 13.1 ps after the ECO's swap rounds and was
+  closed by the ECO's sizing alone (R29's record, section 6).
 - views/1.2 holds R28's views, made from the tree before `d8a6929`. The
   sign-off's check of committed views against built ones fails until
   `make release-views` copies R29's hand-off there; they are not
