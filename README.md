@@ -187,7 +187,7 @@ Open:
 - Releases 1.0 and 1.1 deliver timing views whose arcs count the clock
   port's driving cell, since `set_drive 0` does not replace a driving cell
   in OpenSTA (integration notes, section 2).
-- The starting utilization is 55.1% for release 1.2's netlist and 54.7% for
+- The starting utilization is 55.5% for release 1.2's netlist and 54.7% for
   that of releases 1.0 and 1.1, against 52%: the core is sized from run
   R08's netlist and held for the pin, macro and bump plan (pending row
   start_utilization, specification section 11). The floorplan check ends
