@@ -34,7 +34,7 @@ STAGE_EARLY := THREADS=$(EARLY_THREADS) $(OPENROAD) -exit -no_init -threads $(EA
 STAGE_LATE  := THREADS=$(LATE_THREADS) $(OPENROAD) -exit -no_init -threads $(LATE_THREADS)
 STAMP     := flow/stamp.sh
 
-.PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route eco eco-clock eco-hold final gds \
+.PHONY: synth synth-units synth-timing scan floorplan pdn gpl place stitch cts grt route eco eco-clock eco-hold eco-mend final gds \
         ci-flow check-floorplan check-floorplan-bad check-floorplan-stale clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -87,7 +87,10 @@ $(FLOW)/eco_clock.key: $(FLOW)/eco.key FORCE
 $(FLOW)/eco_hold.key: $(FLOW)/eco_clock.key FORCE
 	@$(STAMP) $@ "" $< flow/eco_hold.tcl $(LATE)
 
-$(FLOW)/final.key: $(FLOW)/eco_hold.key FORCE
+$(FLOW)/eco_mend.key: $(FLOW)/eco_hold.key FORCE
+	@$(STAMP) $@ "" $< flow/eco_mend.tcl flow/extract.tcl flow/eco_hold.tcl $(LATE)
+
+$(FLOW)/final.key: $(FLOW)/eco_mend.key FORCE
 	@$(STAMP) $@ "" $< flow/final.tcl $(LATE)
 
 # ----------------------------------------------------------------------------
@@ -151,6 +154,7 @@ route: $(FLOW)/10_route.odb
 eco: $(FLOW)/10_eco.odb
 eco-clock: $(FLOW)/10_eco_clock.odb
 eco-hold: $(FLOW)/10_eco_hold.odb
+eco-mend: $(FLOW)/10_eco_mend.odb
 final: $(FLOW)/11_final.odb
 gds: $(FLOW)/11_final.gds
 
@@ -219,7 +223,23 @@ $(FLOW)/10_eco_hold.odb: $(FLOW)/eco_hold.key $(FLOW)/10_eco_clock.odb
 	HOLD_PHASE=check $(STAGE_LATE) flow/eco_hold.tcl 2>&1 | tee -a $(FLOW)/logs/10_eco_hold.log \
 	    || { rm -f $@; exit 1; }
 
-$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_eco_hold.odb
+# Listed layout mends (flow/eco_mend.tcl): registers moved to a nearer
+# clock leaf and nets routed again under a blockage; then the result is
+# extracted, and hold at FF repaired and setup at SS checked on that
+# extraction as in the hold stage
+$(FLOW)/10_eco_mend.odb: $(FLOW)/eco_mend.key $(FLOW)/10_eco_hold.odb
+	rm -f $@
+	$(STAGE_LATE) flow/eco_mend.tcl 2>&1 | tee $(FLOW)/logs/10_eco_mend.log
+	DB=$@ SPEF=$(FLOW)/10_eco_mend.spef $(STAGE_LATE) flow/extract.tcl \
+	    2>&1 | tee $(FLOW)/logs/10_eco_mend_extract.log
+	HOLD_PHASE=fix HOLD_IN=$@ HOLD_OUT=$@ HOLD_SPEF=$(FLOW)/10_eco_mend.spef \
+	    HOLD_REPORT=$(FLOW)/reports/eco_mend_hold.rpt $(STAGE_LATE) flow/eco_hold.tcl \
+	    2>&1 | tee -a $(FLOW)/logs/10_eco_mend.log || { rm -f $@; exit 1; }
+	HOLD_PHASE=check HOLD_IN=$@ HOLD_OUT=$@ HOLD_SPEF=$(FLOW)/10_eco_mend.spef \
+	    HOLD_REPORT=$(FLOW)/reports/eco_mend_hold.rpt $(STAGE_LATE) flow/eco_hold.tcl \
+	    2>&1 | tee -a $(FLOW)/logs/10_eco_mend.log || { rm -f $@; exit 1; }
+
+$(FLOW)/11_final.odb: $(FLOW)/final.key $(FLOW)/10_eco_mend.odb
 	$(STAGE_LATE) flow/final.tcl 2>&1 | tee $(FLOW)/logs/11_final.log
 
 # The GDS is merged by KLayout with the platform's layer map. The kit ships
@@ -247,7 +267,7 @@ $(FLOW)/11_final.gds: $(FLOW)/11_final.odb
 
 $(FLOW)/2_scan.odb $(FLOW)/3_floorplan.odb $(FLOW)/4_pdn.odb $(FLOW)/5_gpl.odb $(FLOW)/6_place.odb \
 $(FLOW)/7_stitch.odb $(FLOW)/8_cts.odb $(FLOW)/9_grt.odb $(FLOW)/10_route.odb $(FLOW)/10_eco.odb $(FLOW)/10_eco_clock.odb \
-$(FLOW)/10_eco_hold.odb $(FLOW)/11_final.odb: | $(FLOW)/logs
+$(FLOW)/10_eco_hold.odb $(FLOW)/10_eco_mend.odb $(FLOW)/11_final.odb: | $(FLOW)/logs
 
 $(FLOW)/logs:
 	mkdir -p $@ $(FLOW)/reports

@@ -17,14 +17,16 @@
 # LVT, LVT to RVT), which keeps every wire. Up to max_rounds rounds, one
 # cell a path a round. HOLD_PHASE=check then times the result with both
 # corners, as the flow does, and fails if setup at SS is below zero.
+# HOLD_IN, HOLD_OUT, HOLD_SPEF and HOLD_REPORT let a later stage (the
+# layout mends) run the same repair and check on its own database.
 
 source flow/setup.tcl
 source flow/corners.tcl
 set phase     [expr {[info exists ::env(HOLD_PHASE)] ? $::env(HOLD_PHASE) : "fix"}]
 set stage_in  [expr {[info exists ::env(HOLD_IN)]  ? $::env(HOLD_IN)  : "$flow_dir/10_eco_clock.odb"}]
 set stage_out [expr {[info exists ::env(HOLD_OUT)] ? $::env(HOLD_OUT) : "$flow_dir/10_eco_hold.odb"}]
-set spef      $flow_dir/10_eco.spef
-set report    [file dirname $stage_out]/reports/eco_hold.rpt
+set spef      [expr {[info exists ::env(HOLD_SPEF)] ? $::env(HOLD_SPEF) : "$flow_dir/10_eco.spef"}]
+set report    [expr {[info exists ::env(HOLD_REPORT)] ? $::env(HOLD_REPORT) : "[file dirname $stage_out]/reports/eco_hold.rpt"}]
 set hold_margin  3.0
 set max_rounds   6
 file mkdir [file dirname $report]

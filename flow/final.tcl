@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
-open_corner_stage $flow_dir/10_eco_hold.odb
+open_corner_stage $flow_dir/10_eco_mend.odb
 
 # ----------------------------------------------------------------------------
 # Fill
