@@ -63,9 +63,9 @@ macros and chains are those of releases 1.0 and 1.1, and the timing views
 are written in functional mode only, so they carry no arc on ``scan_en``,
 ``scan_mode`` or ``scan_in`` (section 2.1), and with the clock port driven
 ideally (section 2). The layout of release 1.2 is run R29
-(runs/r29_gradient_layout.rst), which is not yet signed off, so release
-1.2 is not released. views/1.2 holds the views of run R28, a layout of the
-tree before the gradient's truncation, and will be replaced by R29's.
+(runs/r29_gradient_layout.rst), signed off with SIGNOFF PASS, and views/1.2
+holds its views. Its release run passed (runs/release_1_2.rst), so release
+1.2 is released.
 
 2. Hand-off views
 =================
@@ -220,9 +220,9 @@ corner alone and the hand-off once for all three. Over all paths the block
 set gives the sign-off's worst slacks (0.2 ps setup and 27.1 ps hold at
 SS, 8.5 ps hold at FF), and in scan shift it gives 466.7 ps setup at SS.
 
-Release 1.2's views of run R28 give the data ports exactly the slacks of
-views written from the same database with release 1.1's script, once the
-clock port's driving cell is counted alike; without it in the arcs, every
+The view script of release 1.2, run on run R28's database, gives the data
+ports exactly the slacks of views written from the same database with
+release 1.1's script, once the clock port's driving cell is counted alike; without it in the arcs, every
 data-port slack moves by that cell's share, 8.8 to 10.5 ps at SS and 4.1 to
 4.8 ps at FF (runs/r28_routed_eco.rst, section 6).
 
@@ -527,12 +527,9 @@ ECO and the clock stage of R21c change no cell of that chain.
 The items below concern the chip team directly. The README lists every
 open item of the block.
 
-* Release 1.2 is not released. Its layout, run R29, has no sign-off yet,
-  and the views in views/1.2 are those of run R28, a layout of the tree
-  before the gradient's truncation, which met setup at SS by 0.1 ps and
-  missed hold at FF by 0.35 ps at two input ports in its sign-off. R28's
-  port registers lay up to 38.4 ps from the mean clock arrival at FF,
-  against 44.45 ps allowed.
+* Release 1.2, run R29, meets setup at SS by 1.7 ps and hold at FF by 4.5
+  ps at sign-off, and its port registers lie up to 30.8 ps from the mean
+  clock arrival at SS, against 44.45 ps allowed.
 * The block meets setup at SS by 0.2 ps after extraction in run R21c,
   whose views are released, and by 130.3 ps at TT and 195.0 ps at FF. Its
   sign-off ended SIGNOFF PASS with every check passing. The margin at SS

@@ -16,7 +16,10 @@ global route and eight from detailed route on. The RTL differs from R28's
 only in cycle 9 of the gradient (rtl/pimc_gradient.sv), where the quotient
 by 2^17 now truncates toward zero (specification, section 5.6). The flow
 scripts, constraints, floorplan and core are R28's, with the hold stage of
-commit ``3280f74``.
+commit ``3280f74``. Its first sign-off failed on one DRC marker and on the
+clock slew of three registers (section 8). The layout-mend stage of commit
+``8450838`` then ran on the same build folder from the hold stage on
+(section 9), and the sign-off of its result passed (section 10).
 
 2. The change in the model
 ==========================
@@ -218,19 +221,170 @@ incremental route:
    setup endpoints below 0           0
    hold WNS at FF                  4.5 ps
 
-7. Not run
-==========
+7. Clock and hold stages, final database
+========================================
 
-When this record was written, R29 was in the ECO clock stage, which
-extracts the ECO database again. That stage, the hold stage, the final database, the GDS, the hand-off
-and the sign-off had not run on it, so no sign-off figure of the tree exists
-and views/1.2 still holds R28's views. ``make signoff`` in a build folder
-that holds R29's products resumes at the first stage whose key changed or
-whose product is missing.
+The ECO clock stage extracted the ECO database again and swapped no delay
+buffer (+1.8 ps). The hold stage, with the fast corner alone, found no
+endpoint under its 3 ps margin and changed no cell; its check with both
+corners gave setup at SS +1.8 ps and hold at FF +4.5 ps. The final database
+and the GDS were written at 14:09 and 14:13, then ``make handoff`` and
+``make release-views``.
 
-The bench, coverage and mutant groups of the sign-off ran on the RTL of
-``cf86e80`` in a scratch checkout without the lock beside it (lock N/A
-there): 15 of 15 bench items, 100% of lines and branches, mutants 29 of 30
-and 20 of 20. The CI rehearsal of ``cf86e80`` in a clean clone with an
-empty HOME, which runs the same groups with the lock, printed ``ci: 11
-passed, 0 failed`` in 18 min 34 s.
+8. First sign-off
+=================
+
+``make signoff`` on that database (14:35 to 15:06) ended ``SIGNOFF FAIL
+pimc``, 27 checks passed, with drc and clocks failed. Setup at SS held by
++1.768 ps and hold at FF by +4.489 ps, port skew was 30.9, 25.5 and 23.4 ps
+at SS, TT and FF, and workload power 122.21 mW. The two findings, from
+build/signoff/full/report.json:
+
+.. code-block:: text
+
+   rule/V1.S.2  fail  1 of 'Min. corner-to-corner spacing between two V1 instances-both
+                      with a 5 nm M2 end-cap : 23nm' at (102.23, 147.05) in pimc
+   slew/func/TT fail  78.381 ps (at most 60), u_loop.u_scatter.carried_q[0][109]$_DFF_P_/CLK;
+                      3 of 13629 pins over
+
+The deck ran on 75 of the die's 374 windows. Both findings are outside what
+the router and the flow's timing check: the router's technology view has no
+V1.S.2 rule, and the flow repairs clock slew against the library's limit at
+SS and FF, not the specification's 60 ps at TT.
+
+The causes, read from the final database, its DEF and GDS (scripts outside
+the tree):
+
+- V1.S.2. At (102.204 to 102.222, 147.060 to 147.078) the trunk tap net
+  ``clk_tap_23_out`` dropped a V1 on the M1 of the clock pin of the clock
+  gate ``u_prepare.g_queue[1].u_queue.g_entry[1].u_x_gate.u_icg``
+  (ICGx8DC). The cell draws a V1 of its own in that pin, at (102.232 to
+  102.250, 147.024 to 147.042), 20.6 nm away corner to corner.
+- Clock slew. The leaf ``clknet_leaf_333_clk_trunk`` (BUFx16f, 21 sinks)
+  had three registers, ``u_loop.u_scatter.carried_q[0][109]`` and
+  ``write_bank1_q[5]`` and ``[8]``, at x = 90.7 um, to the right of the
+  bank 1 register file (x 80.2 to 88.5 um, y 32.0 to 60.0 um), which
+  blocks M1 to M4, while its driver and other sinks stand at x = 71 to 77
+  um. The leaf, routed on M2 and M3 like every leaf, ran down to y = 19 um
+  round the macro's lower end and back: 103.5 um of wire, 17.9 fF, and 78.4
+  ps of slew at those three pins at TT against 13 to 33 ps at the others. A
+  global route of the net alone, on the ECO database, chose the same detour.
+  The leaf ``clknet_leaf_332_clk_trunk`` (BUFx16f, 30 sinks) stands at
+  (91.0, 52.6) um, beside them; its sinks arrived at 262.1 to 264.3 ps at
+  SS, the three registers at 269.0 to 269.1 ps, and none of the three has
+  a path with less than 15 ps of slack at either corner.
+
+A timing session at TT (a script outside the tree) also shows the clock
+pins of the 16 ingress clock gates, two for the reference and two for the
+receive samples of each path, at 65 to 140 ps of slew; the four worst, at
+133 to 140 ps, hang on the trunk net ``clknet_5_27_0_clk_trunk`` (167.5
+um, 19 loads). They are the 16 worst of the block's CLK pins. The
+sign-off's slew item counts the 13,629 register clock pins, which the
+gates' outputs drive within it.
+
+9. Layout mends
+===============
+
+The stage flow/eco_mend.tcl (``make eco-mend``, commit ``8450838``) takes
+a list of mends between the hold stage and the final database. Each entry
+is checked against the database first, and the stage stops on one that
+does not match (seen on its first run, which named the registers without
+the database's escapes). It moves the three registers to
+``clknet_leaf_332_clk_trunk``, puts a V1 blockage over the clock pin's M1 at
+(102.150 to 102.229, 147.046 to 147.110), clear of the cell's own V1,
+destroys the wires of the three nets, and routes them again incrementally.
+The blockage is removed before the database is written. The result is
+extracted, and flow/eco_hold.tcl repairs hold at FF with the fast corner
+alone and checks setup at SS with both corners on that extraction.
+
+The hold stage ran again first, since its script changed, and printed the
+same lines as before (no cell changed, setup +1.8 ps, hold +4.5 ps). The
+mend stage ran from 16:01 to 16:46 at eight threads (build/flow/logs/10_eco_mend.log);
+its detailed route took 20 min 20 s at a peak of 35.7 GB and ended with 0
+violations.
+
+.. code-block:: text
+
+   Total wire length = 635964 um.
+   # Layout mends on the routed block, by flow/eco_mend.tcl
+   registers moved to another leaf   3
+   nets routed under a blockage      1
+   nets routed again                 3
+   check with both corners: setup at SS 1.7 ps, hold at FF 4.5 ps
+
+The final database's DEF gives the leaf 28.8 um of wire (M2 and M3) and
+``clknet_leaf_332_clk_trunk`` 13.3 um; the GDS has no route V1 on the clock
+gate's pin now, which the tap net reaches through a V2 onto the pin's own
+M2 at (102.307 to 102.335, 147.024 to 147.042). The timing session at TT
+gives 16.7 ps of slew at the three moved registers' clock pins, and the
+final stage's report setup at SS +1.7 ps and hold at FF +4.5 ps.
+
+10. Sign-off
+============
+
+``make gds``, ``make handoff``, ``make release-views`` and ``make signoff``
+ran at commit ``8450838`` from 16:47, the sign-off command from 17:02 to
+17:30 with ``THREADS=8`` beside the own checks. The command printed::
+
+   SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, levels,
+   faults, record
+
+and ``make signoff`` ended "signoff: the command and every own check
+passed". Every own check printed its pass line, and each failing copy its
+expected failure: SLICES PASS, SCAN PASS (16 chains, 852 or 851 flops a
+chain), NETLIST BENCH PASS 12 of 12 on the final netlist, XCHECK PASS after
+400 cycles, CLOCK PASS, CELLS PASS, FLOORPLAN OPEN on its pending row, BENCH
+PASS of the loop-latency test, STEP SWEEP PASS (0 of 144) and the hand-off's
+stop on a clock driven by a cell.
+
+.. table:: Sign-off figures of R29 after the mends (worst slack in ps)
+
+   ===========================  ==========  ==========  ==========
+   Check                        SS          TT          FF
+   ===========================  ==========  ==========  ==========
+   setup, functional            +1.7        +145.6      +204.0
+   hold, functional             +23.7       +13.1       +4.5
+   setup, scan shift            +468.7      +478.2      +484.6
+   hold, scan shift             +23.7       +13.1       +4.5
+   port registers from mean     30.8        25.5        23.3
+   ===========================  ==========  ==========  ==========
+
+The worst setup path at SS runs from ``u_loop.u_gradient.error_product_q[168]``
+to ``gradient_q[13]``, and the worst hold path at FF from
+``u_prepare.u_weights.power[3]`` to a result entry of the first queue.
+Register clock slew at TT is 50.3 ps at most (limit 60), at
+``u_config.g_path[1].delay_q[5]``. The drc group ran its 258 rules on the
+75 of the die's 374 windows with no marker outside the 19 rules that stock blocks
+break. Worst data slew 0.293 ns at SS (limit 0.32), workload power 122.2 mW
+at SS, static IR drop VDD 2.42% and VSS 2.46%, 99,817 cells without buffers
+and ties, 635,965 um of wire, SLVT share 22.1% (make check-cells), clock
+insertion at SS 205.9 to 321.2 ps over every sink (views/1.2's latency
+table), equivalence to the synthesized netlist on 13,629 registers, and the
+committed views/1.2 equal to the built ones (5 of 5). runs/signoff.csv
+holds the command's recorded figures.
+
+11. Source groups and weaknesses
+================================
+
+The bench, coverage and mutant groups of the sign-off above ran on the RTL
+of ``d8a6929``: 15 of 15 bench items, 100% of lines and branches, mutants
+29 of 30 and 20 of 20 (the survivor is the W0 numerator bit). The CI
+rehearsal of ``cf86e80`` in a clean clone with an empty HOME printed ``ci:
+11 passed, 0 failed`` in 18 min 34 s.
+
+- Setup at SS holds by 1.7 ps and hold at FF by 4.5 ps. A flat chip-level
+  analysis can read hold inside a block a few ps worse than the block
+  alone.
+- The mends are a list for this database. A new layout needs its own list,
+  and the stage stops on an entry that does not match.
+- The deck ran on a fifth of the die's windows. A V1 of the router beside
+  a cell's own V1 can stand in the windows that it did not draw.
+- The clock tree builder put three registers across a macro from their
+  leaf's driver, and leaves route on M2 and M3; the flow does not look for
+  such leaves before routing.
+- The clock pins of the 16 ingress clock gates see 65 to 140 ps of slew at
+  TT (section 8); the sign-off's slew item counts register clock pins.
+- Synthesis leaves the step exponent's fanout as a chain of five buffers
+  (section 6).
+- The ECO's incremental detailed route peaks at about 42 GB of the
+  machine's 48 GB, and the mend stage's at 35.7 GB.

@@ -26,9 +26,10 @@ source groups with the hold rounds of release 1.1's bench. R27 is release
 1.2's layout from an empty build folder (runs/r27_truncation_layout.rst), and
 R28 routes R27's global route through the ECO, the hand-off and make signoff
 (runs/r28_routed_eco.rst; SIGNOFF FAIL on hold at FF). R29 lays out the
-tree with the gradient truncated toward zero from synthesis
-(runs/r29_gradient_layout.rst); its slack is the ECO's report on the flow's
-own extraction. The DRC column is the router's count;
+tree with the gradient truncated toward zero from synthesis at commit
+``d8a6929``, and its layout-mend stage of commit ``8450838`` mends the two
+findings of its first sign-off, after which make signoff passed
+(runs/r29_gradient_layout.rst). The DRC column is the router's count;
 the GDS of a sign-off run also went through the kit's deck, which failed
 R15's (section 5 of its record) and passed R16's. Columns that the
 run did not reach are marked with a dash. Areas include the eight macros, and
@@ -72,5 +73,5 @@ a count in parentheses is of cells where no area was recorded.
    R26     03d2ee0     bench and mutants    --         --           --      --        --     20 of 20 control mutants
    R27     f6b07a8     global route, 1.2    -44.6      -2.12        +14.3   0         --     (120,682 cells)
    R28     0e24562     GDS, make signoff    +0.1       0            -0.35   0         0      16,237 w/o macros
-   R29     d8a6929     ECO                  +1.8       0            +4.5    0         0      (121,699 cells)
+   R29     8450838     mends, make signoff  +1.7       0            +4.5    0         0      16,353 w/o macros
    ======  ==========  ===================  =========  ===========  ======  ========  =====  ====================

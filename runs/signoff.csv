@@ -2,19 +2,19 @@ name,figure,value
 pimc,bench_dropped_samples,0
 pimc,bench_residual_latency_cycles,12
 pimc,bench_workload_msps,245.76
-pimc,cell_area_um2,16237.4
+pimc,cell_area_um2,16352.9
 pimc,core_area_um2,33539.5
 pimc,die_area_um2,35158.2
 pimc,excepted_endpoints,4
 pimc,exceptions,7
-pimc,hold_slack_ns,-0.000349
+pimc,hold_slack_ns,0.004487
 pimc,max_delays_ns,0.5
 pimc,period_ns,0.889
-pimc,power_mw,122.85
-pimc,setup_slack_ns,9.3e-05
-pimc,synth_cells,106813
+pimc,power_mw,122.207
+pimc,setup_slack_ns,0.001735
+pimc,synth_cells,108087
 pimc,timed_endpoints,69955
-pimc,wire_length_um,617450
+pimc,wire_length_um,635965
 pimc_eco,bench_dropped_samples,0
 pimc_eco,bench_residual_latency_cycles,12
 pimc_eco,bench_workload_msps,245.76

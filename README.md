@@ -12,7 +12,7 @@ division at 245.76 Msps each.
 
 ![Floorplan](runs/layout.png)
 
-The picture shows the floorplan of run R28's final database (217.0 x 162.0
+The picture shows the floorplan of run R29's final database (217.0 x 162.0
 um), the same as run R21c's: the four
 delay-line SRAMs along the north edge, the four banks in the centre with
 the sliced registers in the column between them, receive pins west,
@@ -32,25 +32,23 @@ mode only, with the clock port driven ideally. It is a new layout of the
 tree from the same floorplan, core, pins and macros, built by `make
 signoff` into build/flow, with signoff/pimc.toml as its sign-off
 configuration and views/1.2 for its views. Its layout is run R29
-(runs/r29_gradient_layout.rst), `make gds` from synthesis at commit
-`d8a6929`, which was in its ECO clock stage when this commit was made:
-global route without overflow, detailed route with 0 violations, setup at
-SS -34.7 ps on the routed extraction and +1.8 ps after the ECO (hold at FF
-+4.5 ps), by the flow's own extraction. No sign-off has run on
-it, so release 1.2 is neither signed off nor released.
+(runs/r29_gradient_layout.rst): `make gds` from synthesis at commit
+`d8a6929`, then the layout-mend stage of commit `8450838` (flow/eco_mend.tcl),
+which moves three registers to a clock leaf on their side of a macro and
+routes a clock net again under a V1 blockage, the two findings of R29's
+first sign-off. `make signoff` at commit `8450838` ended SIGNOFF PASS pimc,
+29 passed, with every own check passing (R29's record, section 10): setup at
+SS +1.7 ps, hold at FF +4.5 ps, register clock slew at TT 50.3 ps, and no
+DRC marker outside the rules that stock blocks break. views/1.2 holds the
+views of that database, equal to the built ones. The release run on the
+same build folder (`signoff run signoff/pimc.toml --release`) ended SIGNOFF
+PASS pimc, 30 passed, so release 1.2 is released (runs/release_1_2.rst).
 
 The earlier layout of release 1.2, runs R27 and R28
 (runs/r27_truncation_layout.rst, runs/r28_routed_eco.rst), was made from
 the tree before commit `d8a6929`, in which the gradient took the floor.
-R28's `make signoff` at commit `0e24562` ended SIGNOFF FAIL on one item of
-36 in its slack group: hold at FF missed by 0.35 ps (`ref_data[9]` to
-`u_ingress.g_hold[0].ref_sample[9]`) and 0.05 ps at a second input, in both
-modes. Every other group and every own check passed, with setup at SS
-holding by 0.1 ps. The hold stage (flow/eco_hold.tcl, commit `3280f74`)
-took those endpoints to +3.2 ps on R28's database (run R28b), whose
-sign-off was stopped before its verdict (R28's record, sections 8 and 9).
-R28's figures stand in the tables below as a measure of the flow, not of
-this tree, and views/1.2 still holds R28's views (see Open).
+Its sign-off ended SIGNOFF FAIL on hold at FF (-0.35 ps), and it is
+superseded by R29.
 
 At this commit the RTL passes every bench run bit-exact to the model
 (`make bench`: the sign-off's lock, design, bench, coverage and mutant
@@ -77,30 +75,29 @@ and views/1.1. Release 1.1 was made as an ECO on 1.0's database, whose
 scripts and patches (eco/, signoff/pimc_eco.toml) stay in the tree outside
 make and CI: `make signoff` at commit `c69818d` builds both releases and
 runs 1.1's sign-off (run R25, SIGNOFF PASS pimc_eco). The table gives
-the figures of R28's sign-off and own checks, made on the tree before commit
-`d8a6929`, and those of the two releases beside them. R29 has no sign-off
-figure yet.
+the figures of R29's sign-off and own checks, and those of the two earlier
+releases beside them.
 
-| Target (specification)                      | Goal                | R28, gradient floored    | Release 1.1 (R23)        | Release 1.0 (R21c)                    |
+| Target (specification)                      | Goal                | Release 1.2 (R29)        | Release 1.1 (R23)        | Release 1.0 (R21c)                    |
 |---------------------------------------------|---------------------|--------------------------|--------------------------|---------------------------------------|
 | Workload residual rate, lowest path         | >= 245.5 Msps       | 245.76 Msps              | 245.76 Msps              | 245.76 Msps                           |
 | Dropped samples in the workload             | 0                   | 0                        | 0                        | 0                                     |
 | Receive-to-residual latency                 | <= 18 cycles        | 12 cycles                | 12 cycles                | 12 cycles                             |
-| Residuals and alarms bit-exact to the model | all                 | all, 12 of 12 runs       | all, 15 of 15 (12 runs)  | all, 14 of 14 runs                    |
+| Residuals and alarms bit-exact to the model | all                 | all, 15 of 15 (12 runs)  | all, 15 of 15 (12 runs)  | all, 14 of 14 runs                    |
 | Line and branch coverage                    | >= 90%              | 100% and 100%            | 100% and 100%            | 100% and 100%                         |
 | Mutants caught, all / control               | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20      | 29 of 30 / 20 of 20, R26 | 29 of 30 / 19 of 20                   |
-| Setup slack at SS, extracted, func          | >= 0                | +0.1 ps (met)            | +0.1 ps (met)            | +0.2 ps                               |
-| Setup slack at TT and FF, func              | >= 0                | +169.1 and +218.5 ps     | +130.1 and +192.3 ps     | +130.3 ps and +195.0 ps               |
-| Setup slack in shift mode                   | >= 0                | +467.4 ps at SS          | +466.7 ps at SS          | +466.7 ps at SS                       |
-| Hold slack at FF, func and shift            | >= 0                | -0.35 ps (missed)        | +8.5 ps                  | +8.5 ps                               |
-| Slew, capacitance, fanout                   | within limits       | met, worst slew 0.308 ns | met, worst slew 0.317 ns | met                                   |
-| Clock insertion delay at SS, every sink     | <= 350 ps           | 205.1 to 338.3 ps        | 218.8 to 322.8 ps        | 218.8 to 322.7 ps                     |
-| Port registers from the mean clock arrival  | <= 44.45 ps         | 29.1 / 33.5 / 38.4 ps    | 26.0 / 22.0 / 22.6 ps    | 25.9 / 21.9 / 22.6 ps at SS / TT / FF |
-| Workload power at SS                        | --                  | 122.8 mW                 | 121.3 mW                 | 121.2 mW                              |
-| Static IR drop per rail at SS               | <= 3%               | VDD 2.71%, VSS 2.33%     | VDD 2.28%, VSS 2.33%     | VDD 2.28%, VSS 2.33%                  |
+| Setup slack at SS, extracted, func          | >= 0                | +1.7 ps (met)            | +0.1 ps (met)            | +0.2 ps                               |
+| Setup slack at TT and FF, func              | >= 0                | +145.6 and +204.0 ps     | +130.1 and +192.3 ps     | +130.3 ps and +195.0 ps               |
+| Setup slack in shift mode                   | >= 0                | +468.7 ps at SS          | +466.7 ps at SS          | +466.7 ps at SS                       |
+| Hold slack at FF, func and shift            | >= 0                | +4.5 ps                  | +8.5 ps                  | +8.5 ps                               |
+| Slew, capacitance, fanout                   | within limits       | met, worst slew 0.293 ns | met, worst slew 0.317 ns | met                                   |
+| Clock insertion delay at SS, every sink     | <= 350 ps           | 205.9 to 321.2 ps        | 218.8 to 322.8 ps        | 218.8 to 322.7 ps                     |
+| Port registers from the mean clock arrival  | <= 44.45 ps         | 30.8 / 25.5 / 23.3 ps    | 26.0 / 22.0 / 22.6 ps    | 25.9 / 21.9 / 22.6 ps at SS / TT / FF |
+| Workload power at SS                        | --                  | 122.2 mW                 | 121.3 mW                 | 121.2 mW                              |
+| Static IR drop per rail at SS               | <= 3%               | VDD 2.42%, VSS 2.46%     | VDD 2.28%, VSS 2.33%     | VDD 2.28%, VSS 2.33%                  |
 | Die area                                    | <= 35,200 um2       | 35,158.2 um2 (same)      | 35,158.2 um2 (same)      | 35,158.2 um2                          |
-| Starting utilization (open, pending row)    | 52% within 0.5 point| 55.1% (R27), 55.5% (R29) | 54.7%                    | 54.7%                                 |
-| SLVT share                                  | <= 28% of cells     | 25.4%                    | 23.1%                    | 23.0%                                 |
+| Starting utilization (open, pending row)    | 52% within 0.5 point| 55.5%                    | 54.7%                    | 54.7%                                 |
+| SLVT share                                  | <= 28% of cells     | 22.1%                    | 23.1%                    | 23.0%                                 |
 | Sliced flops within 1.5 um of their slot    | all, in bit order   | all                      | all                      | all                                   |
 | DRC, LVS and routing of the GDS             | clean               | clean                    | clean                    | clean                                 |
 | Equivalence to the synthesized netlist      | pass                | pass, 13,629 registers   | pass, 13,613 registers   | pass, 13,609 registers                |
@@ -125,14 +122,14 @@ The size of the block is shown beside the plan in the following table
 
 ### Exit criteria
 
-| Criterion (requirements)                                       | R28, gradient floored           | Release 1.1 (R23)               | Release 1.0 (R21c)                         |
+| Criterion (requirements)                                       | Release 1.2 (R29)               | Release 1.1 (R23)               | Release 1.0 (R21c)                         |
 |----------------------------------------------------------------|---------------------------------|---------------------------------|--------------------------------------------|
-| The full sign-off run passes                                   | open: SIGNOFF FAIL, hold at FF  | met: SIGNOFF PASS, 30 passed    | met: SIGNOFF PASS, 29 passed               |
+| The full sign-off run passes                                   | met: SIGNOFF PASS, 29 passed    | met: SIGNOFF PASS, 30 passed    | met: SIGNOFF PASS, 29 passed               |
 | ... together with the slice-placement check                    | met                             | met                             | met                                        |
 | ... and the loop-latency test                                  | met                             | met                             | met                                        |
 | The four-path workload fills every occupied slot, none dropped | met: 245.76 Msps, 0 dropped     | met: 245.76 Msps, 0 dropped     | met: 245.76 Msps on every path, 0 dropped  |
 | The residuals match the model bit for bit                      | met: 15 of 15, gatesim 24 of 24 | met: 15 of 15, gatesim 24 of 24 | met: 14 of 14 bench runs, gatesim 22 of 22 |
-| Release bars (`signoff run --release`)                         | open: not run                   | met: SIGNOFF PASS, 31 passed    | met: SIGNOFF PASS, 30 passed               |
+| Release bars (`signoff run --release`)                         | met: SIGNOFF PASS, 30 passed    | met: SIGNOFF PASS, 31 passed    | met: SIGNOFF PASS, 30 passed               |
 
 Closed for release 1.2: the truncation toward zero of the gradient in the
 specification (section 5.6), the model and the RTL (a second sum with
@@ -151,39 +148,40 @@ functional mode with a check that fails on any scan arc (seen to fail on
 release 1.1's slow view) and with the clock port driven ideally, with a stop
 on constraints that drive `clk` by a cell (seen by `make
 handoff-drive-bad`), and the corrections of wording in the specification
-and the integration notes. R28's layout of the tree before `d8a6929` closed
-setup at SS (+0.1 ps at sign-off) with the ECO's new steps: sizing on the routed block and useful
-skew for registers whose launched paths have slack, routed in one
-incremental route, and Vt swap rounds on the ECO database's own
-extraction. R28's views read back with the same data-port slacks as views
-written the old way from the same database, once the clock port's driving
-cell is counted alike (R28's record, section 6). Closed for releases 1.0
+and the integration notes. Its layout R29 is signed off (SIGNOFF PASS pimc,
+29 passed) with setup at SS closed by the ECO's swap rounds, sizing on the
+routed block and useful skew, hold at FF by the hold stage with the fast
+corner alone, and the sign-off's two layout findings of the first run (a V1
+corner spacing and three registers' clock slew) mended by the listed
+layout-mend stage, whose list is checked against the database. views/1.2
+holds R29's views, and the release run passed. Closed for releases 1.0
 and 1.1, as before: their sign-off and release (R21c, R23), the rebuild of
 1.0 from an empty build folder (R22) and 1.1's ECO resumed on it (R25), and
 every own check with its failing demonstration.
 
 Open:
-- Release 1.2 is not signed off. Its layout, R29 (commit `d8a6929`), was
-  in its ECO clock stage when this commit was made (R29's record, sections
-  5 to 7); `make signoff` resumes at
-  the first stage whose product is missing. The layout of the tree before
-  `d8a6929` (R28) ended SIGNOFF FAIL on hold at FF (-0.35 ps), which the
-  hold stage of commit `3280f74` took to +3.2 ps on its database (R28b),
-  with no verdict of the sign-off (R28's record, sections 8 and 9). The
-  release run has not run.
-- The flow closes setup at SS to a fraction of a ps (R28: +0.1 ps) and hold
-  at FF inside the block by a few ps, so the block has no margin for a flat
-  chip-level analysis, which can read hold a few ps worse than the block
-  alone.
+- The clean `make signoff` from an empty build folder has not run for
+  release 1.2: R29 ran from synthesis in a build folder that held R28's
+  products, and its mend stage ran in a later session on the same folder
+  (runs/release_1_2.rst, section 5).
+- The flow closes setup at SS to a few ps at most (R29: +1.7 ps) and hold
+  at FF inside the block by a few ps (R29: +4.5 ps), so the block has little
+  margin for a flat chip-level analysis, which can read hold a few ps worse
+  than the block alone.
+- The layout-mend stage works from a list made for R29's database (R29's
+  record, section 9); a new layout needs its own list, and the stage stops
+  on an entry that does not match. The sign-off's DRC deck runs on 75 of
+  the die's 374 windows, so a V1 of the router beside a cell's own V1 may
+  stand in a window that it does not draw. The flow looks for neither such
+  vias nor clock leaves that run round a macro before the sign-off.
+- The clock pins of the 16 ingress clock gates see 65 to 140 ps of slew
+  at TT on the trunk nets that feed them; the sign-off's slew item, which
+  counts register clock pins, passes at 50.3 ps (R29's record, section 8).
 - Synthesis leaves the fanout of the step exponent register
   (`u_gradient.exponent_q`, 288 loads a bit) as a chain of five buffers,
   which no flow stage rebuilds. In R29 its path into the scatter's
   saturating add failed by 13.1 ps after the ECO's swap rounds and was
   closed by the ECO's sizing alone (R29's record, section 6).
-- views/1.2 holds R28's views, made from the tree before `d8a6929`. The
-  sign-off's check of committed views against built ones fails until
-  `make release-views` copies R29's hand-off there; they are not
-  released.
 - Releases 1.0 and 1.1 deliver timing views whose arcs count the clock
   port's driving cell, since `set_drive 0` does not replace a driving cell
   in OpenSTA (integration notes, section 2).
@@ -276,10 +274,11 @@ Other targets:
 | `make cases`                                                                                   | regenerates tests/cases from the model                                                                                                                                                                                                                                                                                                                                                                                               |
 | `make synth`                                                                                   | ORFS synthesis (TAPS = 2)                                                                                                                                                                                                                                                                                                                                                                                                            |
 | `make place`                                                                                   | scan swap, floorplan, power grid, global and detailed placement, with the FIR taps and samples fixed beside the FIR blocks (`FIR_OPERANDS=0` leaves them free)                                                                                                                                                                                                                                                                       |
-| `make stitch`, `cts`, `grt`, `route`, `eco`, `eco-clock`, `final`, `gds`                       | the stages after placement, each saving a database (`eco-hold` between `eco-clock` and `final`) |
+| `make stitch`, `cts`, `grt`, `route`, `eco`, `eco-clock`, `final`, `gds`                       | the stages after placement, each saving a database (`eco-hold` and `eco-mend` between `eco-clock` and `final`) |
 | `make eco`                                                                                     | extraction of the routed block in its own session, then SLVT swaps of the cells and the capturing register of the five worst paths into each failing endpoint (no wire moves), in sessions of six rounds, until a round finds nothing to swap or two in a row gain nothing; then resizing of the failing paths (`ECO_SIZE=1`, on in the chain), useful skew for failing registers whose launched paths keep 55 ps (a BUFx2 delay buffer, at most 330 ps of insertion at SS), and hold repair below 0 ps, all routed in one incremental route of the changed nets |
 | `make eco-clock`                                                                               | extraction of the ECO database; a useful-skew delay buffer whose register still fails setup takes the next slower flavor of the same outline, kept only if setup gains and hold and the clock cap hold; then SLVT swap rounds of the ECO on that extraction |
 | `make eco-hold`                                                                                | hold at FF with the fast corner alone, as the sign-off times it: cells on the worst hold paths under 3 ps take the next slower flavor; then setup at SS with both corners must stay at 0 or above |
+| `make eco-mend`                                                                                | the listed layout mends on the routed block (flow/eco_mend.tcl): registers moved to another clock leaf and nets routed again under a blockage, each entry checked against the database first; then extraction, hold at FF and the setup check as in `eco-hold` |
 | `make handoff`                                                                                 | GDS, LEF abstract, routed netlist, SPEF and Liberty for each corner (one corner a session, in functional mode), the clock latency table, and the two constraint sets (block SDC per mode, budget SDC per corner), checked to read no other file, and the views checked to carry no scan arc; `HANDOFF_DB`, `HANDOFF_SPEF`, `HANDOFF_GDS` and `HANDOFF_DIR` take another database                                                     |
 | `make handoff-sdc-bad`                                                                         | the constraint check on a copy that sources the sign-off helper (fails)                                                                                                                                                                                                                                                                                                                                                              |
 | `make handoff-views-bad`                                                                       | the view check on release 1.1's slow view, written with scan arcs (fails)                                                                                                                                                                                                                                                                                                                                                            |
