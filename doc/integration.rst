@@ -530,19 +530,18 @@ open item of the block.
 * Release 1.2, run R29, meets setup at SS by 1.7 ps and hold at FF by 4.5
   ps at sign-off, and its port registers lie up to 30.8 ps from the mean
   clock arrival at SS, against 44.45 ps allowed.
-* The block meets setup at SS by 0.2 ps after extraction in run R21c,
-  whose views are released, and by 130.3 ps at TT and 195.0 ps at FF. Its
-  sign-off ended SIGNOFF PASS with every check passing. The margin at SS
-  is thin, so a change of the block's layout needs its whole sign-off
-  again.
-* Hold at FF holds by 8.5 ps inside the block in both modes (run R21c).
-  Flat timing at the top level can read a few ps worse than the block
-  alone, so the chip's flat hold analysis must include the block's
-  netlist and parasitics.
-* The released views (section 2) are of run R21c. ``make readback`` read
-  them back once in a top netlist (runs/r21_clean_chain.rst, section 9).
-  The views have not been checked inside a real chip. They are the views
-  of release 1.0, whose release run ended SIGNOFF PASS on R21c's database
-  (runs/release_1_0.rst).
+* Release 1.2 meets setup by 145.6 ps at TT and 204.0 ps at FF. The
+  margin at SS is thin, so a change of the block's layout needs its whole
+  sign-off again. Releases 1.0 and 1.1 meet setup at SS by 0.2 and 0.1 ps
+  (runs R21c and R23).
+* Hold at FF holds by 4.5 ps inside the block in both modes (run R29;
+  8.5 ps in releases 1.0 and 1.1). Flat timing at the top level can read a
+  few ps worse than the block alone, so the chip's flat hold analysis must
+  include the block's netlist and parasitics.
+* The views of release 1.2 (section 2) are of run R29. ``make readback``
+  read them back once in a top netlist, where the data ports kept 71.9 ps
+  of setup at SS and 37.3 ps of hold at FF (runs/r29_gradient_layout.rst,
+  section 10). Those of releases 1.0 and 1.1 are of runs R21c and R23. No
+  view has been checked inside a real chip.
 * The SRAM timing and power figures rest on typical-only models and are
   estimates.

@@ -363,6 +363,23 @@ table), equivalence to the synthesized netlist on 13,629 registers, and the
 committed views/1.2 equal to the built ones (5 of 5). runs/signoff.csv
 holds the command's recorded figures.
 
+``make readback`` (17:58 to 18:03) read the hand-off back at each corner in
+a session of its own: the abstract and timing view in a top netlist with
+the budget constraints, and the routed netlist with its parasitics and the
+block constraints of each mode. The routed netlist gives the sign-off's
+worst slacks at every corner and mode (setup +1.7, +146.2 and +204.4 ps,
+hold +23.7, +13.1 and +4.5 ps in functional mode at SS, TT and FF). The
+timing views in the top netlist give the data ports:
+
+.. code-block:: text
+
+   SS  timing  func  all  setup_slack   71.9  rx_valid[1]>u_pimc/rx_valid[1]
+   SS  timing  func  all  hold_slack    89.4  ref_data[12]>u_pimc/ref_data[12]
+   TT  timing  func  all  setup_slack  178.9  rx_valid[1]>u_pimc/rx_valid[1]
+   TT  timing  func  all  hold_slack    57.5  u_pimc/res_valid[3]>res_valid[3]
+   FF  timing  func  all  setup_slack  232.4  rx_valid[3]>u_pimc/rx_valid[3]
+   FF  timing  func  all  hold_slack    37.3  u_pimc/res_valid[3]>res_valid[3]
+
 11. Source groups and weaknesses
 ================================
 
